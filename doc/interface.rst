@@ -1,0 +1,359 @@
+Gondalen-IMC interface
+======================
+
+Gondalen-IMC predicts the intermodulation that three transmit bands leave in
+one receive band, and outputs it as a cancellation signal. You feed it the
+three transmit bands and an observation of the receive band, and it adapts its
+network from the observation. This document gives everything that can be seen
+at the ports and registers. The numeric function and the training rule are in
+the specification, section Function.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Clock
+     - Edge
+     - Meaning
+   * - clk_pll
+     - 1
+     - in
+     -
+     - west
+     - core clock, 1474.56 MHz, from the radio PLL
+   * - align_strobe
+     - 1
+     - in
+     - clk_pll
+     - west
+     - sets the phase of clk_half and clk_s
+   * - rst_n
+     - 1
+     - in
+     - async
+     - west
+     - resets the clk_pll family, active low
+   * - tx_valid
+     - 1
+     - in
+     - clk_s
+     - west
+     - a transmit beat is on the bus
+   * - tx_band
+     - 2
+     - in
+     - clk_s
+     - west
+     - band of the beat (0, 1 or 2)
+   * - tx_i, tx_q
+     - 16 each
+     - in
+     - clk_s
+     - west
+     - transmit sample, two's complement
+   * - rx_valid
+     - 1
+     - in
+     - clk_s
+     - east
+     - an observation beat is on the bus
+   * - rx_i, rx_q
+     - 16 each
+     - in
+     - clk_s
+     - east
+     - observed receive-band sample
+   * - cancel_valid
+     - 1
+     - out
+     - clk_s
+     - east
+     - a cancellation sample is on the bus
+   * - cancel_i, cancel_q
+     - 16 each
+     - out
+     - clk_s
+     - east
+     - predicted interference, two's complement
+   * - aclk
+     - 1
+     - in
+     -
+     - north
+     - register clock, 737.28 MHz, asynchronous to clk_pll
+   * - aresetn
+     - 1
+     - in
+     - async
+     - north
+     - resets the aclk domain, active low
+   * - s_axi_aw*, s_axi_w*, s_axi_b*, s_axi_ar*, s_axi_r*
+     -
+     -
+     - aclk
+     - north
+     - AXI4-Lite slave, 12-bit address, 32-bit data
+   * - scan_clk
+     - 1
+     - in
+     -
+     - south
+     - scan shift clock, 100 MHz
+   * - scan_mode, scan_en
+     - 1 each
+     - in
+     - static
+     - south
+     - 0 in functional operation
+   * - scan_in, scan_out
+     - 8 each
+     - in, out
+     - scan_clk
+     - south
+     - scan chains
+
+The AXI4-Lite port has AWVALID, AWREADY, AWADDR, WVALID, WREADY, WDATA, BVALID,
+BREADY, BRESP, ARVALID, ARREADY, ARADDR, RVALID, RREADY, RDATA and RRESP. It
+has no AWPROT, ARPROT or WSTRB, so every write is a full 32-bit write.
+
+Clocks and phase
+----------------
+
+clk_half and clk_s are made inside the block from clk_pll, at one half and one
+quarter of its rate. Each of their rising edges is a rising edge of clk_pll,
+and every clk_s edge is also a clk_half edge. The sample ports are timed to
+clk_s, and the neighbors learn its phase from the chip-wide alignment strobe.
+
+``align_strobe`` is sampled on the rising edge of clk_pll. Call E the edge at
+which it is sampled high. The strobe sets the new phase: clk_s rises only on
+edges E + 4k and clk_half only on edges E + 2k. Edges up to E + 1 follow the old
+phase. From E + 2 on, each divided clock rises only on edges of the new phase,
+and skips any such edge that comes less than one of its own periods after its
+previous rising edge. A divided clock is therefore never shortened, only
+stretched. The first clk_s edge of the new phase is E + 4, or E + 8 if clk_s
+rose at E + 1, so both divided clocks have the new phase within two clk_s
+cycles of the strobe. A strobe that matches the current phase changes nothing.
+
+The phase logic has no reset, and ``rst_n`` does not move the phase. Give one
+strobe after power-up, before you release ``rst_n``.
+
+Transmit beats and frames
+-------------------------
+
+A beat on the transmit bus is captured at a rising edge of clk_s when
+``tx_valid`` is high. Each band runs at one sample per frame, and you send the
+three bands of a frame in the order 0, 1, 2, at most one beat per clk_s cycle.
+A beat with ``tx_band`` = 3 is ignored. Any other order is not supported.
+
+The band-2 beat closes a frame. Frames are numbered from 0, the first frame
+closed after reset. Frames must close at least three clk_s cycles apart, which
+the order above already ensures. At full rate a frame closes every three clk_s
+cycles, which is 12 clk_pll cycles.
+
+After reset, the block ignores transmit beats until the first band-0 beat, so
+that every frame holds one beat of each band. The taps of frame n are the last
+four beats of each band up to and including frame n. Frames 0 to 2 fill the taps
+and produce no output.
+
+Cancellation output
+-------------------
+
+Each frame n of 3 or more produces one cancellation sample. ``cancel_valid``
+is high for exactly one clk_s cycle, the one that starts at the clk_s edge
+14 clk_s cycles after the edge that captured the band-2 beat of frame n.
+``cancel_i`` and ``cancel_q`` hold the sample during that cycle and are
+undefined outside it. Samples leave in frame order, one per frame, so at full
+rate one leaves every 12 clk_pll cycles.
+
+Observation beats
+-----------------
+
+A beat on the observation bus is captured at a rising edge of clk_s when
+``rx_valid`` is high. Call t the number of the last frame closed at or before
+that edge. The beat is the observation of frame g = t - D, where D is the loop
+delay (register LOOP_DELAY). Only the first observation beat after each frame
+close counts, and a beat before the first close is ignored.
+
+Frames with g a multiple of 8 and g at least 8 are training frames. When the
+beat belongs to a training frame and TRAIN_EN is 1, the block runs an update
+from it (see Updates). Other beats are ignored.
+
+Updates
+-------
+
+An update subtracts the observation from the cancellation sample that the
+block gave for frame g, backpropagates the error through frame g's network
+state, and changes the master weights (specification, section Training). It
+then writes the new weights into the inactive copy bank and swaps banks.
+
+The timing of an update is fixed. Call R the clk_s edge that captured the
+observation beat. The bank swap occurs 40 clk_half cycles after R. The first
+frame computed with the new weights is the first frame whose band-2 beat is
+captured at or after clk_s edge R + 19 clk_s cycles. Every frame is computed
+with one set of weights: old or new, never a mix. At full rate, with the
+observation beat in any clk_s cycle of the interval after frame t closes, the
+first frame with the new weights is frame t + 7.
+
+An update must end before the next one. At full rate two training frames are
+eight frames apart, which is 48 clk_half cycles. An observation beat that
+arrives while a pass (update, commit or restore) is running is ignored.
+
+Registers
+---------
+
+Registers sit in the clk_pll family and are reached over AXI4-Lite through a
+handshake crossing. Addresses are byte addresses. Reserved bits read 0 and are
+ignored on write. Addresses 0x01C to 0x7FF read 0 and ignore writes, with an
+OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - CONTROL
+     - RW
+     - [0] TRAIN_EN, [7:4] STEP
+     - 0x080
+     - TRAIN_EN enables updates. STEP is the right shift applied to every gradient, 0 to 15.
+   * - 0x004
+     - LOOP_DELAY
+     - RW
+     - [7:0] D
+     - 16
+     - Frames between a frame and its observation. A write below 8 stores 8, above 240 stores 240.
+   * - 0x008
+     - OUT_BIAS
+     - RW
+     - [15:0] I, [31:16] Q
+     - 0
+     - Output bias, two's complement, added to every cancellation sample.
+   * - 0x00C
+     - COMMAND
+     - WO
+     - [0] COMMIT
+     - 0
+     - Writing 1 runs a commit pass. Reads 0.
+   * - 0x010
+     - STATUS
+     - RO
+     - [0] BUSY, [31:16] UPDATES
+     - 0
+     - BUSY is 1 while a pass runs. UPDATES counts updates since reset and wraps.
+   * - 0x014
+     - PARITY_ERRORS
+     - RO
+     - [15:0] COUNT
+     - 0
+     - Master words read with bad parity since reset, saturating at 0xFFFF.
+   * - 0x018
+     - TEST
+     - RW
+     - [0] PARITY_INJECT
+     - 0
+     - The next weight write stores the word with inverted parity. The bit then clears.
+   * - 0x800 to 0xFFF
+     - WEIGHTS
+     - RW
+     - see below
+     -
+     - master weights
+
+Weights are reached at address 0x800 + 128 lane + 8 word + 4 half, for lane 0
+to 15 and word 0 to 12. Words 0 to 11 hold the input weights of taps 3 word,
+3 word + 1 and 3 word + 2. Word 12 holds the lane's bias, its I output weight
+and its Q output weight, in that order. Half 0 carries the first weight of the
+word in bits [14:0] and the second in bits [30:16]. Half 1 carries the third
+in bits [14:0]. Weights are 15-bit two's complement. Other bits read 0 and are
+ignored on write. A word above 12 gets SLVERR and has no effect.
+
+A weight read returns the master word. If its parity is wrong, the response is
+SLVERR, the data are returned all the same, and PARITY_ERRORS counts one. A
+weight write replaces the weights of its half in the master word, leaves the
+other weights of the word as they were, and stores the word with correct
+parity, or inverted parity when PARITY_INJECT is set. A write changes only
+the master. The network uses the new value from the next update or commit pass,
+which copies the master into the copy bank.
+
+A commit pass copies every master word into the inactive copy bank and swaps
+banks, like an update that changes no weight. Its first frame is unspecified
+within eight frames at full rate, so you commit while no checked traffic runs.
+
+A write to OUT_BIAS is used by the frames that are in flight at some point
+within four frames. Write it while no checked traffic runs.
+
+AXI4-Lite transfers
+-------------------
+
+The slave takes one transfer at a time. AWREADY and WREADY rise together, once
+both AWVALID and WVALID are high. When a read and a write wait at the same
+time, the write is taken first. The response comes once the access has been
+carried out in the clk_pll family. Reads of registers and weights return the
+value at that time.
+
+Where requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Weight access while an update, commit or restore pass runs
+     - The access waits until the pass has written its last word, then runs. A read returns the new value.
+   * - Observation beat for an update while a weight access runs
+     - The update runs on its fixed schedule. The access finishes first.
+   * - Observation beat while a pass runs
+     - Ignored, no update.
+   * - Weight access with no pass running
+     - Runs at once. The training clock is enabled for it.
+   * - Two strobes
+     - Each sets the phase in turn.
+   * - Strobe during traffic
+     - Frames keep their content. Beats must follow the new clk_s phase from E + 8 on.
+   * - Write to CONTROL or LOOP_DELAY during traffic
+     - Used from the next observation beat on.
+
+Resets
+------
+
+``rst_n`` resets the clk_pll family, which is everything but the AXI slave.
+``aresetn`` resets the AXI slave alone. Either may be asserted while the
+other domain runs. Both are asynchronous inputs, synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+   * - rst_n
+     - 16 clk_pll cycles (4 clk_s cycles)
+     - taps, frame count, pipeline, training state, registers, copy banks
+   * - aresetn
+     - 4 aclk cycles
+     - AXI slave state and its side of the crossing
+
+Call X the rising edge of clk_pll at which ``rst_n`` is first sampled high.
+Transmit and observation beats captured at clk_s edges up to X + 4 are
+ignored, and those after X + 4 are taken. The master weights keep their
+contents through ``rst_n``. After ``rst_n``, a restore pass copies every
+master word into both copy banks, with bank 0 active. It ends within 32
+clk_half cycles of X, before any frame can read the copy banks. Until it ends,
+the AXI slave takes no transfer.
+
+While either domain is in reset, AWREADY, WREADY and ARREADY are low. A
+transfer taken before ``rst_n`` falls, and not yet carried out in the clk_pll
+family, ends with SLVERR, and a write of it has no effect. A transfer already
+carried out ends with its own response. A transfer cut off by ``aresetn`` gets
+no response. After either reset the handshake starts afresh, and the first
+transfer behaves as any other.

@@ -1,0 +1,334 @@
+Gondalen-IMC specification
+==========================
+
+Gondalen-IMC cancels the intermodulation that three transmit bands leave in
+one receive band of a multiband FDD radio. A two-layer time-delay network
+predicts the interference from the transmit samples, and a training engine
+adapts the network from an observation of the receive band. The radio's
+digital front end carries eight of these blocks, one per receive path.
+
+The block is implemented flat in ASAP7, as one level named ``imc``, at a
+1474.56 MHz core clock, with H = 16 hidden lanes and 2H + 7 = 39 SRAM macros.
+What is seen at the ports and registers is given in the Gondalen-IMC interface
+document. This document gives the function, the structure that implements it,
+and the derivation of the main sizes and margins.
+
+Function
+--------
+
+All arithmetic is two's complement. ``a >>> n`` is an arithmetic right shift,
+which rounds toward minus infinity. ``satN(v)`` clamps v to the range of an
+N-bit signed number. Products and sums are exact until a shift or a
+saturation is written.
+
+Taps
+~~~~
+
+A transmit beat of band b with samples I and Q gives three 10-bit taps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tap
+     - Value
+   * - in-phase
+     - I >>> 6
+   * - quadrature
+     - Q >>> 6
+   * - envelope
+     - min((\|I\| + \|Q\|) >> 7, 511), with \|-32768\| = 32768
+
+The envelope is the L1 magnitude, which needs no multiplier. Each band keeps
+its last four beats. The tap vector of frame n holds 36 taps x_j, j = 0 to 35,
+with j = 12 b + 3 k + s for band b, delay k (0 for the newest beat, 3 for the
+oldest) and signal s (0 in-phase, 1 quadrature, 2 envelope). Word c of a frame
+(c = 0 to 11) is the triple x_3c, x_3c+1, x_3c+2, which is band c / 4 at delay
+c mod 4.
+
+Hidden lanes
+~~~~~~~~~~~~
+
+Lane l holds 36 input weights w_lj, a bias b_l, and two output weights u_l
+(in-phase) and v_l (quadrature), all 15-bit signed. For frame n:
+
+.. code-block:: text
+
+   S_l = sum over j of ((x_j * w_lj) >>> 6)  +  b_l * 128
+   t_l = S_l >>> 14
+
+Each product is at most 2^23 in magnitude, so after the shift it is at most
+2^17. Thirty-six of them and the bias stay within 6,815,616, below 2^23, so
+the 24-bit sum never overflows. t_l lies in -512 to 511. The activation a_l
+(8-bit signed) and the derivative d_l (8-bit unsigned) are a piecewise-linear
+tanh of m = \|t_l\|:
+
+.. list-table::
+   :header-rows: 1
+
+   * - m
+     - \|a_l\|
+     - d_l
+   * - 0 to 63
+     - m
+     - 128
+   * - 64 to 191
+     - 64 + ((m - 64) >> 1)
+     - 64
+   * - 192 to 512
+     - 127
+     - 8
+
+a_l takes the sign of t_l. A value of 128 in a_l or d_l stands for 1.0.
+
+Output
+~~~~~~
+
+.. code-block:: text
+
+   P_I = sum over l of (a_l * u_l)        P_Q = sum over l of (a_l * v_l)
+   cancel_i = sat16((P_I >>> 6) + OUT_BIAS.I)
+   cancel_q = sat16((P_Q >>> 6) + OUT_BIAS.Q)
+
+Training
+~~~~~~~~
+
+An update for training frame g uses the observation (r_I, r_Q) of frame g, the
+cancellation sample (c_I, c_Q) that frame g produced, frame g's taps x_j, and
+each lane's a_l and d_l from frame g's forward pass. The weights on the right
+of each line are those in the master at the start of the update. STEP is the
+CONTROL field of that time.
+
+.. code-block:: text
+
+   e_I  = sat10((c_I - r_I) >>> 6)         e_Q = sat10((c_Q - r_Q) >>> 6)
+   q_l  = sat10((e_I * u_l + e_Q * v_l) >>> 14)
+   δ_l  = (q_l * d_l) >>> 7
+   w_lj = sat15(w_lj - ((δ_l * x_j) >>> STEP))
+   b_l  = sat15(b_l  - ((δ_l * 64) >>> STEP))
+   u_l  = sat15(u_l  - ((e_I * a_l) >>> STEP))
+   v_l  = sat15(v_l  - ((e_Q * a_l) >>> STEP))
+
+δ_l lies in -512 to 511. A commit pass and the restore pass copy the master as
+it is.
+
+Weight storage
+~~~~~~~~~~~~~~
+
+Each lane has a master macro (fakeram_32x46, single port, clk_half) and a copy
+macro (fakeregfile_32x46, written on clk_half, read on clk_pll). A 46-bit word
+holds three weights and a parity bit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - [14:0]
+     - first weight
+   * - [29:15]
+     - second weight
+   * - [44:30]
+     - third weight
+   * - [45]
+     - even parity: the XOR of bits [44:0]
+
+Master addresses 0 to 12 hold words 0 to 12 (interface document, section
+Registers). The copy macro holds two banks: bank k, word c at address 16 k + c,
+for c = 0 to 11. Word 12 (bias and output weights) is read at the end of the
+frame, so it lives in two lane registers, one per bank, rather than in the
+macro. The copy macros' write masks are tied high, because every write is a
+whole word. Parity is checked on every master read and counted in
+PARITY_ERRORS. A word read with bad parity is used as read. Copies and lane
+registers keep no parity.
+
+Every pass reads each master word once: an update, a commit and the restore
+each read 13 words.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period (ps)
+     - Runs
+   * - clk_pll
+     - port, through the root scan mux
+     - 678.168
+     - tap bus, lanes, output sums, pending-store writes, phase counter
+   * - clk_half
+     - leaf clock gates on clk_pll
+     - 1356.336
+     - training engine, master macros, copy write ports, pending-store reads
+   * - clk_s
+     - leaf clock gates on clk_pll
+     - 2712.672
+     - sample port registers, envelope, taps, history
+   * - aclk
+     - port, through the root scan mux
+     - 1356.336
+     - AXI4-Lite slave
+   * - scan_clk
+     - port
+     - 10000
+     - every flop in shift mode
+
+The divided clocks come from integrated clock gates (ICG cells of the kit),
+not from divider flops. A 2-bit phase counter on clk_pll produces one-cycle
+enables, and each gate passes one clk_pll pulse in two (clk_half) or four
+(clk_s). Each gate's enable is registered next to it on clk_pll, so the enable
+for an edge is decided on the clk_pll edge before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clock
+     - Serves
+   * - u_gate_s_west
+     - clk_s
+     - transmit capture, taps, history
+   * - u_gate_s_east
+     - clk_s
+     - observation capture, cancellation output
+   * - u_gate_half_east
+     - clk_half, free
+     - training control, register block, crossing, pending-store reads
+   * - u_gate_train_east
+     - clk_half, training
+     - training engine datapath
+   * - g_lane[i].u_gate_train
+     - clk_half, training
+     - lane i's training slice and its two macros
+
+The training gates are open while a pass runs, while a weight access is
+pending, and while the synchronized ``rst_n`` is asserted, so that the flops
+behind them see their reset. The idle enable is folded into the gate's own
+registered enable, so no flop sits behind two gates. Every path between
+clk_pll, clk_half and clk_s is timed as synchronous.
+
+The phase counter follows the strobe rule of the interface document. On the
+strobe it computes the new phase and holds its enables low until the first
+edge of the new phase that is at least one period after the last edge of each
+clock.
+
+Frame pipeline
+--------------
+
+The following internal timings are fixed, because the update timing of the
+interface document depends on them. C is the clk_s edge that captures the
+band-2 beat of frame n, and times are in clk_pll cycles after C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Time
+   * - Band-2 beat captured in the transmit register
+     - 0
+   * - Frame tap register loaded (36 taps)
+     - 4
+   * - Tap-bus source issues word 0 of frame n, with the bank bit
+     - 8
+   * - Tap-bus source issues word c
+     - 8 + c
+   * - Cancellation sample captured in the output register
+     - 56 (14 clk_s cycles)
+
+The tap-bus source samples the bank bit when it issues word 0. Column k of the
+lanes (k = 0 to 3) receives each word k cycles later, through one register
+stage per column, together with the word number and the bank bit. Each lane
+reads word c of its active bank when word c arrives, and switches banks only at
+word 0, so every frame is computed with one set of weights in every column.
+The lane delays the bank bit to its bias adder and output multipliers.
+
+The lane forms its three products over two stages in carry-save form and adds
+them to its 24-bit sum in a loop that closes in one clk_pll cycle. The sum is
+resolved once per frame. After word 11 the lane adds its bias, applies the
+tanh, and multiplies a_l by u_l and v_l. The output terms are summed by a
+pipelined adder chain that runs west to east through the lane columns to the
+output stage, which adds OUT_BIAS, saturates and waits for the fixed output
+time.
+
+For training frames, each lane also writes a_l and d_l to the pending store.
+The pending store is four two-clock 64x64 macros, each holding four lanes'
+pairs (16 bits a lane), at address (g / 8) mod 32. The output stage pushes the
+training frame's cancellation sample, tagged with g mod 256, into a 32-entry
+register FIFO.
+
+Training engine
+---------------
+
+The engine runs on clk_half. Before the observation of training frame g can
+arrive, it reads frame g's 36 taps from the history macros and every lane's a_l
+and d_l from the pending store. The history macros hold each band's taps at
+address n mod 256 for frame n, so they cover the longest loop delay (240
+frames) with room for the four taps and the fetch.
+
+An update runs on a fixed schedule, in clk_half cycles after R, the edge that
+captured the observation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Step
+   * - 0 to 2
+     - pop the prediction, form e_I and e_Q, read word 12 of every master
+   * - 3 to 6
+     - each slice forms q_l and δ_l with its three multipliers
+   * - 7 to 34
+     - for each word: a master read, three products, saturating subtracts, a master write and a copy write into the inactive bank
+   * - 40
+     - bank swap
+   * - 48
+     - limit set by the requirements (65.1 ns)
+
+An RTL assertion checks that every swap comes within 48 clk_half cycles of R.
+Between passes, the training gates are closed. Weight accesses from the
+register block are taken on the free clk_half and open the training gates of
+every lane while they are pending.
+
+The restore pass starts when the synchronized ``rst_n`` is released. It reads
+master words 0 to 12 in turn and writes each into bank 0 and bank 1 of the
+copy (words 0 to 11) or both lane registers (word 12). Bank 0 is active after
+it. All of bank 0 is written before the first frame after reset can read it.
+
+Registers and crossing
+----------------------
+
+The register block sits in imc_training on the free clk_half. The AXI slave on
+aclk passes each transfer across a four-phase request and acknowledge handshake,
+with a two-flop synchronizer on each direction, and returns the response. Its
+ready signals stay low while the core is in reset or restoring, which the slave
+learns through a third synchronizer. The core acts on a request only after it
+has seen the request low since its own reset, so a request left over from
+before the reset never runs.
+
+Resets
+------
+
+``rst_n`` and ``aresetn`` each pass a two-flop synchronizer into their domain.
+The synchronized ``rst_n`` is then registered in two more stages to drive its
+fan-out, so the core leaves reset 4 clk_pll cycles after ``rst_n`` is sampled
+high. Control flops have a synchronous reset, because the kit's scan flops have
+no asynchronous one. Datapath registers have none, since reset valid flags
+qualify them. The phase counter and the gate enables have no reset.
+
+The minimum reset lengths of the interface document cover the synchronizer, the
+two distribution stages, and one clk_s edge, which may be stretched by a strobe
+up to 8 clk_pll cycles after the previous one. 16 clk_pll cycles therefore
+reach every flop of the clk_pll family. The aclk domain needs two synchronizer
+stages and one edge of its own, so 4 aclk cycles suffice.
+
+Scan
+----
+
+Every flop is a scan flop on one of eight chains, from scan_in[i] to
+scan_out[i]. In the shift mode, ``scan_mode`` and ``scan_en`` are 1, the root
+muxes of clk_pll and aclk select scan_clk, and every clock gate's test enable
+is ``scan_en``, so every flop shifts on scan_clk. The RTL drives ``scan_out``
+low and ties the test enables to ``scan_en``. The chains are stitched after
+the first placement.
