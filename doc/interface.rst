@@ -344,8 +344,8 @@ other domain runs. Both are asynchronous inputs, synchronized inside.
      - AXI slave state and its side of the crossing
 
 Call X the rising edge of clk_pll at which ``rst_n`` is first sampled high.
-Transmit and observation beats captured at clk_s edges up to X + 4 are
-ignored, and those after X + 4 are taken. The master weights keep their
+Transmit and observation beats captured at clk_s edges up to X + 3 are
+ignored, and those at X + 4 or later are taken. The master weights keep their
 contents through ``rst_n``. After ``rst_n``, a restore pass copies every
 master word into both copy banks, with bank 0 active. It ends within 32
 clk_half cycles of X, before any frame can read the copy banks. Until it ends,
