@@ -332,3 +332,157 @@ muxes of clk_pll and aclk select scan_clk, and every clock gate's test enable
 is ``scan_en``, so every flop shifts on scan_clk. The RTL drives ``scan_out``
 low and ties the test enables to ``scan_en``. The chains are stitched after
 the first placement.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Count
+     - Size (um)
+     - Clocks
+   * - imc_sram_history
+     - fakeram7_256x32
+     - 3
+     - 8.36 x 42.0
+     - clk_s
+   * - imc_sram_master
+     - fakeram_32x46
+     - 16
+     - 6.08 x 11.2
+     - training clk_half of its lane
+   * - imc_regfile_copy
+     - fakeregfile_32x46
+     - 16
+     - 6.08 x 16.8
+     - write on training clk_half, read on clk_pll
+   * - imc_regfile_pending
+     - fakeregfile_64x64
+     - 4
+     - 8.36 x 28.0
+     - write on clk_pll, read on clk_half
+
+The macros come from the ASAP7 platform. Their Liberty has a typical corner
+only, so timing derates them by 10%, and every figure that rests on them is an
+estimate. The register-file macros get simulation models of the project's own,
+because the platform's have other ports. If H moves off 16, each lane keeps its
+own pair, so the count is 2H + 7.
+
+Floorplan
+---------
+
+The core is a rectangle of about 1.5:1, and data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (west to east)
+     - Width (um)
+     - Content
+   * - west
+     - 25
+     - tx and strobe pins, clock root, imc_clocking, imc_frontend, history macros in the north-west and south-west corners, pins facing east
+   * - lane columns 0 to 3
+     - 36 each
+     - four lanes each, their eight weight macros stacked in a column, pins facing west to the lane logic
+   * - east
+     - 30
+     - imc_output, imc_training, pending macros in the north-east and south-east corners with pins facing west, rx and cancel pins at mid-height
+   * - north, middle
+     -
+     - imc_axi next to the AXI pins
+
+A column's eight macros are 4 x (11.2 + 16.8) = 112 um tall, which fits the
+142 um core height with room for the tap-bus and output-chain registers. Each
+lane's logic is placed beside its own macro pair. The tap bus and the output
+chain cross the columns on horizontal layers with one register stage per
+column.
+
+The macros take 4,714 um2: 1,053 for history, 1,090 for masters, 1,634 for
+copies and 936 for the pending store. At about 85,000 placed instances the
+standard cells take some 12,000 um2, so a core of 213 x 142 um (30,250 um2)
+starts near 55% utilization. Scan, the clock tree, timing repair and the hold
+buffers at the macro pins add 8 to 24% of cell area on ASAP7, which ends near
+the routed target of 62%.
+
+The fakeram pins lie on one edge, on M4, and need about 50 ps of hold at every
+corner, which is two or three buffers for each switching input at FF. The
+switching inputs number 2,214 (848 on masters, 928 on copies with the write
+masks tied, 126 on history and 312 on the pending store), so about 5,000 hold
+buffers are budgeted, and a strip of 2 to 3 um is kept free along every
+macro's pin face for them.
+
+Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
+M6, and the block's supply pins as straps on M8, which the chip grid feeds. The
+static IR drop limit is 3% per rail, with 1.5 mW in each weight macro and
+0.8 mW in each other macro, 53.6 mW of macro power in all.
+
+Clock distribution
+------------------
+
+The clk_pll tree is staged and of equal length, after Yamada et al., "Layout
+design method for clock logic in VLSI design", sections 4.1 to 4.3: a receiver
+with the scan mux at the west pin, a driver at the core's centre, drivers at
+the centres of the four quadrants, and leaf clusters in each quadrant. Every
+stage uses one cell type and one fan-out. The trunk is placed by script and
+routed first, on M6 and M7 with a double-width rule. The leaf clock gates of
+the Clocking section sit at the leaf clusters, so all three clocks share every
+buffer up to the leaf, and the tree builder adds only the local trees below
+the leaves, each to the same depth. Macro clock pins hang on the local trees.
+
+Every clock-tree cell is SLVT. The insertion budget at SS is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+   * - receiver and scan mux
+     - 60
+   * - centre and quadrant drivers with the trunk wire
+     - 100
+   * - leaf cell (buffer or clock gate)
+     - 40
+   * - two local levels
+     - 120
+   * - left for skew and derate
+     - 60
+   * - limit for clk_pll and aclk
+     - 380
+
+The divided clocks add nothing above the leaf, so they meet their 450 ps limit
+with 70 ps more room. Skew is limited to 60 ps within each domain and between
+clk_pll, clk_half and clk_s at flops that exchange data. The aclk tree is local
+to the AXI region.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - clk_pll period
+     - 678.168 ps (1474.56 MHz)
+   * - setup uncertainty (3%)
+     - 20.35 ps clk_pll, 40.69 ps clk_half and aclk, 81.38 ps clk_s, 300 ps scan_clk
+   * - hold uncertainty
+     - 8 ps
+   * - derate
+     - 5% early and late, 10% on the macros
+   * - first placement
+     - slow-corner WNS within 5% of each period (-34 ps on clk_pll)
+   * - throughput
+     - one cancellation sample per 12 clk_pll cycles, one update per 8 frames
+   * - update latency
+     - bank swap 40 clk_half cycles after the observation, limit 48
+
+The port budgets are counted from the mean clock arrival at the port
+registers, with minimum delays of 0 ps. Inputs are driven by
+BUFx4_ASAP7_75t_R, and outputs drive 4 fF. A transmit input has 1,220 ps of
+the 2,712 ps clk_s period outside, so 1,492 ps less uncertainty and setup
+remain for its pin-to-register path.
