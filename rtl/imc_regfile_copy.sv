@@ -1,0 +1,27 @@
+// Lane inference copy memory
+
+module imc_regfile_copy (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata
+);
+
+  // Tie the write mask high, since every write is a whole word
+  fakeregfile_32x46 u_macro (
+    .wclk      (wclk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({46{1'b1}}),
+    .rclk      (rclk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
