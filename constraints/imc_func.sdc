@@ -1,0 +1,108 @@
+# Functional mode
+
+# Core and register clocks
+create_clock -name clk_pll -period 678.168 [get_ports clk_pll]
+create_clock -name aclk -period 1356.336 [get_ports aclk]
+
+# Divided clocks at the leaf gates
+# Each divided clock is one clk_pll pulse in two or four, passed by a leaf ICG, so it is
+# defined on the gate outputs by the edges of clk_pll and stays synchronous to it.
+set leaf_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set half_pins {}
+set slow_pins {}
+foreach gate $leaf_gates {
+    set name [get_full_name $gate]
+    if {[string match *u_gate_s_* $name]} {
+        lappend slow_pins [get_pins -of_objects $gate -filter "direction == output"]
+    } elseif {[string match *u_gate_half_* $name] || [string match *u_gate_train* $name]} {
+        lappend half_pins [get_pins -of_objects $gate -filter "direction == output"]
+    }
+}
+# clk_half: rising edges 1 and 5 of clk_pll, high for half a clk_pll period
+create_generated_clock -name clk_half -source [get_ports clk_pll] -edges {1 2 5} $half_pins
+# clk_s: rising edges 1 and 9 of clk_pll
+create_generated_clock -name clk_s -source [get_ports clk_pll] -edges {1 2 9} $slow_pins
+
+# Mode pins
+# Hold the root muxes on the functional clocks and the gates' test enables low.
+set_case_analysis 0 [get_ports scan_mode]
+# Scan shift is off in this mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port electrical
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+
+set transmit [get_ports {tx_valid tx_band[*] tx_i[*] tx_q[*]}]
+set_input_delay {*}[at_mean_arrival clk_s] -max 1220 $transmit
+set_input_delay {*}[at_mean_arrival clk_s] -min 0 $transmit
+
+set observation [get_ports {rx_valid rx_i[*] rx_q[*]}]
+set_input_delay {*}[at_mean_arrival clk_s] -max 1085 $observation
+set_input_delay {*}[at_mean_arrival clk_s] -min 0 $observation
+
+set cancellation [get_ports {cancel_valid cancel_i[*] cancel_q[*]}]
+set_output_delay {*}[at_mean_arrival clk_s] -max 1355 $cancellation
+set_output_delay {*}[at_mean_arrival clk_s] -min 0 $cancellation
+
+set_input_delay {*}[at_mean_arrival clk_pll] -max 237 [get_ports align_strobe]
+set_input_delay {*}[at_mean_arrival clk_pll] -min 0 [get_ports align_strobe]
+
+set register_in [get_ports -filter "direction == input" s_axi_*]
+set register_out [get_ports -filter "direction == output" s_axi_*]
+set_input_delay {*}[at_mean_arrival aclk] -max 746 $register_in
+set_input_delay {*}[at_mean_arrival aclk] -min 0 $register_in
+set_output_delay {*}[at_mean_arrival aclk] -max 746 $register_out
+set_output_delay {*}[at_mean_arrival aclk] -min 0 $register_out
+
+# Scan ports
+# The chains carry no functional data. Their ports get half a clk_pll period each
+# way, so that they stay constrained without binding the layout.
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}[at_mean_arrival clk_pll] -max 339.084 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk_pll] -min 0 $scan_inputs
+set_output_delay {*}[at_mean_arrival clk_pll] -max 339.084 $scan_outputs
+set_output_delay {*}[at_mean_arrival clk_pll] -min 0 $scan_outputs
+
+# Uncertainty
+set_clock_uncertainty -setup 20.345 [get_clocks clk_pll]
+set_clock_uncertainty -setup 40.69 [get_clocks clk_half]
+set_clock_uncertainty -setup 81.38 [get_clocks clk_s]
+set_clock_uncertainty -setup 40.69 [get_clocks aclk]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they take twice the cells' derate.
+set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# Register crossing
+# aclk has no phase relation to clk_pll. Every crossing is a request or acknowledge
+# through a two-flop synchronizer, or data that the handshake holds still, so the
+# path is bounded to one clk_pll period instead of being timed between the clocks.
+set core_clocks [get_clocks {clk_pll clk_half clk_s}]
+set_max_delay -ignore_clock_latency 678.168 -from [get_clocks aclk] -to $core_clocks
+# Same crossing, towards the register clock.
+set_max_delay -ignore_clock_latency 678.168 -from $core_clocks -to [get_clocks aclk]
+# The synchronizers make hold between the two sides meaningless.
+set_false_path -hold -from [get_clocks aclk] -to $core_clocks
+# Same, towards the register clock.
+set_false_path -hold -from $core_clocks -to [get_clocks aclk]
+
+# Resets
+# rst_n and aresetn are asynchronous and enter only through two-flop synchronizers,
+# so their paths are bounded to one clk_pll period and have no hold check.
+set resets [get_ports {rst_n aresetn}]
+set_max_delay -ignore_clock_latency 678.168 -from $resets
+# Same reason, for hold.
+set_false_path -hold -from $resets
