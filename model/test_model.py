@@ -1,0 +1,163 @@
+#!/usr/bin/env python3
+# Reference model self-test
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from imc_model import (  # noqa: E402
+    CONTROL, LOOP_DELAY, OUT_BIAS, ImcModel, Schedule, ScheduleError, beat_taps, forward, lane_forward,
+    pack_word, tanh_pwl, train)
+
+
+def hand_lanes():
+    """Lane 0 and lane 1 carry a few weights, every other weight is zero."""
+    lanes = [[0] * 39 for _ in range(16)]
+    lanes[0][0] = 16383
+    lanes[0][2] = -300
+    lanes[0][36] = 5000
+    lanes[0][37] = 1000
+    lanes[0][38] = -2000
+    lanes[1][36] = -16384
+    lanes[1][37] = 300
+    lanes[1][38] = 50
+    return lanes
+
+
+# Frame 3 of the schedule below, worked by hand:
+#   band 0 beat (-32768, 1000) gives taps x0 = -512, x1 = 15, x2 = 33768 >> 7 = 263
+#   lane 0: (-512 * 16383) >>> 6 = -131064, (263 * -300) >>> 6 = -1233, 5000 * 128 = 640000
+#           S = 507703, t = 30, a = 30, d = 128
+#   lane 1: S = -16384 * 128 = -2097152, t = -128, a = -(64 + 32) = -96, d = 64
+#   P_I = 30 * 1000 - 96 * 300 = 1200, 1200 >>> 6 = 18, plus bias -20 gives -2
+#   P_Q = 30 * -2000 - 96 * 50 = -64800, -64800 >>> 6 = -1013, plus bias 7 gives -1006
+HAND_FRAME = (3, -2, -1006)
+
+# Update of the same frame with r = (1000, -3000) and STEP 2, worked by hand:
+#   e_I = (-2 - 1000) >>> 6 = -16, e_Q = (-1006 + 3000) >>> 6 = 31
+#   lane 0: q = (-16000 - 62000) >>> 14 = -5, delta = -5
+#           w0 = 16383 - 640 = 15743, w1 = 0 + 19 = 19, w2 = -300 + 329 = 29,
+#           b = 5000 + 80 = 5080, u = 1000 + 120 = 1120, v = -2000 - 232 = -2232
+#   lane 1: q = -3250 >>> 14 = -1, delta = (-1 * 64) >>> 7 = -1
+#           w0 = -128, w1 = 4, w2 = 66, b = -16384 + 16 = -16368, u = 300 - 384 = -84, v = 50 + 744 = 794
+HAND_LANE_0 = {0: 15743, 1: 19, 2: 29, 36: 5080, 37: 1120, 38: -2232}
+HAND_LANE_1 = {0: -128, 1: 4, 2: 66, 36: -16368, 37: -84, 38: 794}
+
+
+def hand_schedule():
+    schedule = Schedule()
+    schedule.op("load", weights=hand_lanes(), blocking=True)
+    schedule.op("commit", blocking=True)
+    schedule.op("write", addr=OUT_BIAS, data=(7 << 16) | (-20 & 0xFFFF), blocking=True)
+    zero = (0, 0)
+    for frame in range(4):
+        band0 = (-32768, 1000) if frame == 3 else zero
+        schedule.beat(tx=(0, *band0))
+        schedule.beat(tx=(1, *zero))
+        schedule.beat(tx=(2, *zero))
+    schedule.idle(16)
+    return schedule
+
+
+def mismatches(outputs, expected):
+    """Frames whose sample differs from the expected (frame, I, Q) triples."""
+    seen = {entry.frame: (entry.i, entry.q) for entry in outputs}
+    return [frame for frame, i, q in expected if seen.get(frame) != (i, q)]
+
+
+class HandFrame(unittest.TestCase):
+
+    def test_taps(self):
+        self.assertEqual(beat_taps(-32768, 1000), (-512, 15, 263))
+        self.assertEqual(beat_taps(-32768, -32768), (-512, -512, 511))
+        self.assertEqual(beat_taps(1000, -2000), (15, -32, 23))
+
+    def test_tanh(self):
+        self.assertEqual(tanh_pwl(63), (63, 128))
+        self.assertEqual(tanh_pwl(64), (64, 64))
+        self.assertEqual(tanh_pwl(191), (127, 64))
+        self.assertEqual(tanh_pwl(192), (127, 8))
+        self.assertEqual(tanh_pwl(-100), (-82, 64))
+        self.assertEqual(tanh_pwl(-512), (-127, 8))
+
+    def test_sum_limit(self):
+        x = [-512, -512, 511] * 12
+        weights = [-16384, -16384, 16383] * 12 + [16383, 0, 0]
+        total, t, a, d = lane_forward(x, weights)
+        self.assertEqual(total, 6812448)
+        self.assertLess(total, 1 << 23)
+        self.assertEqual((t, a, d), (415, 127, 8))
+
+    def test_frame_matches_hand(self):
+        model = ImcModel()
+        model.run(hand_schedule())
+        self.assertEqual([entry.frame for entry in model.outputs], [3])
+        self.assertEqual(mismatches(model.outputs, [HAND_FRAME]), [])
+
+    def test_corrupted_frame_fails(self):
+        model = ImcModel()
+        model.run(hand_schedule())
+        frame, i, q = HAND_FRAME
+        self.assertEqual(mismatches(model.outputs, [(frame, i + 1, q)]), [frame])
+        self.assertEqual(mismatches(model.outputs, [(frame, i, q ^ 0x4000)]), [frame])
+
+    def test_update_matches_hand(self):
+        model = ImcModel()
+        model.run(hand_schedule())
+        x, a, d, c = model.frames[3]
+        new = train(hand_lanes(), x, a, d, c, (1000, -3000), 2)
+        for lane, hand in ((0, HAND_LANE_0), (1, HAND_LANE_1)):
+            for index, value in hand.items():
+                self.assertEqual(new[lane][index], value, f"lane {lane} weight {index}")
+        self.assertEqual(new[2], [0] * 39)
+
+    def test_parity(self):
+        self.assertEqual(pack_word([1, 0, 0]) >> 45, 1)
+        self.assertEqual(pack_word([3, 0, 0]) >> 45, 0)
+        self.assertEqual(pack_word([3, 0, 0], bad_parity=True) >> 45, 1)
+
+
+class UpdateTiming(unittest.TestCase):
+
+    def test_first_frame_with_new_weights(self):
+        """An observation in any slot after frame t closes gives new weights from frame t + 7."""
+        for position in range(3):
+            schedule = Schedule()
+            lanes = hand_lanes()
+            schedule.op("load", weights=lanes, blocking=True)
+            schedule.op("commit", blocking=True)
+            schedule.op("write", addr=CONTROL, data=0x021, blocking=True)
+            schedule.op("write", addr=LOOP_DELAY, data=8, blocking=True)
+            beats = []
+            for frame in range(30):
+                for band in range(3):
+                    sample = ((frame * 977 + band * 131) % 4000 - 2000, (frame * 613 + band * 71) % 4000 - 2000)
+                    schedule.beat(tx=(band, *sample))
+                    beats.append(sample)
+            schedule.slots[3 * 16 + 2 + position] = (schedule.slots[3 * 16 + 2 + position][0], (3000, -3000))
+            schedule.idle(20)
+            model = ImcModel()
+            model.run(schedule)
+            self.assertEqual(model.update_slots, [3 * 16 + 2 + position])
+            new = model.snapshots[-1]
+            x, a, d, c = model.frames[8]
+            trained = train(lanes, x, a, d, c, (3000, -3000), 2)
+            for entry in model.outputs:
+                x = model.frames[entry.frame][0]
+                weights = trained if entry.frame >= 23 else lanes
+                _, _, expected = forward(x, weights, 0, 0)
+                self.assertEqual((entry.i, entry.q), expected, f"frame {entry.frame}, position {position}")
+            self.assertEqual(len(new), 208)
+
+    def test_observation_at_reset_rejected(self):
+        schedule = hand_schedule()
+        schedule.slots[13] = (schedule.slots[13][0], (0, 0))
+        schedule.ops.append(schedule.ops[0].__class__("rst", 13, phase=1, length=16))
+        with self.assertRaises(ScheduleError):
+            ImcModel().run(schedule)
+
+
+if __name__ == "__main__":
+    unittest.main(verbosity=2)
