@@ -188,7 +188,175 @@ module imc #(
     .reg_error     (reg_error)
   );
 
-  // Lanes, output stage and training engine: see the lane and training units
+  // Lanes, output stage and training engine
+  localparam int LANES = H / COLS;
+
+  logic [COLS-1:0][29:0] col_taps;
+  logic [H-1:0]          act_valid;
+  logic [H-1:0][7:0]     act;
+  logic [H-1:0][7:0]     deriv;
+  logic [H-1:0]          term_valid;
+  logic [H-1:0][21:0]    term;
+  logic [H-1:0][15:0]    pending_pair;
+  logic [H-1:0][45:0]    read_word;
+  logic [H-1:0]          parity_bad;
+
+  logic                  pred_valid;
+  logic [7:0]            pred_frame;
+  logic [31:0]           out_bias;
+
+  // Training commands broadcast to every lane slice
+  logic                  cmd_master_read;
+  logic                  cmd_master_write;
+  logic [3:0]            cmd_master_addr;
+  logic                  cmd_access;
+  logic [4:0]            cmd_lane;
+  logic                  cmd_copy_write;
+  logic [4:0]            cmd_copy_addr;
+  logic [1:0]            cmd_lanereg_write;
+  logic                  cmd_restore;
+  logic                  cmd_load_word12;
+  logic                  cmd_load_delta;
+  logic [1:0]            cmd_phase;
+  logic                  cmd_use_word12;
+  logic [9:0]            error_i;
+  logic [9:0]            error_q;
+  logic [29:0]           tap_word;
+  logic [3:0]            step;
+  logic [31:0]           access_wdata;
+  logic                  access_half;
+  logic                  access_inject;
+
+  for (genvar k = 0; k < COLS; k++) begin : g_column
+    imc_tap_delay u_tap_delay (
+      .clk_core (clk_core),
+      .col_data (col_data[k]),
+      .taps_2   (col_taps[k])
+    );
+  end
+
+  for (genvar i = 0; i < H; i++) begin : g_lane
+    imc_lane #(.LANE(i)) u_lane (
+      .clk_core          (clk_core),
+      .clk_train         (clk_train_lane[i]),
+      .rst_core          (rst_core),
+      .col_valid         (col_valid[i / LANES]),
+      .col_word          (col_word[i / LANES]),
+      .col_bank          (col_bank[i / LANES]),
+      .col_taps          (col_taps[i / LANES]),
+      .act_valid         (act_valid[i]),
+      .act               (act[i]),
+      .deriv             (deriv[i]),
+      .term_valid        (term_valid[i]),
+      .term              (term[i]),
+      .cmd_master_read   (cmd_master_read),
+      .cmd_master_write  (cmd_master_write),
+      .cmd_master_addr   (cmd_master_addr),
+      .cmd_access        (cmd_access),
+      .cmd_lane          (cmd_lane),
+      .cmd_copy_write    (cmd_copy_write),
+      .cmd_copy_addr     (cmd_copy_addr),
+      .cmd_lanereg_write (cmd_lanereg_write),
+      .cmd_restore       (cmd_restore),
+      .cmd_load_word12   (cmd_load_word12),
+      .cmd_load_delta    (cmd_load_delta),
+      .cmd_phase         (cmd_phase),
+      .cmd_use_word12    (cmd_use_word12),
+      .error_i           (error_i),
+      .error_q           (error_q),
+      .tap_word          (tap_word),
+      .step              (step),
+      .access_wdata      (access_wdata),
+      .access_half       (access_half),
+      .access_inject     (access_inject),
+      .pending_act       (pending_pair[i][7:0]),
+      .pending_deriv     (pending_pair[i][15:8]),
+      .read_word         (read_word[i]),
+      .parity_bad        (parity_bad[i])
+    );
+  end
+
+  imc_output #(.H(H), .COLS(COLS)) u_output (
+    .clk_core     (clk_core),
+    .clk_s        (clk_s_east),
+    .rst_core     (rst_core),
+    .s_edge_next  (s_edge_next),
+    .term_valid   (term_valid),
+    .term         (term),
+    .col_valid    (col_valid),
+    .col_word     (col_word),
+    .col_emit     (col_emit),
+    .col_train    (col_train),
+    .col_frame    (col_frame),
+    .out_bias     (out_bias),
+    .cancel_valid (cancel_valid),
+    .cancel_i     (cancel_i),
+    .cancel_q     (cancel_q),
+    .pred_valid   (pred_valid),
+    .pred_frame   (pred_frame)
+  );
+
+  imc_training #(.H(H), .COLS(COLS)) u_training (
+    .clk_core          (clk_core),
+    .clk_half          (clk_half_east),
+    .clk_train         (clk_train_east),
+    .clk_s             (clk_s_east),
+    .rst_core          (rst_core),
+    .rx_valid          (rx_valid),
+    .rx_i              (rx_i),
+    .rx_q              (rx_q),
+    .frame_closed      (frame_closed),
+    .frame_number      (frame_number),
+    .fetch_req         (fetch_req),
+    .fetch_frame       (fetch_frame),
+    .fetch_done        (fetch_done),
+    .fetch_taps        (fetch_taps),
+    .pred_valid        (pred_valid),
+    .pred_frame        (pred_frame),
+    .pred_i            (cancel_i),
+    .pred_q            (cancel_q),
+    .col_valid         (col_valid),
+    .col_word          (col_word),
+    .col_train         (col_train),
+    .col_frame         (col_frame),
+    .act_valid         (act_valid),
+    .act               (act),
+    .deriv             (deriv),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_done          (reg_done),
+    .reg_rdata         (reg_rdata),
+    .reg_error         (reg_error),
+    .core_ready        (core_ready),
+    .train_open        (train_open),
+    .active_bank       (active_bank),
+    .out_bias          (out_bias),
+    .cmd_master_read   (cmd_master_read),
+    .cmd_master_write  (cmd_master_write),
+    .cmd_master_addr   (cmd_master_addr),
+    .cmd_access        (cmd_access),
+    .cmd_lane          (cmd_lane),
+    .cmd_copy_write    (cmd_copy_write),
+    .cmd_copy_addr     (cmd_copy_addr),
+    .cmd_lanereg_write (cmd_lanereg_write),
+    .cmd_restore       (cmd_restore),
+    .cmd_load_word12   (cmd_load_word12),
+    .cmd_load_delta    (cmd_load_delta),
+    .cmd_phase         (cmd_phase),
+    .cmd_use_word12    (cmd_use_word12),
+    .error_i           (error_i),
+    .error_q           (error_q),
+    .tap_word          (tap_word),
+    .step              (step),
+    .access_wdata      (access_wdata),
+    .access_half       (access_half),
+    .access_inject     (access_inject),
+    .pending_pair      (pending_pair),
+    .parity_bad        (parity_bad),
+    .read_word         (read_word)
+  );
 
   // Scan outputs are driven by the chains stitched after placement
   assign scan_out = '0;
