@@ -1,0 +1,20 @@
+# Tool commands
+#
+# The rest of the build names only these variables, so that a tool can be
+# swapped here alone.
+
+# Synthesis: gatesyn, run on its own Tcl script
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Floorplan, placement, clock tree and routing: laypnr, on OpenROAD Tcl
+ROUTER = laypnr -exit
+
+# Simulation: Poppy
+SIMULATE = poppy sim
+
+# Equivalence: eqcheck, on a job file
+EQUIVALENCE = eqcheck --config
+
+# Pictures and DEF reading: OpenROAD itself
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
+CHECKER = openroad -no_splash -exit
