@@ -18,3 +18,6 @@ EQUIVALENCE = eqcheck --config
 # Pictures and DEF reading: OpenROAD itself
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
 CHECKER = openroad -no_splash -exit
+
+# Router hook that keeps the clock trunk on M6 and M7
+TRUNK_HOOK = tools/hooks/trunk_layers.tcl
