@@ -1,0 +1,103 @@
+# Clock tree stage
+
+source [file join [file dirname [info script]] setup.tcl]
+load_stage 3_place
+
+# Place the trunk of clk_pll: receiver, centre driver and quadrant drivers
+source $flow_dir/clock_trunk.tcl
+if {[info exists ::env(TRUNK_HOOK)] && $::env(TRUNK_HOOK) ne ""} {
+    source $::env(TRUNK_HOOK)
+}
+
+# Collect the nets behind the leaf gates, which get trees of their own
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gated_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+
+# Take the macros' clock pins off their nets, so that the tree builder puts them
+# on the register trees and not on a macro tree of their own
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend macro_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $macro_clocks] macro clock pins set aside"
+
+# Build the local trees below the trunk, the gates and the aclk root, in SLVT.
+# The builder starts from the roots, so that it balances the gated branches
+# against the free ones; a list of leaf nets would leave them unbalanced and
+# cost more than twice the hold buffers.
+set tree_nets [concat $leaf_nets $gated_nets [list $register_root]]
+set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_size 24 -apply_ndr none
+
+# Trace a leaf net up through the tree's buffers to the net that it was built on
+proc tree_root {net} {
+    global tree_nets
+    while {[lsearch -exact $tree_nets $net] < 0} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return $net
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# Hang each macro clock pin on the leaf net of the nearest register of its tree
+set leaves [dict create]
+foreach flop [$block getInsts] {
+    if {![string match SDF* [[$flop getMaster] getName]]} continue
+    set leaf [[$flop findITerm CLK] getNet]
+    dict lappend leaves [[tree_root $leaf] getName] [list {*}[$flop getLocation] $leaf]
+}
+foreach pair $macro_clocks {
+    lassign $pair iterm net
+    lassign [[$iterm getInst] getLocation] x y
+    set best $net
+    set distance -1
+    if {[dict exists $leaves [$net getName]]} {
+        foreach register [dict get $leaves [$net getName]] {
+            lassign $register fx fy leaf
+            set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < 0 || $gap < $distance} {
+                set best $leaf
+                set distance $gap
+            }
+        }
+    }
+    $iterm connect $best
+}
+
+# Time with the built tree: port delays from the mean arrival, scan_clk through the gates
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners, with margin for the macros' hold
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_stage
+report_clock_skew
+report_clock_latency
+
+save_stage 4_cts
