@@ -1,0 +1,48 @@
+include = "signoff/imc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/imc/1_synth.v"
+def = "build/imc/6_final.def"
+gds = "build/imc/6_final.gds"
+
+# Sign-off modes
+[[mode]]
+name = "func"
+sdc = ["constraints/imc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/imc_shift.sdc"]
+
+# Macros with simulation models of the project's own
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["tb/models/fakeram_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# Scan chains stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first placement; the RTL drives scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "aresetn"]
+modes = ["func"]
+reason = "outside resets, each through a two-flop synchronizer into its domain"
