@@ -16,16 +16,27 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Fill the rows before the detailed route, so that the router sees the fillers
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-                  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each flavor has its own implant layer, so each needs its own fillers.
+set fillers {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavor
+    }
+}
+filler_placement $fillers
 check_placement
 
 # Route in detail and report the violations that remain
 detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64
 check_antennas -report_file $build_dir/5_antenna.rpt
 
-# Report
-estimate_parasitics -global_routing
+# Report on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_route.spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
 report_design_area
 report_stage
 

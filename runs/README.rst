@@ -1,0 +1,59 @@
+Runs
+====
+
+Each row is a run of the flow that decided something, with a record of its
+own beside this file. Slack is in ps at the slow corner for setup and the
+worse of both corners for hold, with the flow's constraints. Area is the
+placed cell and macro area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - core_size (213.84 x 141.75 um)
+     - placement
+     - +7.2
+     - 0
+     - -9.7
+     - not run
+     - not run
+     - 19,591
+   * - core_size (225.72 x 150.66 um)
+     - placement
+     - +9.3
+     - 0
+     - -9.7
+     - not run
+     - not run
+     - 19,532
+   * - clock_trunk (leaf nets listed)
+     - clock tree
+     - 0.0
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 20,670
+   * - clock_trunk (built from the roots)
+     - clock tree
+     - +11.7
+     - 0
+     - +5.2
+     - not run
+     - not run
+     - 20,062
+   * - first_route
+     - detailed route
+     - +14.5
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 20,303
