@@ -57,3 +57,11 @@ placed cell and macro area.
      - 0
      - 0
      - 20,303
+   * - first_route (committed RTL)
+     - detailed route
+     - +6.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 20,383
