@@ -33,7 +33,7 @@ module imc_axi (
   input  logic        reg_error
 );
 
-  // Crossing lines
+  // Synchronize the handshake
   logic        request;
   logic        request_sync;
   logic        acknowledge;
@@ -63,7 +63,7 @@ module imc_axi (
     .q   (request_sync)
   );
 
-  // Offer
+  // Offer a transfer, writes first
   // The ready outputs come from registers, because the port budgets leave no room
   // for a path from a valid input to a ready output within one aclk cycle.
   logic idle;
@@ -92,7 +92,7 @@ module imc_axi (
   assign write_taken = s_axi_awready & write_waiting;
   assign read_taken = s_axi_arready & s_axi_arvalid;
 
-  // Request
+  // Raise the request
   always_ff @(posedge clk_axi) begin
     if (rst_axi) begin
       request <= 1'b0;
@@ -114,7 +114,7 @@ module imc_axi (
     end
   end
 
-  // Response
+  // Return the response
   logic answered;
 
   assign answered = request & acknowledge_sync;
@@ -145,7 +145,7 @@ module imc_axi (
     end
   end
 
-  // Core side
+  // Serve the request on clk_half
   // A request is forwarded only once the line has been seen low since the core's
   // reset. One that is still high from before, or that arrives during the reset,
   // is answered with SLVERR, so the register side never waits for it.

@@ -26,7 +26,7 @@ module imc_clocking #(
   output logic         half_edge_next
 );
 
-  // Root muxes
+  // Select the root clocks
   imc_clock_mux u_mux_pll (
     .clk_func  (clk_pll),
     .clk_scan  (scan_clk),
@@ -41,7 +41,7 @@ module imc_clocking #(
     .clk_out   (clk_axi)
   );
 
-  // Reset synchronizers
+  // Synchronize and distribute the resets
   logic rst_n_sync;
   logic aresetn_sync;
   logic reset_stage;
@@ -65,7 +65,7 @@ module imc_clocking #(
 
   assign rst_axi = ~aresetn_sync;
 
-  // Phase counter
+  // Count the clk_pll phase
   // The counter, the strobe register and the enables have no reset, because only
   // the strobe may set the phase that the neighbors share.
   logic       strobe_q;
@@ -95,7 +95,7 @@ module imc_clocking #(
     s_edge_history <= {s_edge_history[0], s_edge_next};
   end
 
-  // Leaf gates of clk_s
+  // Gate clk_s
   logic s_west_enable;
   logic s_east_enable;
 
@@ -118,7 +118,7 @@ module imc_clocking #(
     .gated_clk (clk_s_east)
   );
 
-  // Leaf gate of the free clk_half
+  // Gate the free clk_half
   logic half_east_enable;
 
   always_ff @(posedge clk_core) begin
@@ -132,7 +132,7 @@ module imc_clocking #(
     .gated_clk (clk_half_east)
   );
 
-  // Leaf gates of the training clk_half
+  // Gate the training clk_half
   logic train_east_enable;
 
   always_ff @(posedge clk_core) begin

@@ -26,9 +26,7 @@ module imc_frontend (
   localparam int BANDS = 3;
   localparam int DEPTH = 4;
 
-  // Acceptance
-  // Beats are ignored after reset until the first band-0 beat, so that every
-  // frame holds one beat of each band.
+  // Accept beats from the first band-0 beat after reset
   logic started;
   logic accept;
   logic close;
@@ -44,7 +42,7 @@ module imc_frontend (
     end
   end
 
-  // Transmit input register
+  // Capture the transmit beat
   logic        beat_valid;
   logic [1:0]  beat_band;
   logic [15:0] beat_i;
@@ -57,7 +55,7 @@ module imc_frontend (
     beat_q <= tx_q;
   end
 
-  // Frame count and flags
+  // Count frames and flag them
   logic [7:0] next_frame;
   logic       wrapped;
 
@@ -83,7 +81,7 @@ module imc_frontend (
     end
   end
 
-  // Tap of the registered beat
+  // Form the beat's taps
   logic [15:0] magnitude_i;
   logic [15:0] magnitude_q;
   logic [16:0] magnitude_sum;
@@ -99,14 +97,14 @@ module imc_frontend (
   assign envelope = magnitude_sum[16] ? 10'd511 : {1'b0, magnitude_sum[15:7]};
   assign beat_tap = {envelope, beat_q[15:6], beat_i[15:6]};
 
-  // History write address
+  // Address the history write
   // A band-2 beat sits in the input register together with frame_closed, after the
   // frame count has moved on, so it takes the number of the frame it closed.
   logic [7:0] write_address;
 
   assign write_address = frame_closed ? frame_number : next_frame;
 
-  // Fetch control
+  // Sequence a fetch
   logic       fetch_busy;
   logic [7:0] fetch_base;
   logic       fetch_complete;
@@ -132,7 +130,7 @@ module imc_frontend (
     end
   end
 
-  // Bands
+  // Keep each band's taps and history
   logic [BANDS-1:0][DEPTH-1:0][29:0] band_taps;
   logic [BANDS-1:0][DEPTH-1:0][29:0] fetched_taps;
 
@@ -201,7 +199,7 @@ module imc_frontend (
     assign fetched_taps[b] = fetched;
   end
 
-  // Frame tap register
+  // Load the frame tap register
   // The band-2 beat of the closing frame is still in the input register, so its
   // tap joins the band's three older ones here.
   always_ff @(posedge clk_s) begin

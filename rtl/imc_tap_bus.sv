@@ -25,7 +25,7 @@ module imc_tap_bus #(
 
   localparam int WORDS = 12;
 
-  // Close detection
+  // Detect a frame close
   // frame_closed rises at the clk_s edge C, so a clk_pll flop sees it first at C+1,
   // in the one cycle that follows a clk_s edge.
   logic s_edge_last;
@@ -37,7 +37,7 @@ module imc_tap_bus #(
 
   assign close_seen = frame_closed & s_edge_last;
 
-  // Launch delay
+  // Delay the launch
   // Count from C+1 so that word 0 leaves at C+8, four clk_pll cycles after the
   // frame tap register is loaded.
   logic       waiting;
@@ -64,7 +64,7 @@ module imc_tap_bus #(
     end
   end
 
-  // Source
+  // Issue the words
   // Word 0 comes straight from frame_taps. Words 1 to 11 are copied at the same
   // edge, because the next frame can reload frame_taps before word 11 leaves.
   logic              sending;
@@ -119,7 +119,7 @@ module imc_tap_bus #(
     end
   end
 
-  // Column stages
+  // Pass the words along the columns
   for (genvar k = 1; k < COLS; k++) begin : g_column
     always_ff @(posedge clk_core) begin
       if (rst_core) begin
