@@ -96,3 +96,16 @@ picture: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Router violations and negative slack that signoff/pending does not list
+.PHONY: check-route check-route-case ci signoff
+check-route: route
+	python3 scripts/check_route.py $(LOGS)/5_route.log $(BUILD)/5_route_drc.rpt signoff/pending
+
+# The same check on a route log with violations, which it must refuse
+check-route-case:
+	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt /dev/null
+
+# Continuous integration, the README's test command
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

@@ -87,8 +87,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/imc_func.sdc",
-      "constraints/imc_shift.sdc"
+      "constraints/imc_func.sdc"
     ]
   },
   "goal": {

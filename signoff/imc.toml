@@ -16,6 +16,24 @@ sdc = ["constraints/imc_func.sdc"]
 name = "shift"
 sdc = ["constraints/imc_shift.sdc"]
 
+# Port drive and load, and the budgets the locked limits leave open
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.339084]
+output_ns = [0.0, 0.339084]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
 # Macros with simulation models of the project's own
 [[macro]]
 name = "fakeram7_256x32"

@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+"""Route result check"""
+
+import re
+import sys
+from pathlib import Path
+
+
+def pending_keys(path):
+    if not path.exists():
+        return set()
+    keys = set()
+    for line in path.read_text().splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.add(line.split()[0])
+    return keys
+
+
+def main():
+    log, drc, pending = (Path(arg) for arg in sys.argv[1:4])
+    print(f"check_route: reading {log} and {drc}")
+    text = log.read_text()
+
+    # Take the router's last violation count
+    counts = re.findall(r"Number of violations = (\d+)", text)
+    if not counts:
+        sys.exit("check_route: no violation count in the route log")
+    violations = int(counts[-1])
+    if not drc.exists():
+        sys.exit(f"check_route: {drc} is missing")
+    markers = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type"))
+
+    # Take the extracted slacks
+    setup = re.findall(r"^slack: worst setup (-?[\d.]+)", text, re.M)
+    hold = re.findall(r"^slack: worst hold (-?[\d.]+)", text, re.M)
+    if not setup or not hold:
+        sys.exit("check_route: no slack lines in the route log")
+    setup, hold = float(setup[-1]), float(hold[-1])
+    print(f"check_route: router violations {violations}, report markers {markers}, setup {setup} ps, hold {hold} ps")
+
+    listed = pending_keys(pending)
+    misses = []
+    if (violations or markers) and "imc:routing" not in listed:
+        misses.append(f"{max(violations, markers)} router violations")
+    if setup < 0 and not listed & {"imc:slack", "imc:slack:setup/*"}:
+        misses.append(f"setup slack {setup} ps")
+    if hold < 0 and not listed & {"imc:slack", "imc:slack:hold/*"}:
+        misses.append(f"hold slack {hold} ps")
+    if misses:
+        sys.exit("check_route: not listed in signoff/pending: " + ", ".join(misses))
+    print("check_route: pass")
+
+
+main()
