@@ -481,6 +481,8 @@ def case_axi():
         case.drain()
         case.commit()
         case.check(lanes=1 << 15)
+        case.weight_write(15, word, half, 0)
+        case.commit()
 
     # Parity error injected on one word
     case.drain()

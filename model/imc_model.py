@@ -425,6 +425,8 @@ class ImcModel:
             start = slot
             if op.addr >= WEIGHT_BASE and self.passes_running(slot):
                 start = self.pass_end
+            elif op.meet:
+                start = slot + PASS_LENGTH + 4
             op.deadline = start + (op.margin or AXI_MARGIN)
             self.last_deadline = max(self.last_deadline, op.deadline)
         if op.blocking or op.kind in ("commit", "load", "check"):
