@@ -222,7 +222,7 @@ class Case:
         with open(os.path.join(directory, "expect.hex"), "w") as out:
             out.write(header)
             for entry in model.outputs:
-                flags = int(entry.cut) | (int(entry.flexible) << 1)
+                flags = int(entry.cut)
                 value = (entry.slot << 72) | (entry.frame << 40) | (flags << 32) \
                     | ((entry.i & 0xFFFF) << 16) | (entry.q & 0xFFFF)
                 out.write(f"{value:026x}\n")

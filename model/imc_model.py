@@ -176,7 +176,6 @@ class Output:
     i: int
     q: int
     cut: bool = False
-    flexible: bool = False
 
 
 @dataclass
@@ -310,8 +309,7 @@ class ImcModel:
             raise ScheduleError(f"slot {slot}: frame {number} before any weights are loaded")
         a, d, c = forward(x, self.active, self.bias_i, self.bias_q)
         self.frames[number] = (x, a, d, c)
-        flexible = any(slot <= k + 2 and slot + OUTPUT_DELAY > k for k in self.strobe_slots)
-        self.outputs.append(Output(slot + OUTPUT_DELAY, number, c[0], c[1], flexible=flexible))
+        self.outputs.append(Output(slot + OUTPUT_DELAY, number, c[0], c[1]))
 
     def take_rx(self, slot, i, q):
         if self.frame_count == 0 or self.rx_taken:
@@ -478,9 +476,6 @@ class ImcModel:
             self.arst_slots.append(slot)
         elif op.kind == "strobe":
             self.strobe_slots.append(slot)
-            for output in self.outputs:
-                if output.slot > slot:
-                    output.flexible = True
         elif op.kind == "mark":
             pass
         else:

@@ -9,7 +9,6 @@ module imc_tb;
   localparam int SNAPSHOT_WORDS = LANES * WORDS;
   localparam real ACLK_NS = 1.356336;
   localparam real ACLK_PHASE_NS = 0.3171;
-  localparam real SCAN_CLK_NS = 10.0;
   localparam int AXI_TIMEOUT = 4000;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -92,8 +91,6 @@ module imc_tb;
     #(ACLK_PHASE_NS);
     forever #(ACLK_NS / 2.0) aclk = ~aclk;
   end
-
-  initial forever #(SCAN_CLK_NS / 2.0) scan_clk = ~scan_clk;
 
   longint pll_edge = 0;
   longint aclk_edge = 0;
@@ -239,7 +236,6 @@ module imc_tb;
     logic [63:0] slot;
     logic [31:0] frame;
     logic        cut;
-    logic        flexible;
     logic [15:0] i;
     logic [15:0] q;
   } expect_t;
@@ -287,7 +283,6 @@ module imc_tb;
       strobe_edge = pll_edge + 1;
       void'(strobe_queue.pop_front());
       align_strobe = 1'b1;
-      foreach (expected[k]) if (expected[k].slot <= tslot_next + 16) expected[k].flexible = 1'b1;
     end
     if (reset_fall == pll_edge + 1) begin
       rst_n = 1'b0;
@@ -322,7 +317,6 @@ module imc_tb;
   // Output check, once per clk_s cycle and at every falling edge inside it
   function automatic bit due_now(input expect_t entry, input longint tslot, input longint edge_now);
     if (entry.cut && edge_now >= reset_start + 12) return 1'b0;
-    if (entry.flexible) return tslot >= 0 && entry.slot <= tslot + 2 && entry.slot + 2 >= tslot;
     return entry.slot == tslot;
   endfunction
 
@@ -340,10 +334,7 @@ module imc_tb;
       if (entry.cut && edge_now >= reset_start + 12) begin
         samples_dropped++;
         void'(expected.pop_front());
-      end else if (tslot >= 0 && entry.flexible && entry.slot + 2 < tslot) begin
-        fail($sformatf("frame %0d: no cancel sample near slot %0d", entry.frame, entry.slot));
-        void'(expected.pop_front());
-      end else if (tslot >= 0 && !entry.flexible && entry.slot < tslot) begin
+      end else if (tslot >= 0 && entry.slot < tslot) begin
         if (!entry.cut) fail($sformatf("frame %0d: no cancel sample at slot %0d", entry.frame, entry.slot));
         else samples_dropped++;
         void'(expected.pop_front());
@@ -372,8 +363,7 @@ module imc_tb;
           max_interval = edge_now - last_valid_edge;
         last_valid_edge = edge_now;
       end
-    end else if (tslot >= 0 && expected.size() > 0 && !expected[0].cut && !expected[0].flexible
-                 && expected[0].slot == tslot) begin
+    end else if (tslot >= 0 && expected.size() > 0 && !expected[0].cut && expected[0].slot == tslot) begin
       entry = expected.pop_front();
       fail($sformatf("frame %0d: cancel_valid low at slot %0d", entry.frame, entry.slot));
     end
@@ -406,7 +396,6 @@ module imc_tb;
     entry.slot = slot;
     entry.frame = frame;
     entry.cut = 1'b0;
-    entry.flexible = 1'b0;
     entry.i = i;
     entry.q = q;
     expected.push_back(entry);
