@@ -80,7 +80,7 @@ been made is marked open.
    * - R13
      - About 2,700 switching macro inputs need two or three hold buffers each at FF, which the budget did not hold.
      - minor
-     - The copy and pending write masks are tied high, 5,000 buffers are budgeted, and a strip is kept free along each pin face.
+     - The copy and pending write masks are tied high, 4,000 buffers are budgeted, and a strip is kept free along each pin face.
      - open: hold buffer count after repair
    * - R14
      - In func, scan_out has no delay, and in shift the cancel and AXI outputs have none.

@@ -270,12 +270,13 @@ OKAY response.
      - master weights
 
 Weights are reached at address 0x800 + 128 lane + 8 word + 4 half, for lane 0
-to 15 and word 0 to 12. Words 0 to 11 hold the input weights of taps 3 word,
+to 11 and word 0 to 12. Words 0 to 11 hold the input weights of taps 3 word,
 3 word + 1 and 3 word + 2. Word 12 holds the lane's bias, its I output weight
 and its Q output weight, in that order. Half 0 carries the first weight of the
 word in bits [14:0] and the second in bits [30:16]. Half 1 carries the third
 in bits [14:0]. Weights are 15-bit two's complement. Other bits read 0 and are
-ignored on write. A word above 12 gets SLVERR and has no effect.
+ignored on write. A lane above 11 or a word above 12 gets SLVERR and has no
+effect.
 
 A weight read returns the master word. If its parity is wrong, the response is
 SLVERR, the data are returned all the same, and PARITY_ERRORS counts one. A

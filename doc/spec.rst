@@ -8,7 +8,8 @@ adapts the network from an observation of the receive band. The radio's
 digital front end carries eight of these blocks, one per receive path.
 
 The block is implemented flat in ASAP7, as one level named ``imc``, at a
-1474.56 MHz core clock, with H = 16 hidden lanes and 2H + 7 = 39 SRAM macros.
+1474.56 MHz core clock, with H = 12 hidden lanes and 2H + 7 = 31 SRAM macros
+(section Size gives the choice of H).
 What is seen at the ports and registers is given in the Gondalen-IMC interface
 document. This document gives the function, the structure that implements it,
 and the derivation of the main sizes and margins.
@@ -253,8 +254,8 @@ output stage, which adds OUT_BIAS, saturates and waits for the fixed output
 time.
 
 For training frames, each lane also writes a_l and d_l to the pending store.
-The pending store is four two-clock 64x64 macros, each holding four lanes'
-pairs (16 bits a lane), at address (g / 8) mod 32. The output stage pushes the
+The pending store is four two-clock 64x64 macros, each holding the pairs of
+H / 4 lanes (16 bits a lane), at address (g / 8) mod 32. The output stage pushes the
 training frame's cancellation sample, tagged with g mod 256, into a 32-entry
 register FIFO.
 
@@ -351,12 +352,12 @@ Memories
      - clk_s
    * - imc_sram_master
      - fakeram_32x46
-     - 16
+     - 12
      - 6.08 x 11.2
      - training clk_half of its lane
    * - imc_regfile_copy
      - fakeregfile_32x46
-     - 16
+     - 12
      - 6.08 x 16.8
      - write on training clk_half, read on clk_pll
    * - imc_regfile_pending
@@ -369,7 +370,7 @@ The macros come from the ASAP7 platform. Their Liberty has a typical corner
 only, so timing derates them by 10%, and every figure that rests on them is an
 estimate. The register-file macros get simulation models of the project's own,
 because the platform's have other ports. If H moves off 16, each lane keeps its
-own pair, so the count is 2H + 7.
+own pair, so the count is 2H + 7, which is 31 at H = 12.
 
 Floorplan
 ---------
@@ -387,7 +388,7 @@ The core is a rectangle of about 1.5:1, and data flows from west to east.
      - tx and strobe pins, clock root, imc_clocking, imc_frontend, history macros in the north-west and south-west corners, pins facing east
    * - lane columns 0 to 3
      - 36 each
-     - four lanes each, their eight weight macros stacked in a column, pins facing west to the lane logic
+     - three lanes each (lane i in column i / 3), their six weight macros stacked in a column, pins facing west to the lane logic
    * - east
      - 30
      - imc_output, imc_training, pending macros in the north-east and south-east corners with pins facing west, rx and cancel pins at mid-height
@@ -395,30 +396,41 @@ The core is a rectangle of about 1.5:1, and data flows from west to east.
      -
      - imc_axi next to the AXI pins
 
-A column's eight macros are 4 x (11.2 + 16.8) = 112 um tall, which fits the
-142 um core height with room for the tap-bus and output-chain registers. Each
+A column's six macros are 3 x (11.2 + 16.8) = 84 um tall, which leaves room
+in the core height for the tap-bus and output-chain registers. Each
 lane's logic is placed beside its own macro pair. The tap bus and the output
 chain cross the columns on horizontal layers with one register stage per
 column.
 
-The macros take 4,714 um2: 1,053 for history, 1,090 for masters, 1,634 for
-copies and 936 for the pending store. At about 85,000 placed instances the
-standard cells take some 12,000 um2, so a core of 213 x 142 um (30,250 um2)
-starts near 55% utilization. Scan, the clock tree, timing repair and the hold
-buffers at the macro pins add 8 to 24% of cell area on ASAP7, which ends near
-the routed target of 62%.
+The macros take 4,033 um2: 1,053 for history, 817 for masters, 1,226 for
+copies and 936 for the pending store. The first placement starts near 55%
+utilization, because scan, the clock tree, timing repair and the hold buffers
+at the macro pins add 8 to 24% of cell area on ASAP7, which ends near the
+routed target of 62%. The core size that meets this is recorded in runs/.
 
 The fakeram pins lie on one edge, on M4, and need about 50 ps of hold at every
 corner, which is two or three buffers for each switching input at FF. The
-switching inputs number 2,214 (848 on masters, 928 on copies with the write
-masks tied, 126 on history and 312 on the pending store), so about 5,000 hold
+switching inputs number 1,706 (636 on masters, 696 on copies with the write
+masks tied, 126 on history and 248 on the pending store), so about 4,000 hold
 buffers are budgeted, and a strip of 2 to 3 um is kept free along every
 macro's pin face for them.
 
 Signals route on M1 to M7. The grid has rails on M1 and M2, straps on M5 and
 M6, and the block's supply pins as straps on M8, which the chip grid feeds. The
 static IR drop limit is 3% per rail, with 1.5 mW in each weight macro and
-0.8 mW in each other macro, 53.6 mW of macro power in all.
+0.8 mW in each other macro, 41.6 mW of macro power in all.
+
+Size
+----
+
+The requirements plan H at 16 and accept 8 to 20, and the plan aims at about
+85,000 placed instances. At H = 16 the first full flow gave 97,988 synthesized
+cells and 111,708 placed logic instances after routing (runs/, record
+first_route), about 5,900 a lane and 17,300 shared. Each lane of fewer takes
+about 5,900 instances and two macros away, so H = 12 gives about 88,000 and
+comes nearest to the plan. H stays a parameter of the RTL (a multiple of 4,
+lanes in four columns), and the sample throughput and training rate do not
+depend on it.
 
 Clock distribution
 ------------------

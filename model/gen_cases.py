@@ -122,17 +122,25 @@ class Case:
                 self.rx_cycle += 1
             else:
                 offset = position
+
+            # Skip a beat that would land on the last cycle of a pass, which is undefined
+            if any(self.last_close + offset == update + 20 for update in self.updates):
+                return number
             self.rx(self.last_close + offset, *(values() if values else (None, None)))
             if g >= 8 and g % 8 == 0:
                 self.updates.append(self.last_close + offset)
         return number
 
-    def frames(self, count, observe=lambda t, g: True, position=None, beats=None, values=None):
+    def frames(self, count, observe=lambda t, g: True, position=None, beats=None, values=None, gaps=None):
         for _ in range(count):
             samples = beats() if beats else [None, None, None]
             for band in range(3):
+                if gaps and band:
+                    self.gap(gaps())
                 self.tx(band, *(samples[band] or (None, None)))
             self.close(observe, position, values)
+            if gaps:
+                self.gap(gaps())
 
     def stretched_frame(self, observe=lambda t, g: True):
         """A frame with an empty slot after its band-0 beat, as needed after a strobe."""
@@ -406,13 +414,13 @@ def case_axi():
         case.read(LOOP_DELAY)
     case.write(OUT_BIAS, 0x80007FFF)
     case.read(OUT_BIAS)
-    for lane, word, half in ((3, 13, 0), (9, 15, 1)):
+    for lane, word, half in ((3, 13, 0), (9, 15, 1), (LANES, 2, 0), (15, 12, 1)):
         case.weight_write(lane, word, half, 0x12345678)
         case.weight_read(lane, word, half)
 
-    # Lane 15 stays zero, so that an access meeting an update cannot change the output
+    # The last lane stays zero, so that an access meeting an update cannot change the output
     lanes = random_lanes(case.rng)
-    lanes[15] = [0] * 39
+    lanes[LANES - 1] = [0] * 39
     case.load(lanes)
     case.reset()
     case.gap(case.restore_end - case.cursor)
@@ -433,7 +441,7 @@ def case_axi():
         while len(case.updates) == count:
             case.frames(1, observe=observe)
         slot = case.updates[-1] + offset
-        lane, word, half = case.rng.randrange(15), case.rng.randrange(13), case.rng.randrange(2)
+        lane, word, half = case.rng.randrange(LANES - 1), case.rng.randrange(13), case.rng.randrange(2)
         if kind == "read":
             case.weight_read(lane, word, half, blocking=False, slot=slot, delay=delay)
         else:
@@ -476,12 +484,12 @@ def case_axi():
             case.frames(1, observe=lambda t, g: True, position=0)
         meet = case.updates[-1]
         data = 0x2A5A1234 if half == 0 else 0x00004321
-        case.weight_write(15, word, half, data, blocking=False, meet=True, slot=meet - lead, delay=delay)
+        case.weight_write(LANES - 1, word, half, data, blocking=False, meet=True, slot=meet - lead, delay=delay)
         case.frames(8, observe=lambda t, g: False)
         case.drain()
         case.commit()
-        case.check(lanes=1 << 15)
-        case.weight_write(15, word, half, 0)
+        case.check(lanes=1 << (LANES - 1))
+        case.weight_write(LANES - 1, word, half, 0)
         case.commit()
 
     # Parity error injected on one word
@@ -543,6 +551,11 @@ def case_delays():
     lanes = random_lanes(case.rng)
     case.setup(lanes, control=0x071, delay=7)
     case.frames(100)
+    case.drain()
+    case.check(words=1 << 12)
+
+    # Below full rate, so that the fetched taps wait longer for their observation
+    case.frames(60, gaps=lambda: case.rng.choice((0, 0, 1, 2, 5)))
     case.drain()
     case.check(words=1 << 12)
 

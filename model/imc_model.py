@@ -3,7 +3,7 @@
 import copy
 from dataclasses import dataclass, field
 
-LANES = 16
+LANES = 12
 WORDS = 13
 TAPS = 36
 LANE_WEIGHTS = 39
@@ -345,7 +345,7 @@ class ImcModel:
     def reg_write(self, addr, data):
         if addr >= WEIGHT_BASE:
             lane, word, half = decode_weight(addr)
-            if word >= WORDS:
+            if word >= WORDS or lane >= LANES:
                 return SLVERR
             if self.master is None:
                 raise ScheduleError("weight write before the master is loaded")
@@ -381,7 +381,7 @@ class ImcModel:
         mask = 0xFFFFFFFF
         if addr >= WEIGHT_BASE:
             lane, word, half = decode_weight(addr)
-            if word >= WORDS:
+            if word >= WORDS or lane >= LANES:
                 return 0, SLVERR, 0
             data = half_data(self.master[lane], word, half)
             if (lane, word) in self.bad:

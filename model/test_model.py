@@ -8,7 +8,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
-    CONTROL, LOOP_DELAY, OUT_BIAS, ImcModel, Schedule, ScheduleError, beat_taps, forward, lane_forward,
+    CONTROL, LANES, LOOP_DELAY, OUT_BIAS, WORDS, ImcModel, Schedule, ScheduleError, beat_taps, forward, lane_forward,
     pack_word, tanh_pwl, train)
 
 
@@ -149,7 +149,7 @@ class UpdateTiming(unittest.TestCase):
                 weights = trained if entry.frame >= 23 else lanes
                 _, _, expected = forward(x, weights, 0, 0)
                 self.assertEqual((entry.i, entry.q), expected, f"frame {entry.frame}, position {position}")
-            self.assertEqual(len(new), 208)
+            self.assertEqual(len(new), LANES * WORDS)
 
     def test_observation_at_reset_rejected(self):
         schedule = hand_schedule()

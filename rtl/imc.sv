@@ -1,7 +1,7 @@
 // Gondalen-IMC top
 
 module imc #(
-  parameter int H = 16
+  parameter int H = 12
 ) (
   input  logic        clk_pll,
   input  logic        rst_n,

@@ -4,7 +4,7 @@
 
 module imc_tb;
 
-  localparam int LANES = 16;
+  localparam int LANES = 12;
   localparam int WORDS = 13;
   localparam int SNAPSHOT_WORDS = LANES * WORDS;
   localparam real ACLK_NS = 1.356336;
@@ -87,9 +87,18 @@ module imc_tb;
     forever #(period_ns / 2.0) clk_pll = ~clk_pll;
   end
 
+  // A slip stretches one low phase of aclk, to move it against clk_pll
+  real aclk_slip_ns = 0.0;
+
   initial begin
     #(ACLK_PHASE_NS);
-    forever #(ACLK_NS / 2.0) aclk = ~aclk;
+    forever begin
+      #(ACLK_NS / 2.0) aclk = ~aclk;
+      if (!aclk && aclk_slip_ns > 0.0) begin
+        #(aclk_slip_ns);
+        aclk_slip_ns = 0.0;
+      end
+    end
   end
 
   longint pll_edge = 0;
@@ -1007,6 +1016,7 @@ module imc_tb;
     logic [1:0] write_resp;
     bit cut;
     bit write_cut;
+    string responses;
     int write_cycles;
     longint start;
 
@@ -1021,7 +1031,15 @@ module imc_tb;
     known = 32'h0765_4321;
     $display("bench: a weight write takes %0d aclk cycles", write_cycles);
 
-    for (int mode = 0; mode < 3; mode++) begin
+    for (int pass = 0; pass < 12; pass++) begin
+      int mode = pass % 3;
+
+      // Move aclk by a quarter of its period after each set of three sweeps
+      if (pass > 0 && mode == 0) begin
+        aclk_slip_ns = ACLK_NS / 4.0;
+        repeat (2) @(negedge aclk);
+      end
+      responses = "";
       for (int step = 0; step <= 2 * write_cycles + 2; step++) begin
         if (mode == 1 && step % 2 == 1) continue;
         value = {1'b0, 15'(step * 97 + mode * 1000 + 1), 1'b0, 15'(~step)};
@@ -1035,6 +1053,7 @@ module imc_tb;
             if (mode != 0) pulse_aresetn(4);
           end
         join
+        responses = {responses, write_cut ? "-" : write_resp === OKAY ? "O" : write_resp === SLVERR ? "S" : "?"};
         if (mode == 0 && write_cut) fail($sformatf("rst_n alone cut off a write at step %0d", step));
         if (!write_cut && write_resp !== OKAY && write_resp !== SLVERR)
           fail($sformatf("write under reset at step %0d: response %0d", step, write_resp));
@@ -1056,9 +1075,9 @@ module imc_tb;
         known = data;
       end
       case (mode)
-        0: $display("bench: rst_n at every cycle of a write: done");
-        1: $display("bench: aresetn at every cycle of a write: done");
-        default: $display("bench: both resets at every cycle of a write: done");
+        0: $display("bench: rst_n at every cycle of a write, aclk phase %0d: %s", pass / 3, responses);
+        1: $display("bench: aresetn at every cycle of a write, aclk phase %0d: %s", pass / 3, responses);
+        default: $display("bench: both resets at every cycle of a write, aclk phase %0d: %s", pass / 3, responses);
       endcase
     end
 
