@@ -57,23 +57,14 @@ module imc_output #(
     end
   end
 
-  // Latch the tags of the frame that the last column is finishing
-  logic       tag_emit;
-  logic       tag_train;
-  logic [7:0] tag_frame;
+  // Latch whether the frame that the last column is finishing emits
+  logic tag_emit;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       tag_emit <= 1'b0;
     end else if (col_valid[COLS-1] && col_word[COLS-1] == 4'd11) begin
       tag_emit <= col_emit[COLS-1];
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (col_valid[COLS-1] && col_word[COLS-1] == 4'd11) begin
-      tag_train <= col_train[COLS-1];
-      tag_frame <= col_frame[COLS-1];
     end
   end
 
@@ -97,56 +88,113 @@ module imc_output #(
   assign result = chain_i_valid ? sat16(22'(chain[COLS-1] >>> 6) + 22'($signed(out_bias[15:0])))
                                 : sat16(22'(chain[COLS-1] >>> 6) + 22'($signed(out_bias[31:16])));
 
-  // Hold up to two samples until their output edge. Each entry counts the
-  // clk_s edges after it is filled and is sent at the sixth, which is 14 clk_s
-  // cycles after the frame's band-2 capture.
-  logic       write_entry;
-  logic [1:0] entry_i_load;
-  logic [1:0] entry_q_load;
-  logic [2:0] entry_count [2];
-  logic       entry_train [2];
-  logic [7:0] entry_frame [2];
-  logic [15:0] entry_i [2];
-  logic [15:0] entry_q [2];
-  logic [1:0] entry_due;
+  // Count clk_s edges, and keep those of the last few clk_pll edges
+  localparam int SPAN = 7 + COLS;
 
-  assign entry_i_load = {chain_i_valid & tag_emit & write_entry, chain_i_valid & tag_emit & !write_entry};
-  assign entry_q_load = {chain_q_valid & tag_emit & write_entry, chain_q_valid & tag_emit & !write_entry};
+  logic [3:0]      s_count;
+  logic [SPAN-1:0] s_history;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      write_entry <= 1'b0;
-      entry_count[0] <= 3'd0;
-      entry_count[1] <= 3'd0;
+      s_count <= 4'd0;
     end else begin
-      if (chain_q_valid & tag_emit) begin
-        write_entry <= !write_entry;
+      s_count <= s_count + 4'(s_edge_next);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    s_history <= {s_history[SPAN-2:0], s_edge_next};
+  end
+
+  // Output buffer
+  // An entry is opened when word 0 of the frame reaches the last column at
+  // C+SPAN, and it is sent at the 14th clk_s edge after C, which a strobe can
+  // push back. Frames close at least three clk_s cycles apart, so no more than
+  // five entries are ever open, whatever the strobes do.
+  localparam int ENTRIES = 5;
+
+  function automatic logic [2:0] next_entry(input logic [2:0] index);
+    return (index == 3'(ENTRIES - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  logic               open_now;
+  logic [3:0]         edges_after_close;
+  logic [3:0]         open_send_count;
+  logic               fill_i;
+  logic               fill_q;
+  logic               send_now;
+  logic [2:0]         open_index;
+  logic [2:0]         fill_index;
+  logic [2:0]         send_index;
+  logic [ENTRIES-1:0] entry_open;
+  logic [3:0]         entry_send_count [ENTRIES];
+  logic               entry_train [ENTRIES];
+  logic [7:0]         entry_frame [ENTRIES];
+  logic [15:0]        entry_i [ENTRIES];
+  logic [15:0]        entry_q [ENTRIES];
+
+  // Find the output edge from the clk_s edges at C+1 to C+SPAN
+  assign open_now = col_valid[COLS-1] && col_word[COLS-1] == 4'd0 && col_emit[COLS-1];
+
+  always_comb begin
+    edges_after_close = 4'd0;
+    for (int e = 0; e < SPAN; e++) begin
+      edges_after_close = edges_after_close + 4'(s_history[e]);
+    end
+  end
+
+  assign open_send_count = s_count + 4'd13 - edges_after_close;
+
+  assign fill_i = chain_i_valid & tag_emit;
+  assign fill_q = chain_q_valid & tag_emit;
+
+  // Send the oldest entry when s_count shows that the next clk_s edge is its own
+  assign send_now = entry_open[send_index] && (s_count == entry_send_count[send_index]);
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      entry_open <= '0;
+      open_index <= 3'd0;
+      fill_index <= 3'd0;
+      send_index <= 3'd0;
+    end else begin
+      if (s_edge_next && send_now) begin
+        entry_open[send_index] <= 1'b0;
+        send_index <= next_entry(send_index);
       end
-      for (int e = 0; e < 2; e++) begin
-        if (entry_q_load[e]) begin
-          entry_count[e] <= 3'd6;
-        end else if (s_edge_next && entry_count[e] != 3'd0) begin
-          entry_count[e] <= entry_count[e] - 3'd1;
-        end
+      if (open_now) begin
+        entry_open[open_index] <= 1'b1;
+        open_index <= next_entry(open_index);
+      end
+      if (fill_q) begin
+        fill_index <= next_entry(fill_index);
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    for (int e = 0; e < 2; e++) begin
-      if (entry_i_load[e]) begin
-        entry_i[e] <= result;
-        entry_train[e] <= tag_train;
-        entry_frame[e] <= tag_frame;
-      end
-      if (entry_q_load[e]) begin
-        entry_q[e] <= result;
-      end
+    if (open_now) begin
+      entry_send_count[open_index] <= open_send_count;
+      entry_train[open_index] <= col_train[COLS-1];
+      entry_frame[open_index] <= col_frame[COLS-1];
+    end
+    if (fill_i) begin
+      entry_i[fill_index] <= result;
+    end
+    if (fill_q) begin
+      entry_q[fill_index] <= result;
     end
   end
 
-  assign entry_due[0] = (entry_count[0] == 3'd1);
-  assign entry_due[1] = (entry_count[1] == 3'd1);
+  // Check that no entry is reused or filled after it has been sent
+  always_ff @(posedge clk_core) begin
+    if (!rst_core && open_now) begin
+      assert (!entry_open[open_index] || (s_edge_next && send_now && send_index == open_index));
+    end
+    if (!rst_core && fill_q) begin
+      assert (entry_open[fill_index]);
+    end
+  end
 
   // Cancellation port registers
   always_ff @(posedge clk_s) begin
@@ -154,15 +202,15 @@ module imc_output #(
       cancel_valid <= 1'b0;
       pred_valid <= 1'b0;
     end else begin
-      cancel_valid <= |entry_due;
-      pred_valid <= entry_due[1] ? entry_train[1] : (entry_due[0] & entry_train[0]);
+      cancel_valid <= send_now;
+      pred_valid <= send_now & entry_train[send_index];
     end
   end
 
   always_ff @(posedge clk_s) begin
-    cancel_i <= entry_due[1] ? entry_i[1] : entry_i[0];
-    cancel_q <= entry_due[1] ? entry_q[1] : entry_q[0];
-    pred_frame <= entry_due[1] ? entry_frame[1] : entry_frame[0];
+    cancel_i <= entry_i[send_index];
+    cancel_q <= entry_q[send_index];
+    pred_frame <= entry_frame[send_index];
   end
 
 endmodule
