@@ -177,7 +177,7 @@ module imc_train_control #(
         access_state_next = ACCESS_WRITE;
       end
       ACCESS_WRITE: begin
-        access_state_next = ACCESS_DONE;
+        access_state_next = reg_write ? ACCESS_IDLE : ACCESS_DONE;
       end
       default: begin
         access_state_next = ACCESS_IDLE;
@@ -363,7 +363,7 @@ module imc_train_control #(
     end
   end
 
-  assign access_errors = (access_state == ACCESS_DONE && !reg_write) ? 5'(parity_bad[lane_index]) : 5'd0;
+  assign access_errors = (access_state == ACCESS_DONE) ? 5'(parity_bad[lane_index]) : 5'd0;
   assign new_errors = (pass_check[1] ? 6'(pass_errors) : 6'd0) + 6'(access_errors);
   assign parity_total = 17'(parity_count) + 17'(new_errors);
 
@@ -436,12 +436,23 @@ module imc_train_control #(
         reg_error <= 1'b1;
       end
 
+      // Answer a weight write at the edge that registers its master write
+      // command. The master takes the command and imc_axi takes reg_done at the
+      // next edge, and rst_core stops neither, so a write reaches the master if
+      // and only if it is answered.
+      if (access_state == ACCESS_READ && reg_write) begin
+        reg_done <= 1'b1;
+      end
+
+      // Clear PARITY_INJECT as the write reaches the master
+      if (access_state == ACCESS_WRITE && reg_write) begin
+        parity_inject <= 1'b0;
+      end
+
+      // Answer a weight read once the slice has captured the word
       if (access_state == ACCESS_DONE) begin
         reg_done <= 1'b1;
-        reg_error <= !reg_write && parity_bad[lane_index];
-        if (reg_write) begin
-          parity_inject <= 1'b0;
-        end
+        reg_error <= parity_bad[lane_index];
       end
     end
   end
