@@ -326,7 +326,12 @@ module imc_train_control #(
         if (s == 6'd27) begin
           cmd_lanereg_write <= 2'b11;
         end
-      end else if (access_state_next == ACCESS_READ) begin
+      end
+
+      // Issue the weight access commands after the pass ones. An update can
+      // start at the edge that issues an access write, and the write must still
+      // go out. The update's first step sends no master command.
+      if (access_state_next == ACCESS_READ) begin
         cmd_master_read <= 1'b1;
         cmd_master_addr <= weight_word;
         cmd_access <= 1'b1;
