@@ -32,7 +32,8 @@ set_keep_registers
 read_rtl -top imc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-synthesize
+# Keep the inner stages, which guide the equivalence check
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
 report_estimate -path_count 3

@@ -21,3 +21,6 @@ CHECKER = openroad -no_splash -exit
 
 # Router hook that keeps the clock trunk on M6 and M7
 TRUNK_HOOK = tools/hooks/trunk_layers.tcl
+
+# GDS merge: KLayout in batch mode, on a Python script
+STREAM = klayout -zz -r
