@@ -21,6 +21,7 @@ FLOORPLAN_SOURCES := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.
 PLACE_SOURCES := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 CTS_SOURCES := flow/cts.tcl flow/clock_trunk.tcl $(TRUNK_HOOK)
 ROUTE_SOURCES := flow/route.tcl
+FINAL_SOURCES := flow/final.tcl
 
 # Content keys
 # A stage's key hashes its own sources and the key of the stage before it, so a
@@ -31,12 +32,14 @@ FLOORPLAN_KEY := $(call hash,$(SETUP) $(FLOORPLAN_SOURCES),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(SETUP) $(PLACE_SOURCES),$(FLOORPLAN_KEY))
 CTS_KEY := $(call hash,$(SETUP) $(CTS_SOURCES),$(PLACE_KEY))
 ROUTE_KEY := $(call hash,$(SETUP) $(ROUTE_SOURCES),$(CTS_KEY))
+FINAL_KEY := $(call hash,$(SETUP) $(FINAL_SOURCES),$(ROUTE_KEY))
+GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(FINAL_KEY))
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/1_synth.v FLOW_SDC=$(FLOW_SDC) TRUNK_HOOK=$(TRUNK_HOOK)
 
-.PHONY: all synth floorplan place cts route early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route final gds early check-floorplan check-floorplan-case picture clean
 all: place
 
 synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
@@ -44,6 +47,8 @@ floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/3_place.$(PLACE_KEY)
 cts: $(STAMPS)/4_cts.$(CTS_KEY)
 route: $(STAMPS)/5_route.$(ROUTE_KEY)
+final: $(STAMPS)/6_final.$(FINAL_KEY)
+gds: $(STAMPS)/6_gds.$(GDS_KEY)
 
 $(STAMPS) $(LOGS):
 	mkdir -p $@
@@ -75,6 +80,15 @@ $(STAMPS)/5_route.$(ROUTE_KEY): | $(STAMPS)/4_cts.$(CTS_KEY)
 	$(FLOW_ENV) $(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 	$(call finish,5_route,$(ROUTE_KEY))
 
+$(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_route.$(ROUTE_KEY)
+	$(FLOW_ENV) $(ROUTER) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
+	$(call finish,6_final,$(FINAL_KEY))
+
+# Merge the cell layouts into the routed DEF
+$(STAMPS)/6_gds.$(GDS_KEY): | $(STAMPS)/6_final.$(FINAL_KEY)
+	DEF=$(BUILD)/6_final.def GDS=$(BUILD)/6_final.gds $(STREAM) flow/stream_gds.py 2>&1 | tee $(LOGS)/6_gds.log
+	$(call finish,6_gds,$(GDS_KEY))
+
 # Early sign-off of the constraints and taps on the placed DEF
 early: place
 	signoff run signoff/imc.toml --early $(BUILD)/3_place.def --out $(BUILD)/early -j $(THREADS)
@@ -89,7 +103,7 @@ check-floorplan-case: place
 
 # Layout pictures of every saved stage
 picture: place
-	for stage in 2_floorplan 3_place 4_cts 5_route; do \
+	for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
 	    test -f $(BUILD)/$$stage.def || continue; \
 	    DEF=$(BUILD)/$$stage.def PNG=$(CURDIR)/$(BUILD)/$$stage.png $(VIEWER) scripts/picture.tcl || exit 1; \
 	done

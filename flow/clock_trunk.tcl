@@ -31,7 +31,9 @@ $core_mux setPlacementStatus PLACED
 proc trunk_buffer {name driver_net x y loads} {
     global block trunk_cell
     set buffer [odb::dbInst_create $block $trunk_cell $name]
-    set net [odb::dbNet_create $block $name]
+    # Give the net its own name, because a net named like an instance breaks the
+    # extracted parasitics of the trunk when the SPEF is read back.
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver_net
     [$buffer findITerm Y] connect $net

@@ -17,14 +17,15 @@ read_sdc $flow_sdc
 set_wire_values
 
 # Size the core
-# 4180 sites by 558 rows give 225.72 um by 150.66 um, about 1.5:1, with a margin
-# of 8 rows on every side for the pins. The first netlist fills 58% of it at
-# placement, which leaves room for the tree, hold buffers and repair below 62%.
+# 3704 sites by 494 rows give 200.02 um by 133.38 um, about 1.5:1, with a margin
+# of 8 rows on every side for the pins. The first placement at H = 12 held
+# 15,840 um2 of cells, taps and macros. Routing added 4.4% to that area at
+# H = 16, so the routed block should fill about 16,540 um2, or 62% of the core.
 set site_width 0.054
 set row_height 0.27
 set margin [expr {8 * $row_height}]
-set core_width [expr {4180 * $site_width}]
-set core_height [expr {558 * $row_height}]
+set core_width [expr {3704 * $site_width}]
+set core_height [expr {494 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

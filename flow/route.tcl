@@ -16,19 +16,15 @@ global_route -start_incremental
 global_route -end_incremental
 
 # Fill the rows before the detailed route, so that the router sees the fillers
-# Each flavor has its own implant layer, so each needs its own fillers.
-set fillers {}
-foreach flavor {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$flavor
-    }
-}
-filler_placement $fillers
+filler_placement $filler_masters
 check_placement
 
 # Route in detail and report the violations that remain
 detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64
 check_antennas -report_file $build_dir/5_antenna.rpt
+
+# Save before extraction, which drops the router's patches
+save_stage 5_route
 
 # Report on extracted wires
 define_process_corner -ext_model_index 0 X
@@ -39,5 +35,3 @@ foreach corner {slow fast} {
 }
 report_design_area
 report_stage
-
-save_stage 5_route

@@ -23,6 +23,14 @@ foreach {corner pvt} {slow SS fast FF} {
     }
 }
 
+# Fillers and decaps of every flavor, since each flavor has its own implant layer
+set filler_masters {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${cell}_ASAP7_75t_$flavor
+    }
+}
+
 # Bar cells without a scan twin and the thin sizes
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
