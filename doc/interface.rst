@@ -137,7 +137,10 @@ and skips any such edge that comes less than one of its own periods after its
 previous rising edge. A divided clock is therefore never shortened, only
 stretched. The first clk_s edge of the new phase is E + 4, or E + 8 if clk_s
 rose at E + 1, so both divided clocks have the new phase within two clk_s
-cycles of the strobe. A strobe that matches the current phase changes nothing.
+cycles of the strobe. A strobe that matches the current phase changes nothing. Strobes must come at least 16
+clk_pll cycles apart. Closer strobes can stretch clk_s past the edge at which a
+frame's taps are copied to the tap bus, and that frame is then computed with
+the taps of the frame before it.
 
 The phase logic has no reset, and ``rst_n`` does not move the phase. Give one
 strobe after power-up, before you release ``rst_n``.
@@ -320,7 +323,7 @@ Where requests meet on one resource, the outcome is as follows.
    * - Two strobes
      - Each sets the phase in turn.
    * - Strobe during traffic
-     - Frames keep their content. Beats must follow the new clk_s phase from E + 8 on.
+     - Frames keep their content, provided strobes come at least 16 clk_pll cycles apart. Beats must follow the new clk_s phase from E + 8 on.
    * - Write to CONTROL or LOOP_DELAY during traffic
      - Used from the next observation beat on.
 
