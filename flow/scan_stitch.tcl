@@ -100,8 +100,32 @@ proc output_net {iterm name} {
     return $net
 }
 
+# Remove the cell that held a scan output, and its tie cell once that drives nothing
+proc release_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set net [$iterm getNet]
+            $iterm disconnect
+            set loads 0
+            set tie ""
+            foreach term [$net getITerms] {
+                if {[$term isInputSignal]} { incr loads }
+                if {[$term isOutputSignal] && [string match TIE* [[[$term getInst] getMaster] getName]]} {
+                    set tie [$term getInst]
+                }
+            }
+            if {$loads == 0 && [llength [$net getBTerms]] == 0 && $tie ne ""} {
+                odb::dbInst_destroy $tie
+                odb::dbNet_destroy $net
+            }
+        }
+    }
+    odb::dbInst_destroy $inst
+}
+
 # Link each chain, keeping a synchronizer's first stage off its end
-set buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set scan_gate [$db findMaster AND2x2_ASAP7_75t_R]
+set scan_mode [[$block findBTerm scan_mode] getNet]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [lindex $orders $chain]
     if {[llength $order] < 2} {
@@ -123,24 +147,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set net [output_net [$flop findITerm QN] "[$flop getName]_scan"]
     }
 
-    # Drive scan_out from the last flop through the buffer that held it low
+    # Drive scan_out from the last flop through an AND with scan_mode. The
+    # chain's last flop may hold no reset, so the gate keeps scan_out low and
+    # known in functional mode, as the RTL drives it.
     set output [$block findBTerm "scan_out\[$chain\]"]
     set port_net [$output getNet]
-    set driver ""
     foreach term [$port_net getITerms] {
-        if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-        [$driver findITerm A] disconnect
-        [$driver findITerm A] connect $net
-    } else {
-        if {$driver ne ""} {
-            odb::dbInst_destroy $driver
+        if {[$term isOutputSignal]} {
+            release_driver [$term getInst]
         }
-        set driver [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-        [$driver findITerm A] connect $net
-        [$driver findITerm Y] connect $port_net
     }
+    set driver [odb::dbInst_create $block $scan_gate "scan_out_gate_$chain"]
+    [$driver findITerm A] connect $net
+    [$driver findITerm B] connect $scan_mode
+    [$driver findITerm Y] connect $port_net
     $driver setLocation {*}[[lindex $order end] getLocation]
     $driver setPlacementStatus PLACED
     puts "scan stitch: chain $chain has [llength $order] flops"
