@@ -24,3 +24,9 @@ TRUNK_HOOK = tools/hooks/trunk_layers.tcl
 
 # GDS merge: KLayout in batch mode, on a Python script
 STREAM = klayout -zz -r
+
+# Netlist simulation in four states, cells without timing; the top follows
+SIMULATE_NETLIST = poppy sim -nospecify --top
+
+# Equivalence of the final netlist with the RTL: netlist, stages, work folder, RTL
+EQUIV = tools/equiv.sh
