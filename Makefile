@@ -123,3 +123,85 @@ check-route-case:
 # Continuous integration, the README's test command
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# Own checks on the final layout
+FINAL := $(BUILD)/6_final
+ROUTED_ENV := DEF=$(FINAL).def SPEF=$(FINAL).spef SDC=$(FUNC_SDC)
+MACRO_MODELS := $(wildcard tb/models/fake*)
+SIM := $(BUILD)/sim
+.PHONY: check-clocks check-clocks-case check-utilization check-utilization-case
+.PHONY: sim-reset sim-reset-case sim-scan sim-scan-case sim-models equiv views signoff own-checks own-cases
+
+# Clock insertion and skew, one corner loaded at a time
+check-clocks: final
+	status=0; for corner in SS FF; do \
+	    CORNER=$$corner $(ROUTED_ENV) $(CHECKER) -threads $(THREADS) scripts/check_clocks.tcl 2>&1 \
+	        | tee $(LOGS)/check_clocks_$$corner.log | grep --line-buffered -E '^(clocks|read):' || status=1; \
+	done; exit $$status
+
+# The same check with a clock source 200 ps late, which it must refuse
+check-clocks-case: final
+	$(ROUTED_ENV) tests/cases/check_clocks/run.sh
+
+# Routed utilization and SLVT share
+check-utilization: final
+	DEF=$(FINAL).def $(CHECKER) scripts/check_utilization.tcl 2>&1 | tee $(LOGS)/check_utilization.log | grep -E '^utilization:'
+
+# The same check with every RVT cell made SLVT, which it must refuse
+check-utilization-case: final
+	DEF=$(FINAL).def tests/cases/check_utilization/run.sh
+
+sim-models: final
+	mkdir -p $(SIM)
+	python3 scripts/cell_models.py $(SIM)/cells.v
+
+# Control outputs known after reset, in a four-state netlist simulation
+sim-reset: sim-models
+	$(SIMULATE_NETLIST) reset_tb scripts/sim_reset_tb.sv $(FINAL).v $(SIM)/cells.v $(MACRO_MODELS) 2>&1 \
+	    | tee $(LOGS)/sim_reset.log
+
+# The same simulation with rst_n cut from the netlist, which it must refuse
+sim-reset-case: sim-models
+	NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_reset/run.sh
+
+# Scan shift through every chain of the routed netlist
+sim-scan: sim-models
+	python3 scripts/scan_chains.py $(FINAL).v $(SIM)/chains.svh 2>&1 | tee $(LOGS)/scan_chains.log
+	$(SIMULATE_NETLIST) scan_tb +incdir+$(SIM) scripts/sim_scan_tb.sv $(FINAL).v $(SIM)/cells.v $(MACRO_MODELS) 2>&1 \
+	    | tee $(LOGS)/sim_scan.log
+
+# The same shift with one flop's scan enable tied low, which it must refuse
+sim-scan-case: sim-models
+	NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_scan/run.sh
+
+# Final netlist against the RTL
+equiv: final
+	$(EQUIV) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
+
+own-checks: check-clocks check-utilization sim-reset sim-scan equiv
+own-cases: check-clocks-case check-utilization-case sim-reset-case sim-scan-case
+
+# Hand-off views: abstract, a timing model per corner, netlist, parasitics,
+# constraints and GDS. The models are written from an SDC without the input
+# driving cells, which would count into every arc.
+views: gds
+	mkdir -p $(BUILD)/views
+	grep -v set_driving_cell $(FUNC_SDC) > $(BUILD)/views/imc_func.sdc
+	for corner in SS FF; do \
+	    CORNER=$$corner VIEW_SDC=$(BUILD)/views/imc_func.sdc $(FLOW_ENV) $(ROUTER) flow/views.tcl 2>&1 \
+	        | tee $(LOGS)/views_$$corner.log || exit 1; \
+	done
+	cp $(FINAL).v $(FINAL).spef $(FINAL).gds $(SHIFT_SDC) $(BUILD)/views/
+	ls -l $(BUILD)/views
+
+# Sign-off from a clean build: the layout to GDS, the sign-off command once, then
+# the own checks and their failing cases. Every part runs, and any failure fails.
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	mkdir -p build/signoff
+	status=0; \
+	signoff run signoff/imc.toml --out build/signoff/imc -j $(THREADS) 2>&1 | tee build/signoff/imc.log || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
+	$(MAKE) -k own-checks own-cases || status=1; \
+	exit $$status
