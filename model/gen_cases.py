@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
     CONTROL, LANES, LOOP_DELAY, OKAY, OUT_BIAS, SLVERR, STATUS, PARITY_ERRORS, TEST, COMMAND, WORDS,
-    ImcModel, Op, Schedule, forward, lane_forward, beat_taps, weight_address, half_data, sat)
+    ImcModel, Op, Schedule, forward, lane_forward, beat_taps, weight_address, half_data, sat, strobe_edges)
 
 KINDS = {"write": 1, "read": 2, "commit": 3, "load": 4, "check": 5, "rst": 6, "arst": 7,
          "strobe": 8, "mark": 9, "figure": 10}
@@ -380,7 +380,7 @@ def case_strobe():
     # Train on every other training frame, to leave room for strobes between updates
     observe = lambda t, g: g % 16 == 0
     case.frames(40, observe=observe, position=0)
-    for phases in ([1], [2], [3], [0], [1, 3], [2]):
+    for phases in ([1], [2], [3], [0], [1, None], [2]):
         while True:
             slot = case.cursor
             closing = case.frame - case.delay
@@ -388,9 +388,19 @@ def case_strobe():
             if clear and not (closing >= 8 and closing % 16 == 0):
                 break
             case.frames(1, observe=observe, position=0)
-        for phase in phases:
-            case.op("strobe", phase=phase)
+        case.op("strobe", phase=phases[0])
         case.stretched_frame(observe=observe)
+
+        # A second strobe at the least spacing that the interface document allows
+        if len(phases) > 1:
+            first = strobe_edges(case.schedule)[-1]
+            case.slot(case.cursor + 4)
+            for phase in range(4):
+                second = case.op("strobe", phase=phase)
+                if strobe_edges(case.schedule)[-1] - first >= 16:
+                    break
+                case.schedule.ops.remove(second)
+            case.stretched_frame(observe=observe)
         case.frames(6, observe=observe, position=0)
     case.frames(20, observe=observe, position=0)
     case.drain()

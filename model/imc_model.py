@@ -200,6 +200,34 @@ class Schedule:
         return new
 
 
+def strobe_edges(schedule):
+    """Edge of each strobe, in clk_pll cycles from slot 0, by the strobe rule of the interface document."""
+    phases = {}
+    for op in schedule.ops:
+        if op.kind == "strobe":
+            phases.setdefault(op.slot, []).append(op.phase)
+    current = previous = 0
+    strobe = -100
+    last = -4
+    pending = []
+    result = []
+    for slot in range(len(schedule.slots)):
+        n = last
+        while True:
+            n += 1
+            for edge in [e for e in pending if e == n]:
+                previous, current, strobe = current, edge % 4, edge
+                pending.remove(edge)
+            phase = previous if n <= strobe + 1 else current
+            if n % 4 == phase and n - last >= 4:
+                break
+        last = n
+        for phase in phases.get(slot, []):
+            pending.append(n + phase)
+            result.append(n + phase)
+    return sorted(result)
+
+
 class ImcModel:
 
     def __init__(self):
@@ -535,6 +563,10 @@ class ImcModel:
         self.validate(schedule)
 
     def validate(self, schedule):
+        edges = strobe_edges(schedule)
+        for first, second in zip(edges, edges[1:]):
+            if second - first < 16:
+                raise ScheduleError(f"strobes {second - first} clk_pll cycles apart")
         for reset, _ in self.reset_slots:
             if schedule.slots[reset][1] is not None:
                 raise ScheduleError(f"slot {reset}: observation beat at the rst_n slot")
