@@ -30,3 +30,7 @@ SIMULATE_NETLIST = poppy sim -nospecify --top
 
 # Equivalence of the final netlist with the RTL: netlist, stages, work folder, RTL
 EQUIV = tools/equiv.sh
+
+# Simulator options of the bench: its top, and a random start of one instance
+SIM_TOP = --top
+SIM_RANDOM = --two-state=random:$(1) --two-state-scope $(2)
