@@ -14,7 +14,7 @@ BENCH_FILES := $(BENCH_RTL) $(BENCH_MODELS) tb/imc_tb.sv
 CLOCKING_FILES := rtl/imc_clocking.sv rtl/imc_clock_mux.sv rtl/imc_clock_gate.sv rtl/imc_sync.sv \
                   $(wildcard tb/models/*_ASAP7_75t_*.sv) tb/unit/imc_clocking_tb.sv
 AXI_FILES := rtl/imc_axi.sv rtl/imc_sync.sv tb/unit/imc_axi_tb.sv
-VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --x-assign unique --x-initial unique
+VERILATOR_FLAGS := --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY -j 4 --x-assign unique --x-initial unique
 export BENCH_PERIOD
 
 # Options of one run are joined by @, since make splits words at spaces
