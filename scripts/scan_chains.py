@@ -45,6 +45,9 @@ def follow(net):
                 found.append(("flop", name, inverted))
             elif pin == "A" and re.match(r"(BUF|HB|INV)", master) and "Y" in pins[name]:
                 stack.append((pins[name]["Y"], inverted ^ master.startswith("INV")))
+            elif pin == "A" and name.startswith("scan_out_gate_") and "Y" in pins[name]:
+                # The stitcher's output gate, which scan_mode holds open in shift
+                stack.append((pins[name]["Y"], inverted))
     return found
 
 # Walk each chain from its input port to its output port
