@@ -65,3 +65,27 @@ placed cell and macro area.
      - 0
      - 0
      - 20,383
+   * - h12_signoff, first placement at H = 12 (225.72 x 150.66 um)
+     - placement
+     - +12.1
+     - 0
+     - -8.1
+     - not run
+     - not run
+     - 15,840
+   * - h12_signoff (200.02 x 133.38 um, commit 2f62715)
+     - GDS, whole sign-off
+     - +10.7
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 16,288
+   * - h12_signoff, scan outputs gated (commit 7dc12a0)
+     - GDS
+     - +11.5
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 16,410
