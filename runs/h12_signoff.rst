@@ -82,9 +82,11 @@ the nearest register's leaf net. Flops that the tap bus and the output stage
 share across clk_pll, clk_half and clk_s miss the 60 ps limit by up to 20 ps.
 
 Not checked here: the sign-off items after ``equiv`` were still running when
-this was written (drc, bench, rtl, gatesim, power, ir), the clock check at FF
-had not reached its skew figures, and the sign-off has not seen the gated
-scan outputs.
+this was written (drc, rtl, gatesim, ir), and the sign-off has not seen the
+gated scan outputs. The clock check at SS stopped with STA-2204 while it
+listed the clk_s paths, so skew within clk_s and aclk was not measured at SS,
+and the check counts as failed. At FF the skew within clk_pll is +89.0 ps, and
+the crossings between domains stay within 54 ps.
 
 .. image:: h12_signoff.png
 
