@@ -162,7 +162,7 @@ sim-reset: sim-models
 
 # The same simulation with rst_n cut from the netlist, which it must refuse
 sim-reset-case: sim-models
-	NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_reset/run.sh
+	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_reset/run.sh
 
 # Scan shift through every chain of the routed netlist
 sim-scan: sim-models
@@ -172,7 +172,7 @@ sim-scan: sim-models
 
 # The same shift with one flop's scan enable tied low, which it must refuse
 sim-scan-case: sim-models
-	NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_scan/run.sh
+	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_scan/run.sh
 
 # Final netlist against the RTL
 equiv: final
