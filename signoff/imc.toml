@@ -64,3 +64,30 @@ scheme = "reset"
 from = ["rst_n", "aresetn"]
 modes = ["func"]
 reason = "outside resets, each through a two-flop synchronizer into its domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "aresetn"]
+modes = ["shift"]
+reason = "in shift the reset synchronizers are chain links clocked by scan_clk, and both resets are held high while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_axi.request", "u_axi.acknowledge", "u_training.u_control.core_ready"]
+reason = "four-phase request and acknowledge of the register crossing, and the core-ready level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.transfer_write", "u_axi.transfer_addr", "u_axi.transfer_wdata"]
+reason = "request fields are loaded before the request rises and held until the acknowledge returns, so the clk_half side samples them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_axi.response_data", "u_axi.response_error"]
+reason = "the response is loaded before the acknowledge rises and held until the request falls, so the aclk side samples it only after its synchronized acknowledge"
+
+# Byte offset of a word address
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every transfer is a full 32-bit word, so the byte offset within the word is not decoded"
