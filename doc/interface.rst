@@ -357,7 +357,7 @@ the AXI slave takes no transfer.
 
 While either domain is in reset, AWREADY, WREADY and ARREADY are low. A
 transfer taken before ``rst_n`` falls, and not yet carried out in the clk_pll
-family, ends with SLVERR, and a write of it has no effect. A transfer already
-carried out ends with its own response. A transfer cut off by ``aresetn`` gets
+family, ends with SLVERR, and a write of it has no effect. A read of it
+returns 0. A transfer already carried out ends with its own response. A transfer cut off by ``aresetn`` gets
 no response. After either reset the handshake starts afresh, and the first
 transfer behaves as any other.

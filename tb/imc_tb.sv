@@ -1094,6 +1094,7 @@ module imc_tb;
       join
       if (cut) fail("rst_n alone cut off a read");
       else if (resp === OKAY && data !== known) fail($sformatf("read under rst_n gave %h, expected %h", data, known));
+      else if (resp === SLVERR && data !== 32'd0) fail($sformatf("read refused under rst_n gave %h, expected 0", data));
       else if (resp !== OKAY && resp !== SLVERR) fail($sformatf("read under rst_n: response %0d", resp));
       wait (pll_edge >= reset_rise);
     end
