@@ -89,3 +89,12 @@ placed cell and macro area.
      - 0
      - 0
      - 16,410
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f9e6262. The runs up to then settled the lane
+count (H = 12, doc/spec.rst, section Size) and fixed two faults that the
+testbench found: the output buffer lost samples when a strobe stretched clk_s,
+and a weight write met by ``rst_n`` reached the master but was answered SLVERR.
+Later RTL changes need a reason from a report, a review or a failing test.

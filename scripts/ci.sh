@@ -43,7 +43,7 @@ signoff_only() {
 mkdir -p build/ci
 
 # Function: lock, design description and bench on the RTL
-step function signoff_only function --only "${CI_FUNCTION_CHECKS:-lock,design,bench}"
+step function signoff_only function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
 
 # Flow at full size, as far as it goes
 step flow make route THREADS="$THREADS"
