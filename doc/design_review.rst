@@ -26,7 +26,7 @@ been made is marked open.
      - One product reaches 2^23 and 36 of them need about 30 bits, so a 24-bit sum wraps and tanh of a large positive sum comes out near -1.
      - serious
      - Each product is shifted right by 6 before the loop, so 36 x 2^17 plus the bias stays below 2^23.
-     - bench run lane_limits (taps at -512 and 511, weights at both limits)
+     - bench run limits (taps at -512 and 511, weights at both limits)
    * - R3
      - With the phase counter on rst_n, a reset alone restarts the divided clocks 1 to 3 clk_pll cycles off the neighbors, and a transmit capture misses its 1,220 ps budget by 542 ps.
      - serious
@@ -36,12 +36,12 @@ been made is marked open.
      - Reset closes the training clock gates, so a reset in the middle of an update leaves a master write pending, which fires at the first gated edge after reset.
      - serious
      - Every training gate is open while the synchronized rst_n is asserted.
-     - bench run update_reset (a reset in each cycle of an update, then every master word read)
+     - bench run reset_update (a reset in each clk_half cycle of an update, then every master word read)
    * - R5
      - A weight access between updates finds the slice's clock gated off, so it is never served and BVALID never rises.
      - serious
      - The request is taken on the free clk_half, and the training gates open while an access is pending.
-     - bench run axi_access (access with no update, during one, and in the cycle after one ends)
+     - bench run axi (access with no update, during one, and in the cycle after one ends)
    * - R6
      - rst_n clears the lane registers while the macros keep the weights, so after a reset the output is the output bias alone until the next update.
      - serious
@@ -51,32 +51,32 @@ been made is marked open.
      - Central delta computation for 16 lanes costs 14,000 to 24,000 cells in parallel, or puts the swap between cycles 45 and 51 if serial.
      - serious
      - Each slice forms its own delta with its three multipliers, the error is broadcast, and taps and activations are fetched before the observation arrives. The swap is at cycle 40.
-     - RTL assertion on the 48-cycle bound, in every run; bench run loop_delay (8 and 240 frames)
+     - RTL assertion on the 48-cycle bound, in every run; bench run delays (8 and 240 frames)
    * - R8
      - Training flops behind a leaf clk_half gate and a second idle gate arrive 39 to 52 ps later at SS than the clk_pll flops they exchange data with.
      - serious
      - The idle enable is folded into the leaf gate's registered enable, so no flop sits behind two gates, and each leaf's trees are built to the same depth.
-     - open: skew script after the clock tree
+     - clock check (scripts/check_clocks.tcl), run h12_signoff: 80.3 ps between clk_pll and clk_s at SS, still open
    * - R9
      - With scan_en held at 1 the timer passes no edge through an ASAP7 clock gate, so the flow never repairs shift hold through the gates, while sign-off times it.
      - serious
      - The flow reads its own SDC with scan_mode and scan_en free.
-     - open: sign-off slack in the shift mode at FF
+     - sign-off slack hold/shift/FF, run h12_signoff: -41 ps at port inputs, still open
    * - R10
      - A core sized for 62% at first placement grows 8 to 24% in cell area and ends at 66 to 73% after routing.
      - serious
      - 62% is the routed figure, and the first placement starts near 55% (213 x 142 um).
-     - open: utilization script on the routed block
+     - utilization check, run h12_signoff: 61.5% routed
    * - R11
      - Receiver, scan mux, two trunk drivers, the leaf cell and two local levels add up to 311 to 343 ps in LVT before skew and derate.
      - serious
      - Every clock-tree cell is SLVT, with a budget for each stage.
-     - open: insertion script at SS
+     - clock check, run h12_signoff: 361.9 ps for clk_pll at SS
    * - R12
      - Up to 30 predictions wait for their observation at a 240-frame loop delay, and the pending store is full.
      - minor
      - A 32-entry register FIFO in imc_training.
-     - bench run loop_delay (240 frames)
+     - bench run delays (240 frames)
    * - R13
      - About 2,700 switching macro inputs need two or three hold buffers each at FF, which the budget did not hold.
      - minor
