@@ -59,6 +59,9 @@ step floorplan_case make check-floorplan-case
 step route_result make check-route
 step route_case make check-route-case
 
+# Final netlist of the flow against the RTL
+step equiv make equiv THREADS="$THREADS"
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
