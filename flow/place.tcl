@@ -11,6 +11,9 @@ set density 0.62
 global_placement -timing_driven -routability_driven -density $density
 source $flow_dir/scan_stitch.tcl
 
+# Buffer every switching port, the new scan ports included
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Repair electrical limits and setup at both corners
 estimate_parasitics -placement
 repair_design
