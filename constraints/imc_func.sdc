@@ -60,13 +60,21 @@ set_output_delay {*}[at_mean_arrival aclk] -min 0 $register_out
 
 # Scan ports
 # The chains carry no functional data. Their ports get half a clk_pll period each
-# way, so that they stay constrained without binding the layout.
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+# way, so that they stay constrained without binding the layout. Chain 7 links the
+# aclk flops, so its ports take the same budget on aclk.
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}[at_mean_arrival clk_pll] -max 339.084 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_pll] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk_pll] -max 339.084 $scan_outputs
 set_output_delay {*}[at_mean_arrival clk_pll] -min 0 $scan_outputs
+
+set register_scan_in [get_ports {scan_in[7]}]
+set register_scan_out [get_ports {scan_out[7]}]
+set_input_delay {*}[at_mean_arrival aclk] -max 339.084 $register_scan_in
+set_input_delay {*}[at_mean_arrival aclk] -min 0 $register_scan_in
+set_output_delay {*}[at_mean_arrival aclk] -max 339.084 $register_scan_out
+set_output_delay {*}[at_mean_arrival aclk] -min 0 $register_scan_out
 
 # Uncertainty
 set_clock_uncertainty -setup 20.345 [get_clocks clk_pll]
