@@ -74,6 +74,14 @@ set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 
+# Functional inputs also reach the chain flops' D pins in shift mode, where the timer
+# still checks them against scan_clk. Time them on scan_clk too, so that their hold
+# is repaired here and not only at sign-off.
+set functional_in [get_ports {align_strobe tx_* rx_*}]
+set functional_in [concat $functional_in $register_in]
+set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 -add_delay $functional_in
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 -add_delay $functional_in
+
 # Uncertainty
 set_clock_uncertainty -setup 20.345 [get_clocks clk_pll]
 set_clock_uncertainty -setup 40.69 [get_clocks clk_half]

@@ -47,3 +47,12 @@ set_timing_derate -late -net_delay 1.05
 set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
 set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
+
+# Resets
+# rst_n and aresetn are held high while the chains shift, and each enters a two-flop
+# synchronizer whose first stage is a chain link, so the ports are bounded to one
+# scan_clk period and have no hold check.
+set resets [get_ports {rst_n aresetn}]
+set_max_delay -ignore_clock_latency 10000 -from $resets
+# Same reason, for hold.
+set_false_path -hold -from $resets
