@@ -65,6 +65,13 @@ foreach clock [dict keys $insertion_limit] {
     puts [format "clocks: $corner spread $clock: %.1f ps over all its pins" [expr {$latest - $earliest}]]
 }
 
+# Name the instance of a pin from the pin's own name. Asking the timer for the
+# cells of some clk_s start pins returns several instances and stops the script.
+proc pin_owner {pin} {
+    set name [get_full_name $pin]
+    return [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
 # Check skew between launch and capture pins of register paths among the core
 # clocks, and within aclk. Paths are not asked unique to an endpoint, since that
 # option crashes the timer when it expands some clk_s paths.
@@ -84,8 +91,8 @@ foreach {launch capture} $pairs {
     foreach end $ends {
         set start_pin [get_property $end startpoint]
         if {[$start_pin is_top_level_port]} continue
-        set start [get_full_name [get_cells -of_objects $start_pin]]
-        set stop [get_full_name [get_cells -of_objects [get_property $end endpoint]]]
+        set start [pin_owner $start_pin]
+        set stop [pin_owner [get_property $end endpoint]]
         if {![dict exists $arrival $start] || ![dict exists $arrival $stop]} continue
         set skew [expr {[dict get $arrival $stop] - [dict get $arrival $start]}]
         incr count
