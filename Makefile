@@ -1,6 +1,7 @@
 # Gondalen-IMC build
 
 include tools/tools.mk
+include tb/bench.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
