@@ -56,16 +56,25 @@ proc tree_root {net} {
     return $net
 }
 
-# Hang each macro clock pin on the leaf net of the nearest register of its tree
+# Find the leaf net of the register nearest to each macro clock pin
 set leaves [dict create]
 foreach flop [$block getInsts] {
     if {![string match SDF* [[$flop getMaster] getName]]} continue
     set leaf [[$flop findITerm CLK] getNet]
     dict lappend leaves [[tree_root $leaf] getName] [list {*}[$flop getLocation] $leaf]
 }
+
+# Drive each macro clock pin from a buffer of its own at the pin, fed from the net
+# above that leaf. A leaf net that also carries the macro pins' load and wire
+# clocked the pending macros up to 130 ps after their registers at SS.
+set macro_buffer_cell [$db findMaster BUFx8_ASAP7_75t_SL]
+set macro_index 0
 foreach pair $macro_clocks {
     lassign $pair iterm net
-    lassign [[$iterm getInst] getLocation] x y
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
     set best $net
     set distance -1
     if {[dict exists $leaves [$net getName]]} {
@@ -78,8 +87,34 @@ foreach pair $macro_clocks {
             }
         }
     }
-    $iterm connect $best
+    if {$distance < 0} {
+        $iterm connect $net
+        continue
+    }
+    set feed $best
+    foreach driver [$best getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set leaf_buffer [$driver getInst]
+        if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+            set feed [[$leaf_buffer findITerm A] getNet]
+        }
+    }
+    if {$feed eq $best} {
+        $iterm connect $best
+        continue
+    }
+    set name clkbuf_macro_$macro_index
+    incr macro_index
+    set buffer [odb::dbInst_create $block $macro_buffer_cell $name]
+    set macro_net [odb::dbNet_create $block ${name}_net]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $macro_net
+    $iterm connect $macro_net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
 }
+puts "clock tree: $macro_index macro clock pins on buffers of their own"
 
 # Time with the built tree: port delays from the mean arrival, scan_clk through the gates
 set ::clock_tree_built 1
