@@ -66,12 +66,6 @@ modes = ["func"]
 reason = "outside resets, each through a two-flop synchronizer into its domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "aresetn"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers are chain links clocked by scan_clk, and both resets are held high while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_axi.request", "u_axi.acknowledge", "u_training.u_control.core_ready"]
 reason = "four-phase request and acknowledge of the register crossing, and the core-ready level, each into a two-flop synchronizer"
