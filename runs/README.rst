@@ -89,6 +89,14 @@ placed cell and macro area.
      - 0
      - 0
      - 16,410
+   * - signoff_closure (commit abba9b1)
+     - GDS, whole sign-off
+     - +7.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 16,181
 
 RTL freeze
 ----------
