@@ -10,7 +10,9 @@ global_route -congestion_report_file $build_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 5
+# Keep 8 ps of hold in hand, because with 5 one pending-macro write pin came
+# out 0.1 ps short at sign-off after detailed routing.
+repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
