@@ -56,22 +56,22 @@ been made is marked open.
      - Training flops behind a leaf clk_half gate and a second idle gate arrive 39 to 52 ps later at SS than the clk_pll flops they exchange data with.
      - serious
      - The idle enable is folded into the leaf gate's registered enable, so no flop sits behind two gates, and each leaf's trees are built to the same depth.
-     - clock check (scripts/check_clocks.tcl), run h12_signoff: 80.3 ps between clk_pll and clk_s at SS, still open
+     - clock check (scripts/check_clocks.tcl), run signoff_closure: 15.6 ps between domains at SS (80.3 ps before the macro clock buffers)
    * - R9
      - With scan_en held at 1 the timer passes no edge through an ASAP7 clock gate, so the flow never repairs shift hold through the gates, while sign-off times it.
      - serious
      - The flow reads its own SDC with scan_mode and scan_en free.
-     - sign-off slack hold/shift/FF, run h12_signoff: -41 ps at port inputs, still open
+     - sign-off slack hold/shift/FF, run signoff_closure: +5.9 ps (-41 ps in run h12_signoff before the inputs were timed on scan_clk)
    * - R10
      - A core sized for 62% at first placement grows 8 to 24% in cell area and ends at 66 to 73% after routing.
      - serious
      - 62% is the routed figure, and the first placement starts near 55% (213 x 142 um).
-     - utilization check, run h12_signoff: 61.5% routed
+     - sign-off placement, run supply_drop: 61.1% routed
    * - R11
      - Receiver, scan mux, two trunk drivers, the leaf cell and two local levels add up to 311 to 343 ps in LVT before skew and derate.
      - serious
      - Every clock-tree cell is SLVT, with a budget for each stage.
-     - clock check, run h12_signoff: 361.9 ps for clk_pll at SS
+     - clock check, run signoff_closure: 267.8 ps for clk_pll at SS
    * - R12
      - Up to 30 predictions wait for their observation at a 240-frame loop delay, and the pending store is full.
      - minor
@@ -81,7 +81,7 @@ been made is marked open.
      - About 2,700 switching macro inputs need two or three hold buffers each at FF, which the budget did not hold.
      - minor
      - The copy and pending write masks are tied high, 4,000 buffers are budgeted, and a strip is kept free along each pin face.
-     - open: hold buffer count after repair
+     - run signoff_closure: 2,595 hold buffers after the clock tree
    * - R14
      - In func, scan_out has no delay, and in shift the cancel and AXI outputs have none.
      - minor
@@ -91,4 +91,4 @@ been made is marked open.
      - A 1.5% share of the IR limit for the block was proposed.
      - minor
      - No change: the requirements give this block, which is one level, 3% per rail, and the integration notes state that the chip grid feeds the M8 straps.
-     - open: sign-off ir check
+     - sign-off ir, run supply_drop: 2.04% on VDD

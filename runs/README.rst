@@ -97,6 +97,14 @@ placed cell and macro area.
      - 0
      - 0
      - 16,181
+   * - supply_drop (commit 00876c4, sign-off slack)
+     - GDS, whole sign-off
+     - +11.5
+     - 0
+     - -0.1
+     - 0
+     - 0
+     - 16,153
 
 RTL freeze
 ----------

@@ -7,40 +7,41 @@ engine adapts the network from an observation of that band. The block is one
 flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock, with H = 12 hidden
 lanes and 31 SRAM macros.
 
-<img src="runs/h12_signoff.png" width="400" alt="Routed imc, cell density">
+<img src="runs/signoff_closure.png" width="400" alt="Routed imc, cell density">
 
-**Status: not signed off.** The layout routes clean and meets setup and hold
-at the router's own extraction, but the whole sign-off has open items, listed
-in signoff/pending and below.
+**Status: not signed off.** The whole sign-off passes every check but one
+hold endpoint, which signoff/pending lists, on the layout of commit 00876c4.
 
 ## Targets and results
 
-Figures come from the runs named, on the commits named. "est." marks a figure
-that rests on the typical-only SRAM views.
+Figures come from the runs named in runs/, on the commits named. Every figure
+that rests on the SRAM macros' typical-only views is an estimate. "sign-off"
+means the whole `signoff run` on the layout of that commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | bench workload, commit 63fbfcd |
-| Training rate | 1 update / 8 frames | 8 | bench workload, commit 63fbfcd |
-| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every run) | bench, commit 63fbfcd |
-| Placed instances | about 85,000 | 87,017 logic cells | h12_signoff, commit 7dc12a0 |
-| Utilization (routed) | 62% | 61.5% | h12_signoff, commit 7dc12a0 |
-| SLVT share | at most 25% | 13.1% | h12_signoff, commit 7dc12a0 |
-| Setup at SS (router's extraction) | 0 ps | +11.5 ps, est. | h12_signoff, commit 7dc12a0 |
-| Hold at SS and FF (router's extraction) | 0 ps | +0.5 ps, est. | h12_signoff, commit 7dc12a0 |
-| Sign-off setup, func at SS | 0 ps | -165 ps (scan_in into a chain, see pending) | h12_signoff, commit 2f62715 |
-| Sign-off hold, shift at FF | 0 ps | -41 ps (port inputs, see pending) | h12_signoff, commit 2f62715 |
-| Insertion clk_pll / aclk at SS | 380 ps | 361.9 / 141.5 ps | h12_signoff, commit 7dc12a0 |
-| Insertion clk_half / clk_s at SS | 450 ps | 380.0 / 285.5 ps | h12_signoff, commit 7dc12a0 |
-| Skew within a domain | 60 ps | 129.8 ps clk_pll at SS (missed) | h12_signoff, commit 7dc12a0 |
-| Skew between clk_pll, clk_half, clk_s | 60 ps | 80.3 ps at SS (missed) | h12_signoff, commit 7dc12a0 |
-| Router DRC and antenna violations | 0 | 0 and 0 | h12_signoff, commit 7dc12a0 |
-| LVS | clean | pass | h12_signoff, commit 2f62715 |
-| Equivalence, final netlist to RTL | proved | pass | h12_signoff, commit 7dc12a0 |
-| Line and branch coverage | 90% | 100% and 98.5% | sign-off coverage, commit 0dd0cc6 |
-| Static IR drop | 3% per rail | not yet measured | |
+| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 00876c4 |
+| Training rate | 1 update / 8 frames | 8 | sign-off bench, 00876c4 |
+| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | make bench, 0dd0cc6 |
+| Placed instances | about 85,000 | 85,520 | sign-off placement, 00876c4 |
+| Utilization (routed) | 62% | 61.1% | sign-off placement, 00876c4 |
+| SLVT share | at most 25% | 13.5% | signoff_closure, abba9b1 |
+| Setup at SS with 5% OCV, both modes | 0 ps | +11.5 ps (est.) | sign-off slack, 00876c4 |
+| Hold at SS and FF, both modes | 0 ps | -0.1 ps at one macro pin (est., listed) | sign-off slack, 00876c4 |
+| Insertion clk_pll / aclk at SS | 380 ps | 267.8 / 143.4 ps | signoff_closure, abba9b1 |
+| Insertion clk_half / clk_s at SS | 450 ps | 291.6 / 270.5 ps | signoff_closure, abba9b1 |
+| Skew within a domain at SS | 60 ps | 42.7 ps (clk_pll) | signoff_closure, abba9b1 |
+| Skew between clk_pll, clk_half, clk_s at SS | 60 ps | 15.6 ps | signoff_closure, abba9b1 |
+| Port skew (sign-off clocks) | 5% or 30 ps | 10.8 ps | sign-off clocks, 00876c4 |
+| Static IR drop | 3% per rail | 2.04% | sign-off ir, 00876c4 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 00876c4 |
+| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 00876c4 |
+| Line and branch coverage | 90% | 100% and 98.5% | sign-off coverage, 0dd0cc6 |
+| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 0dd0cc6 |
 
-The table is updated from each whole sign-off; runs/ holds each run's record.
+Sign-off's own timing is flat, because the block is one level. The insertion
+and skew figures come from the project's clock check (scripts/check_clocks.tcl),
+which sign-off does not measure.
 
 ## What is closed and what is open
 
@@ -49,18 +50,25 @@ the bit-exact reference model (model/), the full RTL (rtl/), the self-checking
 testbench with nine runs that all pass in Verilator and in the simulator, the
 clocking and AXI unit benches, the constraints of both modes and of the flow
 (constraints/), and a flow that takes the full design from RTL to GDS
-(flow/, Makefile). Early sign-off (constraints, exceptions, taps) passes on
-the placed design. The RTL is frozen at commit f9e6262, its last functional change (see runs/README.rst).
+(flow/, Makefile). The RTL is frozen at commit f9e6262, its last functional
+change (see runs/README.rst).
 
-Open, each listed in signoff/pending with its figure:
+The whole sign-off on the layout of commit 00876c4 passed every check but one
+hold endpoint, 0.1 ps short at FF, which signoff/pending lists. Commit
+10d728b keeps more hold margin in the route stage; a whole sign-off of that
+layout is the next run.
 
-- skew within clk_pll and clk_half (the pending macros' clock pins) and
-  between clk_pll and clk_s in the output stage;
-- the sign-off items that the first whole run failed (port buffers, the func
-  scan-input path, shift hold at port inputs), whose fixes are in the flow but
-  not yet seen by a whole sign-off;
-- DRC, IR drop, power and gate-level simulation, which no whole sign-off has
-  reported yet.
+Known weaknesses:
+
+- Strobes closer than 16 clk_pll cycles can make a frame use the previous
+  frame's taps (interface document, Clocks and phase).
+- Three mutants in control logic survive with no test that can see them from
+  the ports: two keep the front end's history read pending, one keeps a
+  lane's output-term register enabled where it reloads the same value.
+- The own clock check measures without derates and at most four paths per
+  endpoint.
+- Gate-level simulation and the own simulations use cell models made from the
+  platform's RVT models for every threshold.
 
 ## Using it
 
