@@ -80,7 +80,9 @@ foreach inst $macros {
         lappend wrong "[$inst getName] faces $face"
     }
 }
-rule orientation [expr {[llength $macros] == 39 && ![llength $wrong]}] \
+# Expect a master and a copy for each lane, three history and four pending macros
+set lanes [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] fakeram_32x46]]
+rule orientation [expr {$lanes >= 8 && [llength $macros] == 2 * $lanes + 7 && ![llength $wrong]}] \
     "[llength $macros] macros, [llength $wrong] facing away from their logic [lrange $wrong 0 3]"
 
 # Check for a soft strip of 2 to 3 um along every macro's pin face
@@ -182,7 +184,8 @@ proc chain_load {net depth} {
         if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
             return [list flop $inst]
         }
-        if {[regexp {^(BUF|INV|HB)} $master]} {
+        # Pass buffers, and the AND that holds scan_out low in functional mode
+        if {[regexp {^(BUF|INV|HB|AND2)} $master]} {
             lappend through [[$inst findITerm Y] getNet]
         }
     }
