@@ -105,6 +105,14 @@ placed cell and macro area.
      - 0
      - 0
      - 16,153
+   * - signoff_pass (commit 10d728b, sign-off slack)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +11.4
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 16,165
 
 RTL freeze
 ----------

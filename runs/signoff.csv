@@ -1,16 +1,16 @@
 name,figure,value
 imc,bench_output_interval_cycles,12
 imc,bench_training_interval_frames,8
-imc,cell_area_um2,12120.3
+imc,cell_area_um2,12132.2
 imc,core_area_um2,26678.1
 imc,die_area_um2,28137.1
 imc,excepted_endpoints,168
 imc,exceptions,12
-imc,hold_slack_ns,-0.0001
+imc,hold_slack_ns,0.004091
 imc,max_delays_ns,10.6782
 imc,period_ns,0.678168
-imc,power_mw,159.904
-imc,setup_slack_ns,0.011544
+imc,power_mw,159.917
+imc,setup_slack_ns,0.011424
 imc,synth_cells,76225
 imc,timed_endpoints,50864
-imc,wire_length_um,524916
+imc,wire_length_um,525124

@@ -9,8 +9,9 @@ lanes and 31 SRAM macros.
 
 <img src="runs/signoff_closure.png" width="400" alt="Routed imc, cell density">
 
-**Status: not signed off.** The whole sign-off passes every check but one
-hold endpoint, which signoff/pending lists, on the layout of commit 00876c4.
+**Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
+--record`) gave SIGNOFF PASS on the layout of commit 10d728b, 28 checks passed
+(runs/signoff_pass.rst).
 
 ## Targets and results
 
@@ -20,24 +21,24 @@ means the whole `signoff run` on the layout of that commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 00876c4 |
-| Training rate | 1 update / 8 frames | 8 | sign-off bench, 00876c4 |
+| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 10d728b |
+| Training rate | 1 update / 8 frames | 8 | sign-off bench, 10d728b |
 | Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | make bench, 0dd0cc6 |
-| Placed instances | about 85,000 | 85,520 | sign-off placement, 00876c4 |
-| Utilization (routed) | 62% | 61.1% | sign-off placement, 00876c4 |
+| Placed instances | about 85,000 | 85,696 | sign-off placement, 10d728b |
+| Utilization (routed) | 62% | 61.1% | sign-off placement, 10d728b |
 | SLVT share | at most 25% | 13.5% | signoff_closure, abba9b1 |
-| Setup at SS with 5% OCV, both modes | 0 ps | +11.5 ps (est.) | sign-off slack, 00876c4 |
-| Hold at SS and FF, both modes | 0 ps | -0.1 ps at one macro pin (est., listed) | sign-off slack, 00876c4 |
+| Setup at SS with 5% OCV, both modes | 0 ps | +11.4 ps (est.) | sign-off slack, 10d728b |
+| Hold at SS and FF, both modes | 0 ps | +4.1 ps (est.) | sign-off slack, 10d728b |
 | Insertion clk_pll / aclk at SS | 380 ps | 267.8 / 143.4 ps | signoff_closure, abba9b1 |
 | Insertion clk_half / clk_s at SS | 450 ps | 291.6 / 270.5 ps | signoff_closure, abba9b1 |
 | Skew within a domain at SS | 60 ps | 42.7 ps (clk_pll) | signoff_closure, abba9b1 |
 | Skew between clk_pll, clk_half, clk_s at SS | 60 ps | 15.6 ps | signoff_closure, abba9b1 |
-| Port skew (sign-off clocks) | 5% or 30 ps | 10.8 ps | sign-off clocks, 00876c4 |
-| Static IR drop | 3% per rail | 2.04% | sign-off ir, 00876c4 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 00876c4 |
-| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 00876c4 |
-| Line and branch coverage | 90% | 100% and 98.5% | sign-off coverage, 0dd0cc6 |
-| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 0dd0cc6 |
+| Port skew (sign-off clocks) | 5% or 30 ps | 11.6 ps | sign-off clocks, 10d728b |
+| Static IR drop | 3% per rail | 2.04% | sign-off ir, 10d728b |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 10d728b |
+| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 10d728b |
+| Line and branch coverage | 90% | 100% and 98.5% | sign-off coverage, 10d728b |
+| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 10d728b |
 
 Sign-off's own timing is flat, because the block is one level. The insertion
 and skew figures come from the project's clock check (scripts/check_clocks.tcl),
@@ -53,10 +54,9 @@ clocking and AXI unit benches, the constraints of both modes and of the flow
 (flow/, Makefile). The RTL is frozen at commit f9e6262, its last functional
 change (see runs/README.rst).
 
-The whole sign-off on the layout of commit 00876c4 passed every check but one
-hold endpoint, 0.1 ps short at FF, which signoff/pending lists. Commit
-10d728b keeps more hold margin in the route stage; a whole sign-off of that
-layout is the next run.
+The whole sign-off passes on the layout of commit 10d728b, and signoff/pending
+is empty. Not yet run end to end from a clean checkout in one command:
+`make signoff` and `make views` (their stages were run one by one).
 
 Known weaknesses:
 
