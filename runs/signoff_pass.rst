@@ -70,6 +70,18 @@ also wrote runs/signoff.csv. Its report::
      - 159.9
 
 Every timing figure rests on the SRAM macros' typical-only views with a 10%
-derate, so it is an estimate. The project's own clock, utilization,
-simulation and scan checks were last run on the layout of commit abba9b1
-(runs/signoff_closure.rst), not on this one.
+derate, so it is an estimate. The project's own checks then ran on
+the same layout and passed::
+
+   clocks: SS pass insertion clk_pll: 297.5 ps at most, 250.3 ps least, limit 380 ps, 4915 pins
+   clocks: SS pass insertion clk_half: 287.7 ps at most, 248.3 ps least, limit 450 ps, 5654 pins
+   clocks: SS pass skew clk_half: +48.0 ps limit 60 ps (u_training.u_control.cmd_restore to g_lane[11].u_lane.u_copy.u_macro)
+   clocks: SS pass skew clk_half to clk_pll: +22.2 ps limit 60 ps
+   clocks: FF pass skew clk_pll: +28.0 ps worst over 28530 paths, limit 60 ps
+   utilization: pass utilization: 61.1% (16310 of 26678 um2), target 62% within 1.5 points
+   utilization: pass slvt: 12.4% of 85696 cells (10664 SLVT), at most 25%
+   reset: 2000 samples, 0 with an unknown control output
+   scan: pass
+
+The hand-off views (``make views``) were not made, and ``make signoff`` was not
+run as one command from a clean checkout; its stages ran one by one.

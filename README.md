@@ -11,7 +11,8 @@ lanes and 31 SRAM macros.
 
 **Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
 --record`) gave SIGNOFF PASS on the layout of commit 10d728b, 28 checks passed
-(runs/signoff_pass.rst).
+(runs/signoff_pass.rst), and the project's own checks (clocks, utilization,
+reset simulation, scan shift) pass on the same layout.
 
 ## Targets and results
 
@@ -26,13 +27,13 @@ means the whole `signoff run` on the layout of that commit.
 | Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | make bench, 0dd0cc6 |
 | Placed instances | about 85,000 | 85,696 | sign-off placement, 10d728b |
 | Utilization (routed) | 62% | 61.1% | sign-off placement, 10d728b |
-| SLVT share | at most 25% | 13.5% | signoff_closure, abba9b1 |
+| SLVT share | at most 25% | 12.4% | own check, 10d728b |
 | Setup at SS with 5% OCV, both modes | 0 ps | +11.4 ps (est.) | sign-off slack, 10d728b |
 | Hold at SS and FF, both modes | 0 ps | +4.1 ps (est.) | sign-off slack, 10d728b |
-| Insertion clk_pll / aclk at SS | 380 ps | 267.8 / 143.4 ps | signoff_closure, abba9b1 |
-| Insertion clk_half / clk_s at SS | 450 ps | 291.6 / 270.5 ps | signoff_closure, abba9b1 |
-| Skew within a domain at SS | 60 ps | 42.7 ps (clk_pll) | signoff_closure, abba9b1 |
-| Skew between clk_pll, clk_half, clk_s at SS | 60 ps | 15.6 ps | signoff_closure, abba9b1 |
+| Insertion clk_pll / aclk at SS | 380 ps | 297.5 / 141.1 ps | own clock check, 10d728b |
+| Insertion clk_half / clk_s at SS | 450 ps | 287.7 / 274.5 ps | own clock check, 10d728b |
+| Skew within a domain, SS and FF | 60 ps | 48.0 ps (clk_half at SS) | own clock check, 10d728b |
+| Skew between clk_pll, clk_half, clk_s, SS and FF | 60 ps | 22.2 ps | own clock check, 10d728b |
 | Port skew (sign-off clocks) | 5% or 30 ps | 11.6 ps | sign-off clocks, 10d728b |
 | Static IR drop | 3% per rail | 2.04% | sign-off ir, 10d728b |
 | DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 10d728b |
