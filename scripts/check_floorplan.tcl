@@ -16,13 +16,7 @@ proc rule {name ok text} {
 }
 
 # Read the views and the placed layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x32 fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64} {
-    read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [file normalize [info script]]] read_views.tcl]
 if {![file exists $def_file]} {
     puts "check: FAIL read: no file $def_file"
     exit 1

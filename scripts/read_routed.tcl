@@ -19,13 +19,7 @@ if {$corner ni {SS FF}} {
 }
 
 # Read the views of this corner alone
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [file normalize [info script]]] read_views.tcl]
 foreach flavor {LVT RVT SLVT} {
     foreach group [list INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz \
                        SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib] {
