@@ -186,6 +186,17 @@ Frames with g a multiple of 8 and g at least 8 are training frames. When the
 beat belongs to a training frame and TRAIN_EN is 1, the block runs an update
 from it (see Updates). Other beats are ignored.
 
+The block fetches a training frame's taps two frames before its observation
+is due. When frame n closes and g = n + 2 - D is a training frame, with D the
+value of LOOP_DELAY at that time, the taps of frame g are fetched. A beat for
+training frame g runs an update only if the last fetch before it was of frame
+g. While D is steady this always holds. After D changes, the beats of up to
+two frames can find the taps of another frame, and they run no update.
+
+The predictions, activations and taps of pending training frames are kept by
+frame number, not in arrival order. A training frame whose observation never
+comes therefore costs its own update and nothing else.
+
 Updates
 -------
 
@@ -226,9 +237,9 @@ OKAY response.
    * - 0x000
      - CONTROL
      - RW
-     - [0] TRAIN_EN, [7:4] STEP
+     - [0] TRAIN_EN, [1] CANCEL_EN, [7:4] STEP
      - 0x080
-     - TRAIN_EN enables updates. STEP is the right shift applied to every gradient, 0 to 15.
+     - TRAIN_EN enables updates. CANCEL_EN lets cancellation samples out. STEP is the right shift applied to every gradient, 0 to 15.
    * - 0x004
      - LOOP_DELAY
      - RW
@@ -296,6 +307,29 @@ within eight frames at full rate, so you commit while no checked traffic runs.
 A write to OUT_BIAS is used by the frames that are in flight at some point
 within four frames. Write it while no checked traffic runs.
 
+While CANCEL_EN is 0, ``cancel_valid`` stays low, and the samples that would
+have left are dropped. The frames are still computed, and their predictions
+still serve training. A sample whose clk_s cycle starts after the response to
+a CONTROL write follows the new CANCEL_EN. One whose cycle starts before the
+write's address handshake follows the old value, and one in between may follow
+either.
+
+Power-up and weight loading
+---------------------------
+
+After power-up the master macros hold arbitrary words, and the restore pass
+copies them into the copy banks. CANCEL_EN and TRAIN_EN are 0 after ``rst_n``,
+so no cancellation sample leaves and no update runs until you have loaded the
+network. Load it in this order:
+
+1. Write every weight (13 words of two halves in each lane).
+2. Write COMMIT, and wait until STATUS.BUSY reads 0.
+3. Set CANCEL_EN, and TRAIN_EN if the network is to adapt.
+
+``rst_n`` alone clears both bits too. The master keeps its contents, and the
+restore pass copies them into both banks, so after such a reset you only set
+the bits again. ``aresetn`` leaves both bits as they are.
+
 AXI4-Lite transfers
 -------------------
 
@@ -325,7 +359,9 @@ Where requests meet on one resource, the outcome is as follows.
    * - Strobe during traffic
      - Frames keep their content, provided strobes come at least 16 clk_pll cycles apart. Beats must follow the new clk_s phase from E + 8 on.
    * - Write to CONTROL or LOOP_DELAY during traffic
-     - Used from the next observation beat on.
+     - Used from the next observation beat on. A LOOP_DELAY write that meets a running pass waits until the pass has written its last word.
+   * - Weight writes while the network runs
+     - Only the master changes. The copy banks keep the set in use until the next commit or update, which swaps in the whole master at once.
 
 Resets
 ------

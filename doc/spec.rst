@@ -251,13 +251,18 @@ resolved once per frame. After word 11 the lane adds its bias, applies the
 tanh, and multiplies a_l by u_l and v_l. The output terms are summed by a
 pipelined adder chain that runs west to east through the lane columns to the
 output stage, which adds OUT_BIAS, saturates and waits for the fixed output
-time.
+time. The output register raises ``cancel_valid`` only while CANCEL_EN is 1,
+and the sample still goes to the prediction table.
 
 For training frames, each lane also writes a_l and d_l to the pending store.
 The pending store is four two-clock 64x64 macros, each holding the pairs of
 H / 4 lanes (16 bits a lane), at address (g / 8) mod 32. The output stage pushes the
-training frame's cancellation sample, tagged with g mod 256, into a 32-entry
-register FIFO.
+training frame's cancellation sample into a 32-entry register table, at
+entry (g / 8) mod 32. The taps (history macros), the activations (pending
+store) and the predictions are all kept by frame number, so an observation
+that never comes, or a change of D, cannot shift one against another. A loop
+delay of at most 240 frames leaves every entry in place until its observation
+is due.
 
 Training engine
 ---------------
@@ -267,6 +272,12 @@ arrive, it reads frame g's 36 taps from the history macros and every lane's a_l
 and d_l from the pending store. The history macros hold each band's taps at
 address n mod 256 for frame n, so they cover the longest loop delay (240
 frames) with room for the four taps and the fetch.
+
+The fetch records the frame number of the taps it holds. An observation beat
+starts an update only when that number equals the beat's frame g, so after a
+change of D a beat whose taps were fetched under the old delay is dropped. A
+write to LOOP_DELAY waits until no pass runs, because a fetch under the new
+delay could otherwise replace the taps while an update still reads them.
 
 An update runs on a fixed schedule, in clk_half cycles after R, the edge that
 captured the observation:
@@ -315,7 +326,9 @@ Resets
 The synchronized ``rst_n`` is then registered in two more stages to drive its
 fan-out, so the core leaves reset 4 clk_pll cycles after ``rst_n`` is sampled
 high. Control flops have a synchronous reset, because the kit's scan flops have
-no asynchronous one. Datapath registers have none, since reset valid flags
+no asynchronous one. CANCEL_EN and TRAIN_EN are such flops in the register
+block, so ``rst_n`` clears them and the block stays silent after power-up
+until the host has loaded and committed the network. Datapath registers have none, since reset valid flags
 qualify them. The phase counter and the gate enables have no reset.
 
 The minimum reset lengths of the interface document cover the synchronizer, the

@@ -204,6 +204,7 @@ module imc #(
   logic                  pred_valid;
   logic [7:0]            pred_frame;
   logic [31:0]           out_bias;
+  logic                  cancel_enable;
 
   // Training commands broadcast to every lane slice
   logic                  cmd_master_read;
@@ -277,23 +278,24 @@ module imc #(
   end
 
   imc_output #(.H(H), .COLS(COLS)) u_output (
-    .clk_core     (clk_core),
-    .clk_s        (clk_s_east),
-    .rst_core     (rst_core),
-    .s_edge_next  (s_edge_next),
-    .term_valid   (term_valid),
-    .term         (term),
-    .col_valid    (col_valid),
-    .col_word     (col_word),
-    .col_emit     (col_emit),
-    .col_train    (col_train),
-    .col_frame    (col_frame),
-    .out_bias     (out_bias),
-    .cancel_valid (cancel_valid),
-    .cancel_i     (cancel_i),
-    .cancel_q     (cancel_q),
-    .pred_valid   (pred_valid),
-    .pred_frame   (pred_frame)
+    .clk_core      (clk_core),
+    .clk_s         (clk_s_east),
+    .rst_core      (rst_core),
+    .s_edge_next   (s_edge_next),
+    .term_valid    (term_valid),
+    .term          (term),
+    .col_valid     (col_valid),
+    .col_word      (col_word),
+    .col_emit      (col_emit),
+    .col_train     (col_train),
+    .col_frame     (col_frame),
+    .out_bias      (out_bias),
+    .cancel_enable (cancel_enable),
+    .cancel_valid  (cancel_valid),
+    .cancel_i      (cancel_i),
+    .cancel_q      (cancel_q),
+    .pred_valid    (pred_valid),
+    .pred_frame    (pred_frame)
   );
 
   imc_training #(.H(H), .COLS(COLS)) u_training (
@@ -333,6 +335,7 @@ module imc #(
     .train_open        (train_open),
     .active_bank       (active_bank),
     .out_bias          (out_bias),
+    .cancel_enable     (cancel_enable),
     .cmd_master_read   (cmd_master_read),
     .cmd_master_write  (cmd_master_write),
     .cmd_master_addr   (cmd_master_addr),

@@ -21,6 +21,7 @@ module imc_output #(
   input  logic [COLS-1:0][7:0]  col_frame,
 
   input  logic [31:0]           out_bias,
+  input  logic                  cancel_enable,
 
   // Cancellation port
   output logic                  cancel_valid,
@@ -202,7 +203,7 @@ module imc_output #(
       cancel_valid <= 1'b0;
       pred_valid <= 1'b0;
     end else begin
-      cancel_valid <= send_now;
+      cancel_valid <= send_now & cancel_enable;
       pred_valid <= send_now & entry_train[send_index];
     end
   end

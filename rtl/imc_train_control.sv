@@ -22,10 +22,13 @@ module imc_train_control #(
   input  logic               frame_closed,
   input  logic [7:0]         frame_number,
   input  logic [8:0]         frames_closed,
+  input  logic               taps_valid,
+  input  logic [7:0]         taps_frame,
 
   // Settings
   output logic [7:0]         loop_delay,
   output logic [31:0]        out_bias,
+  output logic               cancel_enable,
 
   // Pass state
   output logic               train_open,
@@ -102,6 +105,8 @@ module imc_train_control #(
   logic [3:0]  weight_word;
   logic        weight_valid;
   logic        is_commit;
+  logic        is_delay_write;
+  logic        register_ready;
   logic [$clog2(H)-1:0] lane_index;
 
   assign is_weight = reg_addr[11];
@@ -110,16 +115,33 @@ module imc_train_control #(
   assign weight_word = reg_addr[6:3];
   assign weight_valid = (weight_word <= 4'd12) && (int'(weight_lane) < H);
   assign is_commit = !is_weight && reg_write && (reg_addr[10:2] == 9'd3) && reg_wdata[0];
+  assign is_delay_write = !is_weight && reg_write && (reg_addr[10:2] == 9'd1);
 
-  // Accept an observation beat of a training frame
+  // Accept an observation beat of a training frame whose taps were fetched.
+  // After a change of the loop delay the fetched taps can belong to another
+  // frame, and the beat is then dropped rather than trained with them.
   logic [7:0] beat_frame;
   logic       beat_training;
 
   assign beat_frame = frame_number - loop_delay;
-  assign beat_training = (beat_frame[2:0] == 3'd0) && (frames_closed >= 9'(loop_delay) + 9'd9);
+  assign beat_training = (beat_frame[2:0] == 3'd0) && (frames_closed >= 9'(loop_delay) + 9'd9)
+                         && taps_valid && (taps_frame == beat_frame);
   assign update_start = (rx_toggle != rx_seen) && (frame_closed || !beat_taken) && beat_training
                         && train_en && (pass_kind == PASS_NONE);
   assign commit_start = (access_state == ACCESS_WAIT) && is_commit && (pass_kind == PASS_NONE) && !update_start;
+
+  // A commit answers when its pass starts. A loop delay write waits for a
+  // running pass to end, so that no fetch under the new delay can replace
+  // the taps that an update is still reading.
+  always_comb begin
+    if (is_commit) begin
+      register_ready = commit_start;
+    end else if (is_delay_write) begin
+      register_ready = (pass_kind_next == PASS_NONE);
+    end else begin
+      register_ready = 1'b1;
+    end
+  end
 
   // Step the pass
   always_comb begin
@@ -164,7 +186,7 @@ module imc_train_control #(
       end
       ACCESS_WAIT: begin
         if (!is_weight) begin
-          if (!is_commit || commit_start) begin
+          if (register_ready) begin
             access_state_next = ACCESS_IDLE;
           end
         end else if (!weight_valid) begin
@@ -381,7 +403,7 @@ module imc_train_control #(
   always_comb begin
     read_data = 32'd0;
     case (reg_addr[10:2])
-      9'd0: read_data = {24'd0, control_step, 3'd0, train_en};
+      9'd0: read_data = {24'd0, control_step, 2'd0, cancel_enable, train_en};
       9'd1: read_data = {24'd0, loop_delay};
       9'd2: read_data = out_bias;
       9'd4: read_data = {updates, 15'd0, pass_kind != PASS_NONE};
@@ -399,6 +421,7 @@ module imc_train_control #(
       reg_done <= 1'b0;
       reg_error <= 1'b0;
       train_en <= 1'b0;
+      cancel_enable <= 1'b0;
       control_step <= 4'd8;
       loop_delay <= 8'd16;
       out_bias <= 32'd0;
@@ -409,13 +432,14 @@ module imc_train_control #(
       reg_error <= 1'b0;
       parity_count <= parity_total[16] ? 16'hffff : parity_total[15:0];
 
-      // Registers answer at once, and a commit answers when its pass starts
-      if (access_state == ACCESS_WAIT && !is_weight && (!is_commit || commit_start)) begin
+      // Answer a register access
+      if (access_state == ACCESS_WAIT && !is_weight && register_ready) begin
         reg_done <= 1'b1;
         if (reg_write) begin
           case (reg_addr[10:2])
             9'd0: begin
               train_en <= reg_wdata[0];
+              cancel_enable <= reg_wdata[1];
               control_step <= reg_wdata[7:4];
             end
             9'd1: begin

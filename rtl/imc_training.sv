@@ -51,6 +51,7 @@ module imc_training #(
   output logic                  train_open,
   output logic                  active_bank,
   output logic [31:0]           out_bias,
+  output logic                  cancel_enable,
 
   // Lane slices
   output logic                  cmd_master_read,
@@ -119,6 +120,8 @@ module imc_training #(
   logic       error_load;
   logic       pending_read_low;
   logic       pending_read_high;
+  logic       taps_valid;
+  logic [7:0] taps_frame;
 
   imc_train_control #(.H(H)) u_control (
     .clk_half          (clk_half),
@@ -136,8 +139,11 @@ module imc_training #(
     .frame_closed      (frame_closed),
     .frame_number      (frame_number),
     .frames_closed     (frames_closed),
+    .taps_valid        (taps_valid),
+    .taps_frame        (taps_frame),
     .loop_delay        (loop_delay),
     .out_bias          (out_bias),
+    .cancel_enable     (cancel_enable),
     .train_open        (train_open),
     .active_bank       (active_bank),
     .pass_update       (pass_update),
@@ -187,6 +193,7 @@ module imc_training #(
       fetch_state <= FETCH_IDLE;
       fetch_req <= 1'b0;
       close_seen <= 1'b0;
+      taps_valid <= 1'b0;
     end else begin
       close_seen <= frame_closed;
       case (fetch_state)
@@ -200,6 +207,7 @@ module imc_training #(
           if (fetch_done) begin
             fetch_req <= 1'b0;
             fetch_state <= FETCH_DRAIN;
+            taps_valid <= 1'b1;
           end
         end
         default: begin
@@ -217,6 +225,7 @@ module imc_training #(
     end
     if (fetch_state == FETCH_WAIT && fetch_done) begin
       taps <= fetch_taps;
+      taps_frame <= fetch_frame;
     end
   end
 
