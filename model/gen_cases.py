@@ -10,8 +10,9 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
-    CONTROL, LANES, LOOP_DELAY, OKAY, OUT_BIAS, SLVERR, STATUS, PARITY_ERRORS, TEST, COMMAND, WORDS,
-    ImcModel, Op, Schedule, forward, lane_forward, beat_taps, weight_address, half_data, sat, strobe_edges)
+    AXI_MARGIN, CONTROL, LANES, LOOP_DELAY, OKAY, OUT_BIAS, OUTPUT_DELAY, PASS_LENGTH, SLVERR, STATUS,
+    PARITY_ERRORS, SWAP_DELAY, TEST, COMMAND, WORDS, ImcModel, Op, Schedule, forward, lane_forward, beat_taps,
+    weight_address, half_data, sat, strobe_edges)
 
 KINDS = {"write": 1, "read": 2, "commit": 3, "load": 4, "check": 5, "rst": 6, "arst": 7,
          "strobe": 8, "mark": 9, "figure": 10}
@@ -150,6 +151,11 @@ class Case:
         self.tx(2)
         self.close(observe, 0, None)
 
+    def pass_end(self, slot):
+        """End of the update pass that runs at slot, or slot itself."""
+        ends = [update + PASS_LENGTH for update in self.updates if update <= slot < update + PASS_LENGTH]
+        return max(ends, default=slot)
+
     def drain(self):
         self.cursor = max(self.cursor, self.last_close + 16, self.last_rx + 22, self.last_access + 40)
         self.slot(self.cursor)
@@ -160,8 +166,8 @@ class Case:
         new = Op(kind, self.cursor if slot is None else slot, **fields)
         self.schedule.ops.append(new)
         self.slot(new.slot)
-        if not new.blocking and kind in ("write", "read", "figure"):
-            self.last_access = max(self.last_access, new.slot)
+        if not new.blocking and kind in ("write", "read", "figure", "load", "commit"):
+            self.last_access = max(self.last_access, new.slot + max(0, new.margin - AXI_MARGIN))
         return new
 
     def write(self, addr, data, blocking=True, **fields):
@@ -178,11 +184,11 @@ class Case:
     def weight_read(self, lane, word, half, **fields):
         return self.read(weight_address(lane, word, half), **fields)
 
-    def load(self, lanes):
-        return self.op("load", weights=[list(lane) for lane in lanes], blocking=True)
+    def load(self, lanes, blocking=True, **fields):
+        return self.op("load", weights=[list(lane) for lane in lanes], blocking=blocking, **fields)
 
-    def commit(self):
-        return self.op("commit", blocking=True)
+    def commit(self, blocking=True, **fields):
+        return self.op("commit", blocking=blocking, **fields)
 
     def check(self, lanes=0xFFFF, words=0x1FFF):
         return self.op("check", lanes=lanes, words=words, blocking=True)
@@ -230,10 +236,11 @@ class Case:
         with open(os.path.join(directory, "expect.hex"), "w") as out:
             out.write(header)
             for entry in model.outputs:
-                flags = int(entry.cut)
-                value = (entry.slot << 72) | (entry.frame << 40) | (flags << 32) \
-                    | ((entry.i & 0xFFFF) << 16) | (entry.q & 0xFFFF)
-                out.write(f"{value:026x}\n")
+                flags = int(entry.cut) | (int(entry.optional) << 1) | (int(entry.alt is not None) << 2)
+                alt_i, alt_q = entry.alt or (0, 0)
+                value = (entry.slot << 104) | (entry.frame << 72) | (flags << 64) | ((alt_i & 0xFFFF) << 48) \
+                    | ((alt_q & 0xFFFF) << 32) | ((entry.i & 0xFFFF) << 16) | (entry.q & 0xFFFF)
+                out.write(f"{value:034x}\n")
         with open(os.path.join(directory, "weights.hex"), "w") as out:
             out.write(header)
             for snapshot in model.snapshots:
@@ -260,7 +267,7 @@ def encode_op(op):
     elif op.kind == "check":
         arg, arg2 = op.lanes, op.words
     else:
-        arg, arg2 = 0, op.tag
+        arg, arg2 = op.earliest, op.tag
     address = op.snapshot if op.kind in ("load", "check") else op.addr
     data = op.frames if op.kind == "figure" else op.data
     fields = [
@@ -283,10 +290,11 @@ def encode_op(op):
 def report(case, model):
     regions = [0, 0, 0]
     for number, (x, a, d, c) in model.frames.items():
-        for value in d:
+        for value in d or []:
             regions[{128: 0, 64: 1, 8: 2}[value]] += 1
     print(f"  {case.name}: {len(case.schedule.slots)} slots, {len(model.outputs)} outputs, "
-          f"{len(model.update_slots)} updates, {len(model.snapshots)} weight snapshots, "
+          f"{len(model.update_slots)} updates, {len(model.dropped)} beats dropped by the fetch rule, "
+          f"{len(model.snapshots)} weight snapshots, "
           f"tanh regions {regions[0]}/{regions[1]}/{regions[2]}")
 
 
@@ -299,7 +307,7 @@ def extreme_sample(rng):
 def case_workload():
     case = Case("workload", 1)
     lanes = random_lanes(case.rng)
-    case.setup(lanes, control=0x071, delay=16, bias=(0x0123 << 16) | 0xFF80)
+    case.setup(lanes, control=0x073, delay=16, bias=(0x0123 << 16) | 0xFF80)
     case.frames(40)
     case.op("mark", tag=1)
     case.frames(60)
@@ -319,7 +327,7 @@ def case_workload():
 def case_resets():
     case = Case("resets", 2)
     lanes = random_lanes(case.rng)
-    case.setup(lanes, control=0x061, delay=8)
+    case.setup(lanes, control=0x063, delay=8)
 
     # aresetn alone between the first two updates, with a read cut off and one in the first cycle after
     case.frames(19, observe=lambda t, g: t <= 16)
@@ -337,7 +345,7 @@ def case_resets():
     case.tx(2)
     case.rx(case.cursor - 1)
     case.weight_read(5, 3, 1, blocking=False, after_rst=True, slot=case.restore_end)
-    case.write(CONTROL, 0x061, blocking=False, slot=case.restore_end + 16)
+    case.write(CONTROL, 0x063, blocking=False, slot=case.restore_end + 16)
     quiet = case.restore_end + 40
     case.frames(36, observe=lambda t, g: case.cursor > quiet and t <= 28)
 
@@ -345,6 +353,7 @@ def case_resets():
     accept = case.reset(phase=3, length=16)
     while case.cursor < accept:
         case.tx((case.cursor - accept) % 3)
+    case.write(CONTROL, 0x063, blocking=False, after_rst=True, slot=case.restore_end)
     case.frames(12, observe=lambda t, g: False)
     case.drain()
     case.check(words=1 << 12)
@@ -356,7 +365,7 @@ def case_resets():
 def case_reset_phase():
     case = Case("reset_phase", 3)
     lanes = random_lanes(case.rng)
-    case.setup(lanes, control=0x000, bias=(0xFFF0 << 16) | 0x0010)
+    case.setup(lanes, control=0x002, bias=(0xFFF0 << 16) | 0x0010)
     case.frames(8, observe=lambda t, g: False)
     for phase in range(4):
         accept = case.reset(phase=phase, length=16)
@@ -365,9 +374,19 @@ def case_reset_phase():
         while case.cursor < accept - 1:
             case.tx(3)
         case.tx(0, -32768, 32767)
+        enable_slot = case.restore_end
         if phase == 2:
             case.weight_read(7, 12, 0, blocking=False, after_rst=True, slot=case.restore_end)
-        case.frames(8, observe=lambda t, g: False)
+            enable_slot += AXI_MARGIN
+        enable = case.write(CONTROL, 0x002, blocking=False, after_rst=True, slot=enable_slot)
+
+        # Hold back the rest of frame 0 so that frame 3 leaves after the write's deadline
+        case.tx(0)
+        case.gap(max(0, enable.slot + AXI_MARGIN - (case.cursor + 1 + 9 + OUTPUT_DELAY)))
+        case.tx(1)
+        case.tx(2)
+        case.close(lambda t, g: False, None, None)
+        case.frames(7, observe=lambda t, g: False)
     case.drain()
     return case
 
@@ -375,7 +394,7 @@ def case_reset_phase():
 def case_strobe():
     case = Case("strobe", 4)
     lanes = random_lanes(case.rng)
-    case.setup(lanes, control=0x071, delay=16)
+    case.setup(lanes, control=0x073, delay=16)
 
     # Train on every other training frame, to leave room for strobes between updates
     observe = lambda t, g: g % 16 == 0
@@ -435,7 +454,7 @@ def case_axi():
     case.reset()
     case.gap(case.restore_end - case.cursor)
     case.read(PARITY_ERRORS)
-    case.write(CONTROL, 0x061)
+    case.write(CONTROL, 0x063)
     case.write(LOOP_DELAY, 8)
     case.write(OUT_BIAS, (0x0040 << 16) | 0xFFC0)
 
@@ -461,18 +480,6 @@ def case_axi():
     case.read(STATUS, blocking=False, slot=case.last_access + 20)
     case.frames(8, observe=lambda t, g: False)
 
-    # LOOP_DELAY lowered inside a pass, so that the next training observation comes while it runs
-    case.drain()
-    case.write(LOOP_DELAY, 16)
-    case.frames(8, observe=lambda t, g: False)
-    count = len(case.updates)
-    while len(case.updates) == count:
-        case.frames(1, observe=lambda t, g: True, position=0)
-    first = case.updates[-1]
-    case.write(LOOP_DELAY, 13, blocking=False, slot=first + 1, margin=12)
-    case.frames(4, observe=lambda t, g: False)
-    case.frames(30, observe=lambda t, g: True, position=0)
-
     # Only the first observation beat after a frame close counts
     case.drain()
     while (case.frame - case.delay) % 8 != 0:
@@ -488,10 +495,11 @@ def case_axi():
     # A write to the zero lane just before an update, in either order
     for word, half, lead, delay in ((5, 0, 1, 0), (7, 1, 2, 3)):
         case.drain()
+        first = case.frame
         case.frames(4, observe=lambda t, g: False)
         count = len(case.updates)
         while len(case.updates) < count + 2:
-            case.frames(1, observe=lambda t, g: True, position=0)
+            case.frames(1, observe=lambda t, g: g >= first, position=0)
         meet = case.updates[-1]
         data = 0x2A5A1234 if half == 0 else 0x00004321
         case.weight_write(LANES - 1, word, half, data, blocking=False, meet=True, slot=meet - lead, delay=delay)
@@ -540,7 +548,7 @@ def case_reset_update():
     case.meta["segment"] = case.cursor
     case.reset()
     case.gap(case.restore_end - case.cursor)
-    case.write(CONTROL, 0x031)
+    case.write(CONTROL, 0x033)
     case.write(LOOP_DELAY, 8)
     case.frames(17, observe=lambda t, g: t == 16, position=1)
     case.meta["observe"] = case.updates[-1]
@@ -559,7 +567,7 @@ def case_reset_update():
 def case_delays():
     case = Case("delays", 8)
     lanes = random_lanes(case.rng)
-    case.setup(lanes, control=0x071, delay=7)
+    case.setup(lanes, control=0x073, delay=7)
     case.frames(100)
     case.drain()
     case.check(words=1 << 12)
@@ -571,7 +579,7 @@ def case_delays():
 
     case.reset()
     case.gap(case.restore_end - case.cursor)
-    case.write(CONTROL, 0x071)
+    case.write(CONTROL, 0x073)
     case.write(LOOP_DELAY, 241)
     case.read(LOOP_DELAY)
     case.frames(300)
@@ -603,7 +611,7 @@ def case_limits():
 
     # Input weights and biases at their limits, output weights small and distinct
     lanes = limit_lanes(case.rng, lambda lane: ((lane + 1) * 61, (-1) ** lane * (lane + 3) * 47))
-    case.setup(lanes, control=0x000)
+    case.setup(lanes, control=0x002)
     fixed = [[(-32768, -32768)] * 3, [(32767, 32767)] * 3, [(-32768, 32767)] * 3, [(32767, -32768)] * 3]
     order = iter(fixed * 4)
     case.frames(16, observe=lambda t, g: False, beats=lambda: next(order))
@@ -620,7 +628,7 @@ def case_limits():
 
     # Training with STEP 0 and observations at full scale
     case.write(OUT_BIAS, 0)
-    case.write(CONTROL, 0x001)
+    case.write(CONTROL, 0x003)
     case.write(LOOP_DELAY, 8)
     case.frames(70, beats=lambda: [extreme_sample(case.rng) for _ in range(3)],
                 values=lambda: extreme_sample(case.rng))
@@ -635,13 +643,141 @@ def case_reset_min():
     case.load(lanes)
     case.reset(phase=2)
     case.gap(case.restore_end - case.cursor)
-    case.write(CONTROL, 0x061)
+    case.write(CONTROL, 0x063)
     case.write(LOOP_DELAY, 8)
     case.frames(40)
     case.drain()
     case.check()
     case.read(PARITY_ERRORS)
     return case
+
+def case_power_up():
+    case = Case("power_up", 11)
+    lanes = random_lanes(case.rng)
+
+    # Traffic on whatever the macros came up with, CONTROL at its reset value
+    case.read(CONTROL)
+    case.frames(20)
+    case.read(STATUS, blocking=False, mask=0xFFFF0000)
+    case.frames(12)
+    case.read(CONTROL, blocking=False)
+    case.frames(12)
+    case.read(STATUS, blocking=False, mask=0xFFFF0000)
+    case.frames(8)
+    case.drain()
+    case.read(STATUS)
+
+    # Load, commit, then enable the output and training
+    case.load(lanes)
+    case.commit()
+    case.write(CONTROL, 0x073)
+    case.read(CONTROL)
+    first = case.frame
+    case.frames(50, observe=lambda t, g: g >= first)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+
+    # aresetn alone keeps CANCEL_EN, and the samples go on
+    case.frames(6, observe=lambda t, g: False)
+    case.op("arst", length=6, delay=3)
+    case.read(CONTROL, blocking=False, after_arst=True, slot=case.cursor + 6)
+    case.frames(12, observe=lambda t, g: False)
+
+    # rst_n alone clears it, and the restored banks give the master's samples once it is set again
+    accept = case.reset(phase=2)
+    while case.cursor < accept:
+        case.tx((case.cursor - accept) % 3)
+    case.read(CONTROL, blocking=False, after_rst=True, slot=case.restore_end)
+    case.write(CONTROL, 0x002, blocking=False, slot=case.restore_end + AXI_MARGIN)
+    case.frames(30, observe=lambda t, g: False)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    case.read(PARITY_ERRORS)
+    return case
+
+
+def case_observe():
+    case = Case("observe", 12)
+    lanes = random_lanes(case.rng)
+    case.setup(lanes, control=0x073, delay=80)
+
+    # Observations of training frames left out, once and in a run of three
+    missing = {16, 40, 64, 72, 80}
+    case.frames(200, observe=lambda t, g: g not in missing)
+
+    # D from 80 to 40 after the fetch of frame g and before its observation, which then trains nothing
+    while not (case.frame + 2 - 80 >= 8 and (case.frame + 2 - 80) % 8 == 0):
+        case.frames(1)
+    case.frames(1, position=0)
+    slot = case.cursor
+    case.write(LOOP_DELAY, 40, blocking=False, slot=slot)
+    deadline = case.pass_end(slot) + AXI_MARGIN
+    case.frames(2, observe=lambda t, g: False)
+    case.gap(max(0, deadline - case.cursor))
+    case.rx(case.cursor)
+    case.gap(1)
+    case.read(STATUS, blocking=False, mask=0xFFFF0000)
+    case.frames(6, observe=lambda t, g: False)
+    case.frames(18)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+
+    # D from 40 to 24 while an update runs: the write waits for the pass, and transmit pauses meanwhile
+    count = len(case.updates)
+    while len(case.updates) == count:
+        case.frames(1, position=0)
+    case.write(LOOP_DELAY, 24, blocking=False, slot=case.updates[-1] + 2)
+    case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
+    case.frames(60)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    case.read(LOOP_DELAY)
+    return case
+
+
+# Slots allowed for the 312 weight writes of a load in traffic, and for a commit with its polls
+LOAD_MARGIN = 2600
+COMMIT_MARGIN = 60
+
+
+def case_commit():
+    case = Case("commit", 13)
+    old = random_lanes(case.rng)
+    new = random_lanes(case.rng, spread=12000, output=6000)
+    case.setup(old, control=0x073, delay=8)
+
+    # Three updates, so that bank 0 of the copies is live
+    case.frames(36, observe=lambda t, g: t <= 32)
+    case.drain()
+    case.write(CONTROL, 0x002)
+
+    # Every weight written in traffic: the samples keep the old set
+    case.frames(4)
+    load = case.load(new, blocking=False, margin=LOAD_MARGIN)
+    while case.cursor < load.slot + LOAD_MARGIN:
+        case.frames(1)
+
+    # Commit in traffic: each frame old or new in full, and new from 19 cycles after the response
+    commit = case.commit(blocking=False, margin=COMMIT_MARGIN)
+    while case.cursor < commit.slot + COMMIT_MARGIN + SWAP_DELAY + 12:
+        case.frames(1)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+
+    # Training goes on from the new set
+    case.write(CONTROL, 0x073)
+    first = case.frame
+    case.frames(30, observe=lambda t, g: g >= first)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    return case
+
 
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases of the top-level testbench.")

@@ -25,6 +25,9 @@ OUTPUT_DELAY = 14
 SWAP_DELAY = 19
 PASS_LENGTH = 20
 
+# Slots from an update's observation to its last master write (34 clk_half)
+LAST_WRITE = 17
+
 # Restore pass bound after rst_n, in clk_pll cycles (32 clk_half)
 RESTORE_LENGTH = 64
 
@@ -40,6 +43,10 @@ def sat(value, bits):
     low = -(1 << (bits - 1))
     high = (1 << (bits - 1)) - 1
     return max(low, min(high, value))
+
+
+def training(frame):
+    return frame >= 8 and frame % 8 == 0
 
 
 def sext(value, bits):
@@ -167,6 +174,7 @@ class Op:
     any_resp: bool = False
     frames: int = 0
     margin: int = 0
+    earliest: int = 0
 
 
 @dataclass
@@ -176,6 +184,8 @@ class Output:
     i: int
     q: int
     cut: bool = False
+    optional: bool = False
+    alt: tuple = None
 
 
 @dataclass
@@ -248,6 +258,12 @@ class ImcModel:
         self.open_reads = []
         self.last_deadline = 0
         self.restore_end = 0
+        self.closes = []
+        self.fetches = []
+        self.dropped = []
+        self.enable_events = []
+        self.delay_writes = []
+        self.commit_windows = []
         self.reset_registers()
         self.reset_frames(0)
 
@@ -258,6 +274,7 @@ class ImcModel:
 
     def reset_registers(self):
         self.train_en = 0
+        self.cancel_en = 0
         self.step = 8
         self.delay = 16
         self.bias_i = 0
@@ -277,6 +294,7 @@ class ImcModel:
         self.last_close = None
         self.rx_taken = False
         self.frames = {}
+        self.last_fetch = None
 
     def count_parity(self, count):
         self.parity_errors = min(self.parity_errors + count, 0xFFFF)
@@ -316,6 +334,13 @@ class ImcModel:
         self.frame_count += 1
         self.last_close = slot
         self.rx_taken = False
+        self.closes.append((slot, number))
+
+        # Fetch the taps of a training frame two frames before its observation is due
+        if training(number + 2 - self.delay):
+            self.last_fetch = number + 2 - self.delay
+            self.fetches.append((slot, self.last_fetch))
+
         for band in range(3):
             self.history[band].insert(0, self.partial[band])
             del self.history[band][4:]
@@ -333,11 +358,29 @@ class ImcModel:
 
         if number < 3:
             return
+
+        # Weights unknown after power-up: the frame may only be dropped
         if self.active is None:
-            raise ScheduleError(f"slot {slot}: frame {number} before any weights are loaded")
+            self.frames[number] = (x, None, None, None)
+            self.outputs.append(Output(slot + OUTPUT_DELAY, number, None, None))
+            return
+
+        # A frame inside a commit's window may use either set, and no update may use it
+        window = next((w for w in self.commit_windows if w[0] <= slot < w[1]), None)
+        if window is not None:
+            _, _, c = forward(x, window[3], self.bias_i, self.bias_q)
+            _, _, old = forward(x, window[2], self.bias_i, self.bias_q)
+            self.frames[number] = (x, None, None, c)
+            self.outputs.append(Output(slot + OUTPUT_DELAY, number, c[0], c[1], alt=None if old == c else old))
+            return
+
         a, d, c = forward(x, self.active, self.bias_i, self.bias_q)
         self.frames[number] = (x, a, d, c)
         self.outputs.append(Output(slot + OUTPUT_DELAY, number, c[0], c[1]))
+
+        # While an access that met an update is unresolved, the activations may hold either value
+        if self.meet_open:
+            self.frames[number] = (x, None, None, c)
 
     def take_rx(self, slot, i, q):
         if self.frame_count == 0 or self.rx_taken:
@@ -347,7 +390,10 @@ class ImcModel:
         if self.passes_running(slot):
             return
         g = self.frame_count - 1 - self.delay
-        if g >= 8 and g % 8 == 0 and self.train_en:
+        if training(g) and self.train_en:
+            if self.last_fetch != g:
+                self.dropped.append((slot, g))
+                return
             self.update(slot, g, (i, q))
 
     def update(self, slot, g, r):
@@ -358,6 +404,8 @@ class ImcModel:
         self.meet_open = self.meet_pending
         self.meet_pending = False
         x, a, d, c = self.frames[g]
+        if a is None:
+            raise ScheduleError(f"slot {slot}: update of frame {g}, whose weights are not known")
         self.master = train(self.master, x, a, d, c, r, self.step)
         self.snapshot()
         self.swaps.append((slot + SWAP_DELAY, copy.deepcopy(self.master)))
@@ -393,6 +441,7 @@ class ImcModel:
             return OKAY
         if addr == CONTROL:
             self.train_en = data & 1
+            self.cancel_en = (data >> 1) & 1
             self.step = (data >> 4) & 15
         elif addr == LOOP_DELAY:
             self.delay = min(max(data & 0xFF, 8), 240)
@@ -417,7 +466,7 @@ class ImcModel:
                 return data, SLVERR, mask
             return data, OKAY, mask
         if addr == CONTROL:
-            data = self.train_en | (self.step << 4)
+            data = self.train_en | (self.cancel_en << 1) | (self.step << 4)
         elif addr == LOOP_DELAY:
             data = self.delay
         elif addr == OUT_BIAS:
@@ -447,15 +496,21 @@ class ImcModel:
 
     def run_op(self, op):
         slot = op.slot
-        if op.kind in ("write", "read", "figure") and not op.blocking:
+        access = op.kind in ("write", "read", "figure")
+        if op.kind in ("write", "read", "figure", "commit", "load") and not op.blocking:
             start = slot
-            if op.addr >= WEIGHT_BASE and self.passes_running(slot):
+
+            # Weight accesses and LOOP_DELAY writes wait for the pass's last master write
+            waits = access and (op.addr >= WEIGHT_BASE or (op.kind == "write" and op.addr == LOOP_DELAY))
+            if waits and self.passes_running(slot):
                 start = self.pass_end
+                if not op.cuttable:
+                    op.earliest = self.update_slots[-1] + LAST_WRITE
             elif op.meet:
                 start = slot + PASS_LENGTH + 4
             op.deadline = start + (op.margin or AXI_MARGIN)
             self.last_deadline = max(self.last_deadline, op.deadline)
-        if op.blocking or op.kind in ("commit", "load", "check"):
+        if op.blocking or op.kind == "check":
             self.require_drained(op)
 
         if op.after_rst and slot < self.restore_end:
@@ -466,8 +521,13 @@ class ImcModel:
                 before, _, _ = self.reg_read(op.addr)
                 if before != op.data:
                     raise ScheduleError(f"slot {slot}: a write that aresetn may cut must not change state")
+            old_delay = self.delay
             op.resp = self.reg_write(op.addr, op.data)
             op.any_resp = op.cuttable
+            if op.addr == CONTROL:
+                self.enable_events.append((slot, slot if op.blocking else op.deadline, self.cancel_en, False))
+            elif op.addr == LOOP_DELAY and not op.blocking:
+                self.delay_writes.append((op, old_delay, self.delay))
         elif op.kind in ("read", "figure"):
             if op.kind == "figure":
                 op.addr = STATUS
@@ -480,6 +540,13 @@ class ImcModel:
                 self.open_reads.append(op)
             elif op.addr >= WEIGHT_BASE and not op.blocking:
                 self.open_reads.append(op)
+        elif op.kind == "commit" and not op.blocking:
+            if self.train_en or self.passes_running(slot) or self.active is None:
+                raise ScheduleError(f"slot {slot}: a commit in traffic needs TRAIN_EN at 0, no pass and a set in use")
+            self.count_parity(len(self.bad))
+            new = copy.deepcopy(self.master)
+            self.commit_windows.append((slot, op.deadline + SWAP_DELAY, self.active, new))
+            self.swaps = [(op.deadline + SWAP_DELAY, new)]
         elif op.kind == "commit":
             self.count_parity(len(self.bad))
             self.active = copy.deepcopy(self.master)
@@ -529,6 +596,7 @@ class ImcModel:
                 output.cut = True
         self.reset_slots.append((op.slot, release))
         self.reset_registers()
+        self.enable_events.append((op.slot, op.slot, 0, True))
         self.reset_frames(-(-(release + 4) // 4))
         self.swaps = []
         self.pass_end = -1
@@ -560,7 +628,31 @@ class ImcModel:
             raise ScheduleError("operations after the last slot")
         if self.outputs and self.outputs[-1].slot >= len(schedule.slots) and not self.outputs[-1].cut:
             raise ScheduleError("schedule ends before the last output")
+        self.settle_outputs()
         self.validate(schedule)
+
+    def settle_outputs(self):
+        # Drop the samples that CANCEL_EN holds back, and let those near its change leave or not
+        kept = []
+        for output in self.outputs:
+            value, either = 0, False
+            for start, end, new, reset in self.enable_events:
+                if reset and output.cut:
+                    continue
+                if output.slot >= end:
+                    value, either = new, False
+                elif output.slot >= start:
+                    either = new != value
+                    break
+                else:
+                    break
+            if not value and not either:
+                continue
+            if output.i is None:
+                raise ScheduleError(f"frame {output.frame} can leave, but its weights are not known")
+            output.optional = either
+            kept.append(output)
+        self.outputs = kept
 
     def validate(self, schedule):
         edges = strobe_edges(schedule)
@@ -595,6 +687,10 @@ class ImcModel:
                     raise ScheduleError(f"slot {op.slot}: access in flight at rst_n")
             if any(arst in window for arst in self.arst_slots) and not op.cuttable:
                 raise ScheduleError(f"slot {op.slot}: access in flight at aresetn")
+            if op.kind in ("load", "commit"):
+                tail = PASS_LENGTH if op.kind == "commit" else 0
+                if any(op.slot - PASS_LENGTH <= update < op.deadline + tail for update in self.update_slots):
+                    raise ScheduleError(f"slot {op.slot}: {op.kind} in traffic meets an update")
             if op.kind == "write":
                 if op.addr >= WEIGHT_BASE and not op.meet:
                     if any(update in window for update in self.update_slots):
@@ -604,3 +700,10 @@ class ImcModel:
                         raise ScheduleError(f"slot {op.slot}: register write meets an observation")
                 if op.addr in (OUT_BIAS, TEST, COMMAND):
                     raise ScheduleError(f"slot {op.slot}: write to {op.addr:#x} must be blocking")
+
+        # A LOOP_DELAY write may not meet a close that fetches under either delay
+        for op, old, new in self.delay_writes:
+            for slot, number in self.closes:
+                if op.slot <= slot < op.deadline and (training(number + 2 - old) or training(number + 2 - new)):
+                    raise ScheduleError(f"slot {op.slot}: LOOP_DELAY write from {old} to {new} meets the close "
+                                        f"of frame {number} at slot {slot}, which fetches taps")

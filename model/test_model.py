@@ -8,8 +8,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
-    CONTROL, LANES, LOOP_DELAY, OUT_BIAS, WORDS, ImcModel, Schedule, ScheduleError, beat_taps, forward, lane_forward,
-    pack_word, tanh_pwl, train)
+    CONTROL, LANES, LOOP_DELAY, OUT_BIAS, STATUS, WORDS, ImcModel, Schedule, ScheduleError, beat_taps, forward,
+    lane_forward, pack_word, tanh_pwl, train)
 
 
 def hand_lanes():
@@ -51,6 +51,7 @@ def hand_schedule():
     schedule.op("load", weights=hand_lanes(), blocking=True)
     schedule.op("commit", blocking=True)
     schedule.op("write", addr=OUT_BIAS, data=(7 << 16) | (-20 & 0xFFFF), blocking=True)
+    schedule.op("write", addr=CONTROL, data=0x002, blocking=True)
     zero = (0, 0)
     for frame in range(4):
         band0 = (-32768, 1000) if frame == 3 else zero
@@ -128,7 +129,7 @@ class UpdateTiming(unittest.TestCase):
             lanes = hand_lanes()
             schedule.op("load", weights=lanes, blocking=True)
             schedule.op("commit", blocking=True)
-            schedule.op("write", addr=CONTROL, data=0x021, blocking=True)
+            schedule.op("write", addr=CONTROL, data=0x023, blocking=True)
             schedule.op("write", addr=LOOP_DELAY, data=8, blocking=True)
             beats = []
             for frame in range(30):
@@ -141,6 +142,7 @@ class UpdateTiming(unittest.TestCase):
             model = ImcModel()
             model.run(schedule)
             self.assertEqual(model.update_slots, [3 * 16 + 2 + position])
+            self.assertEqual(len(model.outputs), 27)
             new = model.snapshots[-1]
             x, a, d, c = model.frames[8]
             trained = train(lanes, x, a, d, c, (3000, -3000), 2)
@@ -155,6 +157,140 @@ class UpdateTiming(unittest.TestCase):
         schedule = hand_schedule()
         schedule.slots[13] = (schedule.slots[13][0], (0, 0))
         schedule.ops.append(schedule.ops[0].__class__("rst", 13, phase=1, length=16))
+        with self.assertRaises(ScheduleError):
+            ImcModel().run(schedule)
+
+
+
+def traffic(schedule, frames, observe=lambda number: True):
+    """Full-rate frames with an observation beat in the slot of each close."""
+    for frame in range(frames):
+        for band in range(3):
+            sample = ((frame * 977 + band * 131) % 4000 - 2000, (frame * 613 + band * 71) % 4000 - 2000)
+            rx = (1000, -1000) if band == 2 and observe(frame) else None
+            schedule.beat(tx=(band, *sample), rx=rx)
+
+
+def trained_schedule(control=0x023, delay=16):
+    schedule = Schedule()
+    schedule.op("load", weights=hand_lanes(), blocking=True)
+    schedule.op("commit", blocking=True)
+    schedule.op("write", addr=CONTROL, data=control, blocking=True)
+    schedule.op("write", addr=LOOP_DELAY, data=delay, blocking=True)
+    return schedule
+
+
+class CancelEnable(unittest.TestCase):
+
+    def test_samples_dropped_without_cancel_enable(self):
+        schedule = trained_schedule(control=0x021)
+        traffic(schedule, 12)
+        schedule.idle(20)
+        model = ImcModel()
+        model.run(schedule)
+        self.assertEqual(model.outputs, [])
+
+    def test_unknown_weights_may_not_leave(self):
+        schedule = Schedule()
+        traffic(schedule, 6)
+        schedule.idle(20)
+        ImcModel().run(schedule)
+        schedule = Schedule()
+        schedule.op("write", addr=CONTROL, data=0x002, blocking=True)
+        traffic(schedule, 6)
+        schedule.idle(20)
+        with self.assertRaises(ScheduleError):
+            ImcModel().run(schedule)
+
+    def test_samples_near_the_write_are_optional(self):
+        schedule = trained_schedule(control=0x000)
+        traffic(schedule, 20, observe=lambda number: False)
+        schedule.slots.extend([(None, None)] * 20)
+        schedule.ops.append(schedule.ops[0].__class__("write", 30, addr=CONTROL, data=0x002))
+        model = ImcModel()
+        model.run(schedule)
+        optional = [entry.slot for entry in model.outputs if entry.optional]
+        self.assertEqual(optional, list(range(31, 46, 3)))
+        self.assertTrue(all(entry.slot >= 30 for entry in model.outputs))
+
+
+class FetchRule(unittest.TestCase):
+
+    def test_missing_observation_costs_one_update(self):
+        schedule = trained_schedule()
+        traffic(schedule, 60, observe=lambda number: number != 32)
+        schedule.idle(20)
+        model = ImcModel()
+        model.run(schedule)
+        self.assertEqual(len(model.update_slots), 4)
+        self.assertEqual(model.dropped, [])
+
+    def test_delay_change_after_fetch_drops_the_beat(self):
+        schedule = trained_schedule(delay=80)
+        traffic(schedule, 95, observe=lambda number: number < 95)
+
+        # Frame 94 closes in slot 284 and fetches frame 16; D = 40 turns the beat after frame 96 into frame 56's
+        schedule.ops.append(schedule.ops[0].__class__("write", 285, addr=LOOP_DELAY, data=40, margin=8))
+        for frame in (95, 96):
+            for band in range(3):
+                schedule.beat(tx=(band, 0, 0))
+        schedule.idle(3)
+        schedule.beat(rx=(1000, -1000))
+        schedule.idle(20)
+        model = ImcModel()
+        model.run(schedule)
+        self.assertIn((294, 56), model.dropped)
+        self.assertEqual(model.fetches[-1], (284, 16))
+
+    def test_delay_write_meeting_a_fetch_rejected(self):
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 40, observe=lambda number: False)
+        schedule.idle(20)
+
+        # Frame 38 closes in slot 116 and fetches under D = 16
+        schedule.ops.append(schedule.ops[0].__class__("write", 110, addr=LOOP_DELAY, data=12))
+        with self.assertRaises(ScheduleError):
+            ImcModel().run(schedule)
+
+    def test_delay_write_waits_for_the_pass(self):
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 25)
+        schedule.idle(40)
+        write = schedule.ops[0].__class__("write", 75, addr=LOOP_DELAY, data=24)
+        schedule.ops.append(write)
+        model = ImcModel()
+        model.run(schedule)
+        self.assertEqual(model.update_slots, [74])
+        self.assertEqual((write.earliest, write.deadline), (74 + 17, 74 + 20 + 16))
+
+
+class CommitInTraffic(unittest.TestCase):
+
+    def test_frames_near_a_commit_take_either_set(self):
+        schedule = trained_schedule(control=0x002)
+        new = hand_lanes()
+        new[0][37] = 5000
+        traffic(schedule, 60, observe=lambda number: False)
+        schedule.idle(20)
+        load = schedule.ops[0].__class__("load", 10, weights=new, margin=20)
+        commit = schedule.ops[0].__class__("commit", 60, margin=30)
+        schedule.ops.extend([load, commit])
+        model = ImcModel()
+        model.run(schedule)
+        old_frames = [entry for entry in model.outputs if entry.slot - 14 < 60]
+        near = [entry for entry in model.outputs if 60 <= entry.slot - 14 < 60 + 30 + 19]
+        late = [entry for entry in model.outputs if entry.slot - 14 >= 60 + 30 + 19]
+        self.assertTrue(all(entry.alt is None for entry in old_frames + late))
+        self.assertTrue(near and all(entry.alt is not None for entry in near))
+        for entry in late:
+            _, _, expected = forward(model.frames[entry.frame][0], new, 0, 0)
+            self.assertEqual((entry.i, entry.q), expected)
+
+    def test_commit_with_training_rejected(self):
+        schedule = trained_schedule(control=0x003)
+        traffic(schedule, 20, observe=lambda number: False)
+        schedule.idle(20)
+        schedule.ops.append(schedule.ops[0].__class__("commit", 30, margin=30))
         with self.assertRaises(ScheduleError):
             ImcModel().run(schedule)
 
