@@ -6,7 +6,8 @@
 
 BENCH_DIR := build/verif
 BENCH_PERIOD := 0.678168
-BENCH_RUNS := workload resets reset_phase strobe axi delays limits reset_min reset_update
+BENCH_RUNS := workload resets reset_phase strobe axi delays limits reset_min reset_update power_up observe commit
+BENCH_RANDOM_RUNS := reset_min power_up
 BENCH_SEEDS := 3 11
 BENCH_RTL ?= $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 BENCH_MODELS := $(wildcard tb/models/*.sv tb/models/*.v)
@@ -42,12 +43,13 @@ $(BENCH_DIR)/verilator_clocking/imc_clocking_tb: $(CLOCKING_FILES)
 $(BENCH_DIR)/verilator_axi/imc_axi_tb: $(AXI_FILES)
 	verilator $(VERILATOR_FLAGS) --top-module imc_axi_tb --Mdir $(@D) -o imc_axi_tb $(AXI_FILES)
 
-# Every run in Verilator, then reset_min from random start states
+# Every run in Verilator, then the reset runs from random start states
 bench-verilator: $(BENCH_DIR)/verilator/imc_tb
 	tb/bench_runs.sh verilator $(BENCH_DIR)/logs/verilator -- $< -- $(addprefix test=,$(BENCH_RUNS)) \
-	    $(foreach seed,$(BENCH_SEEDS),test=reset_min@$(call bench_join,+verilator+rand+reset+2 +verilator+seed+$(seed)))
+	    $(foreach run,$(BENCH_RANDOM_RUNS),$(foreach seed,$(BENCH_SEEDS),\
+	        test=$(run)@$(call bench_join,+verilator+rand+reset+2 +verilator+seed+$(seed))))
 
-# Every run in the simulator, four-state, then reset_min from random start states
+# Every run in the simulator, four-state, then the reset runs from random start states
 $(BENCH_DIR)/files.f: $(BENCH_FILES)
 	@mkdir -p $(@D)
 	printf '%s\n' $(BENCH_FILES) > $@
@@ -55,7 +57,8 @@ $(BENCH_DIR)/files.f: $(BENCH_FILES)
 bench-simulator: $(BENCH_DIR)/files.f
 	tb/bench_runs.sh simulator $(BENCH_DIR)/logs/simulator -- $(SIMULATE) -f $< $(SIM_TOP) imc_tb -- \
 	    $(addprefix test=,$(BENCH_RUNS)) \
-	    $(foreach seed,$(BENCH_SEEDS),test=reset_min@$(call bench_join,$(call SIM_RANDOM,$(seed),imc_tb.dut)))
+	    $(foreach run,$(BENCH_RANDOM_RUNS),$(foreach seed,$(BENCH_SEEDS),\
+	        test=$(run)@$(call bench_join,$(call SIM_RANDOM,$(seed),imc_tb.dut))))
 
 bench-units: $(BENCH_DIR)/verilator_clocking/imc_clocking_tb $(BENCH_DIR)/verilator_axi/imc_axi_tb
 	tb/bench_runs.sh verilator $(BENCH_DIR)/logs/units -- $(BENCH_DIR)/verilator_clocking/imc_clocking_tb -- \

@@ -115,6 +115,9 @@ module imc_tb;
   bit trace_outputs = 1'b0;
   int samples_checked = 0;
   int samples_dropped = 0;
+  int samples_optional = 0;
+  int quiet_cycles = 0;
+  bit first_sample_seen = 1'b0;
   int transfers = 0;
 
   task automatic fail(input string reason);
@@ -137,9 +140,9 @@ module imc_tb;
   endtask
 
   // Case files
-  logic [71:0]  stim [0:4095];
+  logic [71:0]  stim [0:8191];
   logic [287:0] ops [0:1023];
-  logic [103:0] outs [0:1023];
+  logic [135:0] outs [0:2047];
   logic [47:0]  weights [0:16383];
   logic [31:0]  meta [0:15];
   int n_slots;
@@ -156,7 +159,7 @@ module imc_tb;
     n_slots = int'(meta[0]);
     n_ops = int'(meta[1]);
     n_outputs = int'(meta[2]);
-    if (n_slots == 0 || n_slots > 4096 || n_ops > 1024 || n_outputs > 1024 || meta[3] * SNAPSHOT_WORDS > 16384)
+    if (n_slots == 0 || n_slots > 8192 || n_ops > 1024 || n_outputs > 2048 || meta[3] * SNAPSHOT_WORDS > 16384)
       fail($sformatf("case %s is missing or too large", name));
     $display("bench: case %s, %0d slots, %0d operations, %0d cancel samples, %0d weight snapshots",
              name, n_slots, n_ops, n_outputs, meta[3]);
@@ -232,6 +235,7 @@ module imc_tb;
   bit beat_pending = 1'b0;
   bit beat_driving = 1'b0;
   longint tslot_next = 0;
+  longint slot_offset = 0;
   longint captured_tslot = -1;
   longint reset_fall = -1;
   longint reset_rise = -1;
@@ -240,14 +244,27 @@ module imc_tb;
   bit outputs_known = 1'b0;
   event cycle_start;
 
-  // Expected cancel samples in bench slots
+  // Expected cancel samples in bench slots. An optional sample may stay away, and a
+  // sample with an alternative may carry the set from before a commit instead.
   typedef struct packed {
     logic [63:0] slot;
     logic [31:0] frame;
     logic        cut;
+    logic        optional;
+    logic        has_alt;
+    logic [15:0] alt_i;
+    logic [15:0] alt_q;
     logic [15:0] i;
     logic [15:0] q;
   } expect_t;
+
+  // Commit in traffic: its response edge, and what the frames around it used
+  longint commit_response = -1;
+  bit commit_new_seen = 1'b0;
+  int commit_old_frames = 0;
+  int commit_new_frames = 0;
+  int commit_first_new = -1;
+  longint commit_first_lead = 0;
 
   expect_t expected[$];
   bit cycle_valid;
@@ -336,6 +353,7 @@ module imc_tb;
     cycle_q = cancel_q;
     cycle_edge = edge_now;
     if (outputs_known && $isunknown(cancel_valid)) fail("cancel_valid is unknown");
+    if (outputs_known && !first_sample_seen && cancel_valid === 1'b0) quiet_cycles++;
 
     // Retire entries that can no longer leave
     while (expected.size() > 0) begin
@@ -344,7 +362,8 @@ module imc_tb;
         samples_dropped++;
         void'(expected.pop_front());
       end else if (tslot >= 0 && entry.slot < tslot) begin
-        if (!entry.cut) fail($sformatf("frame %0d: no cancel sample at slot %0d", entry.frame, entry.slot));
+        if (!entry.cut && !entry.optional)
+          fail($sformatf("frame %0d: no cancel sample at slot %0d", entry.frame, entry.slot));
         else samples_dropped++;
         void'(expected.pop_front());
       end else begin
@@ -353,6 +372,7 @@ module imc_tb;
     end
 
     if (cancel_valid === 1'b1) begin
+      first_sample_seen = 1'b1;
       if (trace_outputs) $display("bench: cancel %0d, %0d at slot %0d, edge %0d", $signed(cancel_i), $signed(cancel_q),
                                   tslot, edge_now);
       if (expected.size() == 0 || !due_now(expected[0], tslot, edge_now)) begin
@@ -362,9 +382,8 @@ module imc_tb;
                                        : "none"));
       end else begin
         entry = expected.pop_front();
-        if (cancel_i !== entry.i || cancel_q !== entry.q)
-          fail($sformatf("frame %0d: cancel sample %0d, %0d, expected %0d, %0d", entry.frame,
-                         $signed(cancel_i), $signed(cancel_q), $signed(entry.i), $signed(entry.q)));
+        check_sample(entry, edge_now);
+        if (entry.optional) samples_optional++;
         samples_checked++;
       end
       if (mark_start >= 0 && edge_now > mark_start && (mark_stop < 0 || edge_now < mark_stop)) begin
@@ -372,9 +391,43 @@ module imc_tb;
           max_interval = edge_now - last_valid_edge;
         last_valid_edge = edge_now;
       end
-    end else if (tslot >= 0 && expected.size() > 0 && !expected[0].cut && expected[0].slot == tslot) begin
+    end else if (tslot >= 0 && expected.size() > 0 && !expected[0].cut && !expected[0].optional
+                 && expected[0].slot == tslot) begin
       entry = expected.pop_front();
       fail($sformatf("frame %0d: cancel_valid low at slot %0d", entry.frame, entry.slot));
+    end
+  endtask
+
+  // A frame's band-2 beat is captured 14 clk_s cycles before its sample leaves
+  task automatic check_sample(input expect_t entry, input longint edge_now);
+    longint lead;
+    bit is_new = cancel_i === entry.i && cancel_q === entry.q;
+    bit is_old = entry.has_alt && cancel_i === entry.alt_i && cancel_q === entry.alt_q;
+    if (!is_new && !is_old) begin
+      fail($sformatf("frame %0d: cancel sample %0d, %0d, expected %0d, %0d%s", entry.frame,
+                     $signed(cancel_i), $signed(cancel_q), $signed(entry.i), $signed(entry.q),
+                     entry.has_alt ? $sformatf(" or %0d, %0d", $signed(entry.alt_i), $signed(entry.alt_q)) : ""));
+      return;
+    end
+    if (!entry.has_alt) return;
+
+    // Responses count from the first clk_pll edge after them
+    lead = commit_response < 0 ? -1 : (edge_now - 56) - (commit_response + 1);
+    if (is_new) begin
+      commit_new_frames++;
+      if (!commit_new_seen) begin
+        commit_first_new = entry.frame;
+        commit_first_lead = lead;
+      end
+      commit_new_seen = 1'b1;
+    end else begin
+      commit_old_frames++;
+      if (commit_new_seen)
+        fail($sformatf("frame %0d: the old weight set after frame %0d had the new one", entry.frame,
+                       commit_first_new));
+      if (commit_response >= 0 && lead >= 76)
+        fail($sformatf("frame %0d: the old weight set %0d clk_pll cycles after the commit's response", entry.frame,
+                       lead));
     end
   endtask
 
@@ -400,11 +453,15 @@ module imc_tb;
     repeat (count) drive_slot('0);
   endtask
 
-  task automatic push_expect(input longint slot, input int frame, input logic [15:0] i, input logic [15:0] q);
+  task automatic push_expect(input longint slot, input int frame, input logic [15:0] i, input logic [15:0] q,
+                             input logic [7:0] flags = '0, input logic [31:0] alt = '0);
     expect_t entry;
     entry.slot = slot;
     entry.frame = frame;
     entry.cut = 1'b0;
+    entry.optional = flags[1];
+    entry.has_alt = flags[2];
+    {entry.alt_i, entry.alt_q} = alt;
     entry.i = i;
     entry.q = q;
     expected.push_back(entry);
@@ -626,6 +683,7 @@ module imc_tb;
         repeat (int'(op_field(index, 0)[7:0])) @(negedge aclk);
       end
       run_axi_op(index);
+      check_answer(index);
       op_done[index] = 1'b1;
       axi_busy = axi_queue.size() > 0;
     end
@@ -664,7 +722,10 @@ module imc_tb;
         end
       end
       OP_COMMIT: begin
+        commit_response = -1;
+        commit_new_seen = 1'b0;
         write_checked(COMMAND, 32'h1, OKAY);
+        commit_response = pll_edge;
         for (int poll = 0; ; poll++) begin
           axi_read(STATUS, data, resp, cut);
           if (!cut && data[0] === 1'b0) break;
@@ -692,6 +753,24 @@ module imc_tb;
       end
       default: fail({what, ": not an AXI operation"});
     endcase
+  endtask
+
+  // An access that met a pass must be answered after the pass's last master write
+  task automatic check_answer(input int index);
+    int kind = op_kind(index);
+    longint answered = tslot_next - 1 - slot_offset;
+    longint earliest = longint'(op_field(index, 3)[31:16]);
+    if ((kind == OP_WRITE || kind == OP_READ) && earliest > 0) begin
+      if (answered < earliest)
+        fail($sformatf("operation %0d (slot %0d) answered in slot %0d, before the pass's last write in slot %0d", index,
+                       op_slot(index), answered, earliest));
+      else
+        $display("bench: operation %0d (slot %0d, %h) met a pass and was answered in slot %0d, its last write in slot %0d",
+                 index, op_slot(index), op_field(index, 4)[11:0], answered, earliest);
+    end
+    if ((kind == OP_LOAD || kind == OP_COMMIT) && !op_flag(index, FLAG_BLOCKING))
+      $display("bench: %0s in traffic from slot %0d ended in slot %0d, deadline %0d",
+               kind == OP_LOAD ? "weight load" : "commit", op_slot(index), answered, op_field(index, 2));
   endtask
 
   task automatic wait_axi_idle();
@@ -751,7 +830,7 @@ module imc_tb;
         else mark_stop = predict_s_edge();
       end
       default: begin
-        if (op_flag(index, FLAG_BLOCKING) || kind == OP_COMMIT || kind == OP_LOAD || kind == OP_CHECK) begin
+        if (op_flag(index, FLAG_BLOCKING) || kind == OP_CHECK) begin
           wait_axi_idle();
           queue_op(index, 0);
           wait (op_done[index]);
@@ -782,9 +861,11 @@ module imc_tb;
     longint offset;
     sync_cycle();
     offset = tslot_next - first;
+    slot_offset = offset;
     for (int k = 0; k < n_outputs; k++) begin
-      if (int'(outs[k][103:72]) >= first && int'(outs[k][103:72]) < last)
-        push_expect(longint'(outs[k][103:72]) + offset, int'(outs[k][71:40]), outs[k][31:16], outs[k][15:0]);
+      if (int'(outs[k][135:104]) >= first && int'(outs[k][135:104]) < last)
+        push_expect(longint'(outs[k][135:104]) + offset, int'(outs[k][103:72]), outs[k][31:16], outs[k][15:0],
+                    outs[k][71:64], outs[k][63:32]);
     end
     for (int k = 0; k < n_ops; k++) if (op_slot(k) >= first && op_slot(k) < last) op_issued[k] = 1'b0;
     for (int k = 0; k < n_ops; k++) if (op_slot(k) >= first && op_slot(k) < last) op_done[k] = 1'b0;
@@ -810,10 +891,15 @@ module imc_tb;
     check_deadlines(1 << 30);
     idle_slots(2);
     foreach (expected[k]) begin
-      if (!expected[k].cut) fail($sformatf("frame %0d: cancel sample never left", expected[k].frame));
+      if (!expected[k].cut && !expected[k].optional)
+        fail($sformatf("frame %0d: cancel sample never left", expected[k].frame));
     end
-    $display("bench: %0d cancel samples checked, %0d cut by rst_n, %0d AXI transfers", samples_checked,
-             samples_dropped, transfers);
+    $display("bench: %0d cancel samples checked, %0d of them optional, %0d cut by rst_n or left out, %0d AXI transfers",
+             samples_checked, samples_optional, samples_dropped, transfers);
+    $display("bench: cancel_valid known and low in the %0d clk_s cycles before the first sample", quiet_cycles);
+    if (commit_old_frames + commit_new_frames > 0)
+      $display("bench: around the commit in traffic %0d frames used the old set and %0d the new, the first new one frame %0d, captured %0d clk_pll cycles after the response",
+               commit_old_frames, commit_new_frames, commit_first_new, commit_first_lead);
     $display("bench: first write took %0d aclk cycles, first read %0d", latency_write, latency_read);
     if (failures == 0) $display("BENCH PASS");
     else $error("%0d failures", failures);
@@ -996,6 +1082,7 @@ module imc_tb;
         fail($sformatf("rst_n %0d cycles after the observation left fewer new words (%0d) than before (%0d)",
                        offset, new_words, previous_new));
       previous_new = new_words;
+      write_checked(CONTROL, 32'h0000_0082, OKAY);
       clear_history();
       forward_frames(7);
       restore_master(int'(meta[7]));
@@ -1125,7 +1212,7 @@ module imc_tb;
         else $display("FIGURE training_interval_frames %0d",
                       (figure_frames[2] - figure_frames[1]) / ((figure_updates[2] - figure_updates[1]) & 16'hFFFF));
       end
-      "resets", "reset_phase", "strobe", "axi", "delays", "limits": begin
+      "resets", "reset_phase", "strobe", "axi", "delays", "limits", "power_up", "observe", "commit": begin
         watchdog(200);
         power_up(20, 6);
         load_case(test_name);
