@@ -190,8 +190,13 @@ The block fetches a training frame's taps two frames before its observation
 is due. When frame n closes and g = n + 2 - D is a training frame, with D the
 value of LOOP_DELAY at that time, the taps of frame g are fetched. A beat for
 training frame g runs an update only if the last fetch before it was of frame
-g. While D is steady this always holds. After D changes, the beats of up to
-two frames can find the taps of another frame, and they run no update.
+g, and no write to LOOP_DELAY, of any value, was carried out between that
+fetch and the beat. While D is steady this always holds. After a write to
+LOOP_DELAY, the beats of up to two frames run no update.
+
+Entries are not removed once trained. After D is raised, a training frame can
+therefore be trained a second time, from its own taps, activations and
+prediction, with the weights of that time.
 
 The predictions, activations and taps of pending training frames are kept by
 frame number, not in arrival order. A training frame whose observation never

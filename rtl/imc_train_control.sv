@@ -24,6 +24,7 @@ module imc_train_control #(
   input  logic [8:0]         frames_closed,
   input  logic               taps_valid,
   input  logic [7:0]         taps_frame,
+  output logic               delay_written,
 
   // Settings
   output logic [7:0]         loop_delay,
@@ -129,6 +130,8 @@ module imc_train_control #(
   assign update_start = (rx_toggle != rx_seen) && (frame_closed || !beat_taken) && beat_training
                         && train_en && (pass_kind == PASS_NONE);
   assign commit_start = (access_state == ACCESS_WAIT) && is_commit && (pass_kind == PASS_NONE) && !update_start;
+
+  assign delay_written = (access_state == ACCESS_WAIT) && is_delay_write && register_ready;
 
   // A commit answers when its pass starts. A loop delay write waits for a
   // running pass to end, so that no fetch under the new delay can replace

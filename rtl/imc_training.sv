@@ -122,6 +122,7 @@ module imc_training #(
   logic       pending_read_high;
   logic       taps_valid;
   logic [7:0] taps_frame;
+  logic       delay_written;
 
   imc_train_control #(.H(H)) u_control (
     .clk_half          (clk_half),
@@ -141,6 +142,7 @@ module imc_training #(
     .frames_closed     (frames_closed),
     .taps_valid        (taps_valid),
     .taps_frame        (taps_frame),
+    .delay_written     (delay_written),
     .loop_delay        (loop_delay),
     .out_bias          (out_bias),
     .cancel_enable     (cancel_enable),
@@ -174,7 +176,11 @@ module imc_training #(
 
   assign access_wdata = reg_wdata;
 
-  // Ask for the taps of frame g when frame g + D - 2 closes
+  // Ask for the taps of frame g when frame g + D - 2 closes. The fetch takes
+  // longer than the two frames before the observation, so the frame is tagged
+  // at the request, and the update reads the taps only from its word sweep on.
+  // A loop delay write drops the tag, since a fetch under the old delay may
+  // still be on its way.
   localparam logic [1:0] FETCH_IDLE = 2'd0;
   localparam logic [1:0] FETCH_WAIT = 2'd1;
   localparam logic [1:0] FETCH_DRAIN = 2'd2;
@@ -183,10 +189,12 @@ module imc_training #(
   logic         close_seen;
   logic [7:0]   fetch_target;
   logic         fetch_training;
+  logic         fetch_start;
   logic [359:0] taps;
 
   assign fetch_target = frame_number + 8'd2 - loop_delay;
   assign fetch_training = (fetch_target[2:0] == 3'd0) && (frames_closed >= 9'(loop_delay) + 9'd7);
+  assign fetch_start = (fetch_state == FETCH_IDLE) && frame_closed && !close_seen && fetch_training;
 
   always_ff @(posedge clk_half) begin
     if (rst_core) begin
@@ -198,16 +206,16 @@ module imc_training #(
       close_seen <= frame_closed;
       case (fetch_state)
         FETCH_IDLE: begin
-          if (frame_closed && !close_seen && fetch_training) begin
+          if (fetch_start) begin
             fetch_req <= 1'b1;
             fetch_state <= FETCH_WAIT;
+            taps_valid <= 1'b1;
           end
         end
         FETCH_WAIT: begin
           if (fetch_done) begin
             fetch_req <= 1'b0;
             fetch_state <= FETCH_DRAIN;
-            taps_valid <= 1'b1;
           end
         end
         default: begin
@@ -216,6 +224,9 @@ module imc_training #(
           end
         end
       endcase
+      if (delay_written) begin
+        taps_valid <= 1'b0;
+      end
     end
   end
 
@@ -223,9 +234,30 @@ module imc_training #(
     if (fetch_state == FETCH_IDLE) begin
       fetch_frame <= fetch_target;
     end
+    if (fetch_start) begin
+      taps_frame <= fetch_target;
+    end
     if (fetch_state == FETCH_WAIT && fetch_done) begin
       taps <= fetch_taps;
-      taps_frame <= fetch_frame;
+    end
+  end
+
+  // Check that the taps have arrived when an update first reads them
+  logic taps_loaded;
+
+  always_ff @(posedge clk_half) begin
+    if (rst_core) begin
+      taps_loaded <= 1'b0;
+    end else if (fetch_start) begin
+      taps_loaded <= 1'b0;
+    end else if (fetch_state == FETCH_WAIT && fetch_done) begin
+      taps_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_train) begin
+    if (!rst_core && pass_update && cmd_master_read && !cmd_access && cmd_master_addr < 4'd12) begin
+      assert (taps_loaded);
     end
   end
 
