@@ -34,6 +34,12 @@ RESTORE_LENGTH = 64
 # Slots allowed for one AXI transfer to be carried out and answered
 AXI_MARGIN = 16
 
+# Slots between two fetches (17 clk_half, and a spare one for the return to idle)
+FETCH_LENGTH = 10
+
+# Slots before a LOOP_DELAY write in which a fetching close or a counted beat is refused
+DELAY_GUARD = 1
+
 
 class ScheduleError(Exception):
     pass
@@ -295,6 +301,7 @@ class ImcModel:
         self.rx_taken = False
         self.frames = {}
         self.last_fetch = None
+        self.fetch_slot = None
 
     def count_parity(self, count):
         self.parity_errors = min(self.parity_errors + count, 0xFFFF)
@@ -338,7 +345,11 @@ class ImcModel:
 
         # Fetch the taps of a training frame two frames before its observation is due
         if training(number + 2 - self.delay):
+            if self.fetch_slot is not None and slot - self.fetch_slot < FETCH_LENGTH:
+                raise ScheduleError(f"slot {slot}: fetch of frame {number + 2 - self.delay} while the fetch "
+                                    f"from slot {self.fetch_slot} may still run")
             self.last_fetch = number + 2 - self.delay
+            self.fetch_slot = slot
             self.fetches.append((slot, self.last_fetch))
 
         for band in range(3):
@@ -519,9 +530,15 @@ class ImcModel:
         if op.kind == "write":
             if op.cuttable:
                 before, _, _ = self.reg_read(op.addr)
-                if before != op.data:
+                if before != op.data or op.addr == LOOP_DELAY:
                     raise ScheduleError(f"slot {slot}: a write that aresetn may cut must not change state")
             old_delay = self.delay
+
+            # Drop the fetched frame on every LOOP_DELAY write, of any value, so the next beat trains only
+            # after a fetch of its own. The validator keeps fetching closes and counted beats out of the
+            # write's window, so clearing at the issue slot gives the order that the block sees.
+            if op.addr == LOOP_DELAY:
+                self.last_fetch = None
             op.resp = self.reg_write(op.addr, op.data)
             op.any_resp = op.cuttable
             if op.addr == CONTROL:
@@ -695,15 +712,21 @@ class ImcModel:
                 if op.addr >= WEIGHT_BASE and not op.meet:
                     if any(update in window for update in self.update_slots):
                         raise ScheduleError(f"slot {op.slot}: weight write meets an update")
-                if op.addr in (CONTROL, LOOP_DELAY):
+                if op.addr == CONTROL:
                     if any(rx in window for rx in self.counted_rx):
                         raise ScheduleError(f"slot {op.slot}: register write meets an observation")
+                if op.addr == LOOP_DELAY:
+                    if any(op.slot - DELAY_GUARD <= rx < op.deadline for rx in self.counted_rx):
+                        raise ScheduleError(f"slot {op.slot}: LOOP_DELAY write meets an observation")
                 if op.addr in (OUT_BIAS, TEST, COMMAND):
                     raise ScheduleError(f"slot {op.slot}: write to {op.addr:#x} must be blocking")
 
-        # A LOOP_DELAY write may not meet a close that fetches under either delay
+        # Refuse a LOOP_DELAY write that meets a close fetching under either delay. The fetch and the update
+        # decision come a clk_half cycle after the capture edge, so the slot before the write is refused too,
+        # and the order does not rest on how fast the write crosses.
         for op, old, new in self.delay_writes:
             for slot, number in self.closes:
-                if op.slot <= slot < op.deadline and (training(number + 2 - old) or training(number + 2 - new)):
+                if op.slot - DELAY_GUARD <= slot < op.deadline and (training(number + 2 - old)
+                                                                      or training(number + 2 - new)):
                     raise ScheduleError(f"slot {op.slot}: LOOP_DELAY write from {old} to {new} meets the close "
                                         f"of frame {number} at slot {slot}, which fetches taps")

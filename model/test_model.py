@@ -230,7 +230,7 @@ class FetchRule(unittest.TestCase):
         traffic(schedule, 95, observe=lambda number: number < 95)
 
         # Frame 94 closes in slot 284 and fetches frame 16; D = 40 turns the beat after frame 96 into frame 56's
-        schedule.ops.append(schedule.ops[0].__class__("write", 285, addr=LOOP_DELAY, data=40, margin=8))
+        schedule.ops.append(schedule.ops[0].__class__("write", 286, addr=LOOP_DELAY, data=40, margin=8))
         for frame in (95, 96):
             for band in range(3):
                 schedule.beat(tx=(band, 0, 0))
@@ -252,11 +252,54 @@ class FetchRule(unittest.TestCase):
         with self.assertRaises(ScheduleError):
             ImcModel().run(schedule)
 
+    def test_same_delay_write_after_fetch_drops_the_beat(self):
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 31)
+
+        # Frame 30 closes in slot 92 and fetches frame 16; D is written again with 16 while transmit pauses
+        schedule.idle(20)
+        write = schedule.ops[0].__class__("write", 94, addr=LOOP_DELAY, data=16)
+        schedule.ops.append(write)
+        traffic(schedule, 20)
+        schedule.idle(20)
+        model = ImcModel()
+        model.run(schedule)
+        self.assertEqual(model.fetches[1], (92, 16))
+        self.assertEqual(model.dropped, [(118, 16)])
+        self.assertEqual(model.update_slots, [74, 142, 166])
+
+    def test_same_delay_write_next_to_a_fetch_rejected(self):
+        for slot, margin in ((93, 16), (80, 13)):
+            schedule = trained_schedule(delay=16)
+            traffic(schedule, 31, observe=lambda number: False)
+            schedule.idle(20)
+            schedule.ops.append(schedule.ops[0].__class__("write", slot, addr=LOOP_DELAY, data=16, margin=margin))
+            with self.assertRaisesRegex(ScheduleError, "which fetches taps", msg=f"slot {slot}"):
+                ImcModel().run(schedule)
+
+    def test_delay_write_that_aresetn_may_cut_rejected(self):
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 20, observe=lambda number: False)
+        schedule.idle(40)
+        schedule.ops.append(schedule.ops[0].__class__("write", 70, addr=LOOP_DELAY, data=16, cuttable=True))
+        with self.assertRaisesRegex(ScheduleError, "aresetn may cut"):
+            ImcModel().run(schedule)
+
+    def test_fetch_while_a_fetch_runs_rejected(self):
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 40, observe=lambda number: False)
+        schedule.idle(20)
+
+        # Frame 30 fetches frame 16 in slot 92, and D = 17 would fetch it again at frame 31 in slot 95
+        schedule.ops.append(schedule.ops[0].__class__("write", 94, addr=LOOP_DELAY, data=17, margin=1))
+        with self.assertRaisesRegex(ScheduleError, "while the fetch"):
+            ImcModel().run(schedule)
+
     def test_delay_write_waits_for_the_pass(self):
         schedule = trained_schedule(delay=16)
         traffic(schedule, 25)
         schedule.idle(40)
-        write = schedule.ops[0].__class__("write", 75, addr=LOOP_DELAY, data=24)
+        write = schedule.ops[0].__class__("write", 76, addr=LOOP_DELAY, data=24)
         schedule.ops.append(write)
         model = ImcModel()
         model.run(schedule)
