@@ -711,7 +711,7 @@ def case_observe():
     while not (case.frame + 2 - 80 >= 8 and (case.frame + 2 - 80) % 8 == 0):
         case.frames(1)
     case.frames(1, position=0)
-    slot = case.cursor
+    slot = case.cursor + 1
     case.write(LOOP_DELAY, 40, blocking=False, slot=slot)
     deadline = case.pass_end(slot) + AXI_MARGIN
     case.frames(2, observe=lambda t, g: False)
@@ -732,6 +732,33 @@ def case_observe():
     case.write(LOOP_DELAY, 24, blocking=False, slot=case.updates[-1] + 2)
     case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
     case.frames(60)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    case.read(LOOP_DELAY)
+
+    # D written again with 24 after the fetch of frame g, so that its observation trains nothing
+    while (case.frame + 2 - 24) % 8:
+        case.frames(1)
+    case.frames(1, position=0)
+    slot = case.cursor + 1
+    case.write(LOOP_DELAY, 24, blocking=False, slot=slot)
+    case.gap(case.pass_end(slot) + AXI_MARGIN - case.cursor)
+    case.frames(2, position=0)
+    case.gap(1)
+    case.read(STATUS, blocking=False, mask=0xFFFF0000)
+    case.frames(12)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+
+    # D from 24 to 32 after an update, so that the same frame is fetched and trained again
+    count = len(case.updates)
+    while len(case.updates) == count:
+        case.frames(1, position=0)
+    case.write(LOOP_DELAY, 32, blocking=False, slot=case.updates[-1] + 2)
+    case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
+    case.frames(30)
     case.drain()
     case.check()
     case.read(STATUS)
