@@ -72,7 +72,10 @@
       "+test=strobe",
       "+test=axi",
       "+test=delays",
-      "+test=limits"
+      "+test=limits",
+      "+test=power_up",
+      "+test=observe",
+      "+test=commit"
     ]
   },
   "spec": "doc/spec.rst",
