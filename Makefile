@@ -20,7 +20,7 @@ FLOW_SDC := constraints/imc_flow.sdc
 SETUP := flow/setup.tcl $(FLOW_SDC)
 FLOORPLAN_SOURCES := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
 PLACE_SOURCES := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
-CTS_SOURCES := flow/cts.tcl flow/clock_trunk.tcl $(TRUNK_HOOK)
+CTS_SOURCES := flow/cts.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl $(TRUNK_HOOK)
 ROUTE_SOURCES := flow/route.tcl
 FINAL_SOURCES := flow/final.tcl
 

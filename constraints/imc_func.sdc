@@ -33,30 +33,56 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The macros have a typical view only, so they take twice the cells' derate.
+set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
 # Port budgets, counted from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
+# Neighbors' edges
+# The neighbors' registers are clocked at the insertion limits at the slow corner
+# (380 ps for clk_pll and aclk, 450 ps for clk_s), later than this block's, whose
+# mean arrival there the clock check holds at or above the least figure given
+# below. Their trees are taken to scale with the corner as this one does, so each
+# port is timed against a neighbor edge that comes (limit - least) / least of this
+# block's own mean arrival after it. An input is launched that much later, and an
+# output must hold that much longer. Before the tree the lag is 0.
+proc neighbor_lag {clock limit least} {
+    expr {[mean_clock_arrival $clock slow] * ($limit - $least) / $least}
+}
+set strobe_lag [neighbor_lag clk_pll 380 325]
+set sample_lag [neighbor_lag clk_s 450 340]
+set register_lag [neighbor_lag aclk 380 350]
+
 set transmit [get_ports {tx_valid tx_band[*] tx_i[*] tx_q[*]}]
-set_input_delay {*}[at_mean_arrival clk_s] -max 1220 $transmit
+set_input_delay {*}[at_mean_arrival clk_s] -max [expr {1220 + $sample_lag}] $transmit
 set_input_delay {*}[at_mean_arrival clk_s] -min 0 $transmit
 
 set observation [get_ports {rx_valid rx_i[*] rx_q[*]}]
-set_input_delay {*}[at_mean_arrival clk_s] -max 1085 $observation
+set_input_delay {*}[at_mean_arrival clk_s] -max [expr {1085 + $sample_lag}] $observation
 set_input_delay {*}[at_mean_arrival clk_s] -min 0 $observation
 
 set cancellation [get_ports {cancel_valid cancel_i[*] cancel_q[*]}]
 set_output_delay {*}[at_mean_arrival clk_s] -max 1355 $cancellation
-set_output_delay {*}[at_mean_arrival clk_s] -min 0 $cancellation
+set_output_delay {*}[at_mean_arrival clk_s] -min [expr {-$sample_lag}] $cancellation
 
-set_input_delay {*}[at_mean_arrival clk_pll] -max 237 [get_ports align_strobe]
+set_input_delay {*}[at_mean_arrival clk_pll] -max [expr {237 + $strobe_lag}] [get_ports align_strobe]
 set_input_delay {*}[at_mean_arrival clk_pll] -min 0 [get_ports align_strobe]
 
 set register_in [get_ports -filter "direction == input" s_axi_*]
 set register_out [get_ports -filter "direction == output" s_axi_*]
-set_input_delay {*}[at_mean_arrival aclk] -max 746 $register_in
+set_input_delay {*}[at_mean_arrival aclk] -max [expr {746 + $register_lag}] $register_in
 set_input_delay {*}[at_mean_arrival aclk] -min 0 $register_in
 set_output_delay {*}[at_mean_arrival aclk] -max 746 $register_out
-set_output_delay {*}[at_mean_arrival aclk] -min 0 $register_out
+set_output_delay {*}[at_mean_arrival aclk] -min [expr {-$register_lag}] $register_out
 
 # Scan ports
 # The chains carry no functional data. Their ports get half a clk_pll period each
@@ -82,17 +108,6 @@ set_clock_uncertainty -setup 40.69 [get_clocks clk_half]
 set_clock_uncertainty -setup 81.38 [get_clocks clk_s]
 set_clock_uncertainty -setup 40.69 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [all_clocks]
-
-# On-chip variation
-set_timing_derate -early -cell_delay 0.95
-set_timing_derate -late -cell_delay 1.05
-set_timing_derate -early -net_delay 0.95
-set_timing_derate -late -net_delay 1.05
-
-# The macros have a typical view only, so they take twice the cells' derate.
-set macro_cells [get_lib_cells {*/fakeram7_256x32 */fakeram_32x46 */fakeregfile_32x46 */fakeregfile_64x64}]
-set_timing_derate -early -cell_delay 0.90 $macro_cells
-set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # Register crossing
 # aclk has no phase relation to clk_pll. Every crossing is a request or acknowledge

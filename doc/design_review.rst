@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work against concrete cases: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
-clock and power plans, and the design's own hazards. Each finding below has a
-failing case, and the fix now stands in the specification. The last column
-names the testbench run or flow run that covers it. A run that has not yet
-been made is marked open.
+clock and power plans, and the design's own hazards. A second review of the
+plan, after the first sign-off, added R16 to R21. Each finding below has a
+failing case, and the fix now stands in the specification or the interface
+document. The last column names the testbench run or flow run that covers it.
+A run that has not yet been made is marked open.
 
 .. list-table::
    :header-rows: 1
@@ -92,3 +93,33 @@ been made is marked open.
      - minor
      - No change: the requirements give this block, which is one level, 3% per rail, and the integration notes state that the chip grid feeds the M8 straps.
      - sign-off ir, run supply_drop: 2.04% on VDD
+   * - R16
+     - The plan gave a weight written over AXI no route into the double-banked copies. Written like an update, one write reverts every other word to the previous set. Written to the master alone, it never reaches inference while no observation comes.
+     - serious
+     - A write changes only the master. COMMIT copies the whole master into the inactive bank and swaps once, after a running pass, and an update that starts in the same cycle goes first.
+     - bench run commit (a whole set loaded in traffic, then committed: every frame uses one set, the new one from 19 clk_s cycles after the response)
+   * - R17
+     - A prediction FIFO popped only on captured observations slips by one training frame at every missing observation, and a change of the loop delay leaves stale entries. In the RTL a change of D between the tap fetch and the observation trained frame g with another frame's taps.
+     - serious
+     - Predictions, activations and taps are kept by frame number. An update starts only when the fetched taps carry the observation's frame, a LOOP_DELAY write clears that tag and waits for a running pass.
+     - bench run observe (missing observations, D from 80 to 40 between a fetch and its observation, a write during a pass)
+   * - R18
+     - An AXI access accepted just before rst_n asserts alone is lost on the clk_half side, so BVALID or RVALID never comes and the master, which is not reset, hangs.
+     - serious
+     - The aclk side keeps every accepted access until it is answered. One that rst_n cuts off before it is carried out ends with SLVERR, a write of it has no effect, and a read of it returns 0.
+     - bench run reset_min (rst_n, aresetn and both in every cycle of a write and of a read)
+   * - R19
+     - The plan left open on which clk_pll edge the divided clocks rise after the strobe. A block whose clk_s rises two edges later than its neighbors' gives the decimator 1,356 ps for a 1,355 ps budget plus 81 ps of uncertainty.
+     - serious
+     - The interface fixes the edges: clk_s on E + 4k and clk_half on E + 2k, from E + 2 on. The testbench makes its port clock from that rule alone.
+     - bench runs strobe and reset_phase, clocking unit bench (every phase and mid-traffic)
+   * - R20
+     - Port budgets counted from this block's mean arrival (about 260 ps) while the neighbors clock at 380 and 450 ps. A cancellation output that changes 80 ps after its edge leaves before the decimator captures that edge, and an AXI input loses 230 ps.
+     - serious
+     - Delay chains at the root muxes raise the tree towards the neighbors, and every port is timed against the neighbor's edge. clk_s stays about 110 ps short of 450 ps, because clk_pll must stay under 380 ps and within 60 ps of it.
+     - sign-off output hold and setup in func, clock check (least mean at SS); still open: the 110 ps to the neighbors' clk_s edge
+   * - R21
+     - At power-up the masters hold arbitrary words, the restore pass copies them, and cancel_valid rises with them while the host cannot yet load weights.
+     - serious
+     - CONTROL.CANCEL_EN, cleared by rst_n, holds cancel_valid low until the host has loaded and committed the network. TRAIN_EN is 0 after reset too.
+     - bench run power_up (traffic with unloaded masters, random and four-state), four-state reset simulation

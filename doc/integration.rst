@@ -36,10 +36,13 @@ clk_pll edge, because it sets the phase of the divided clocks, and with it the
 clk_s phase of the sample ports. Give one strobe after power-up and before
 releasing ``rst_n``.
 
-The neighbors' trees are balanced to the block's insertion delay: at most
-380 ps for clk_pll and aclk, and 450 ps for clk_half and clk_s. The port
-budgets count from the mean clock arrival at the port registers, so a
-neighbor times its own path against the same figure.
+The neighbors' trees are balanced to 380 ps for clk_pll and aclk, and 450 ps
+for clk_half and clk_s. The block's tree is delayed at its roots towards these
+figures, and its ports are timed against a neighbor edge at them, so a
+neighbor can time its own path against its own clock. The clk_s port registers
+are clocked about 110 ps before the neighbors' clk_s edge at SS (specification,
+section Insertion towards the neighbors), which the block's own constraints
+cover. A chip-level timing run must use the same neighbor figures.
 
 aclk, at 737.28 MHz, has no phase relation to clk_pll. scan_clk runs at
 100 MHz in the shift mode only.
@@ -100,8 +103,14 @@ Resets and start-up
    at least 4 aclk cycles.
 4. Wait until an AXI read completes, which shows that the restore pass has
    ended.
-5. Load weights and OUT_BIAS if needed, and run a commit pass.
-6. Start the transmit and observation streams, then set TRAIN_EN.
+5. Load every weight and OUT_BIAS, run a commit pass, and wait until
+   STATUS.BUSY reads 0.
+6. Set CANCEL_EN, start the transmit and observation streams, then set
+   TRAIN_EN.
+
+``cancel_valid`` stays low until CANCEL_EN is set, so the receive path sees no
+cancellation made from the arbitrary words that the masters hold at power-up.
+After ``rst_n`` alone, set CANCEL_EN and TRAIN_EN again.
 
 Each domain can be reset alone while the other runs. See the interface
 document for the port behaviour around a reset.

@@ -192,7 +192,10 @@ value of LOOP_DELAY at that time, the taps of frame g are fetched. A beat for
 training frame g runs an update only if the last fetch before it was of frame
 g, and no write to LOOP_DELAY, of any value, was carried out between that
 fetch and the beat. While D is steady this always holds. After a write to
-LOOP_DELAY, the beats of up to two frames run no update.
+LOOP_DELAY, the beats of up to two frames run no update. A fetch takes up to
+18 clk_half cycles, and one that falls due while the previous one still runs,
+which can happen only just after a LOOP_DELAY write, may be made or skipped.
+A skipped fetch costs its frame's update and nothing else.
 
 Entries are not removed once trained. After D is raised, a training frame can
 therefore be trained a second time, from its own taps, activations and

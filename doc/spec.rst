@@ -273,11 +273,15 @@ and d_l from the pending store. The history macros hold each band's taps at
 address n mod 256 for frame n, so they cover the longest loop delay (240
 frames) with room for the four taps and the fetch.
 
-The fetch records the frame number of the taps it holds. An observation beat
-starts an update only when that number equals the beat's frame g, so after a
-change of D a beat whose taps were fetched under the old delay is dropped. A
-write to LOOP_DELAY waits until no pass runs, because a fetch under the new
-delay could otherwise replace the taps while an update still reads them.
+The fetch takes up to 17 clk_half cycles, longer than the two frames before
+the observation can come, so the frame number is recorded when the fetch is
+requested. An update reads the taps from its step 7 on, which is at least 19
+clk_half cycles after the request, and an RTL assertion checks in every
+simulation that the taps have arrived by then. An observation beat starts an
+update only when the recorded number equals the beat's frame g. A write to
+LOOP_DELAY clears the record, since a fetch under the old delay may still be
+on its way, and the write waits until no pass runs, because a fetch under the
+new delay could otherwise replace the taps while an update still reads them.
 
 An update runs on a fixed schedule, in clk_half cycles after R, the edge that
 captured the observation:
@@ -288,7 +292,7 @@ captured the observation:
    * - Cycles
      - Step
    * - 0 to 2
-     - pop the prediction, form e_I and e_Q, read word 12 of every master
+     - read the prediction of frame g, form e_I and e_Q, read word 12 of every master
    * - 3 to 6
      - each slice forms q_l and δ_l with its three multipliers
    * - 7 to 34
@@ -483,6 +487,49 @@ with 70 ps more room. Skew is limited to 60 ps within each domain and between
 clk_pll, clk_half and clk_s at flops that exchange data. The aclk tree is local
 to the AXI region.
 
+Insertion towards the neighbors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The neighbors' trees are balanced to the insertion limits, so their port
+registers are clocked at 380 ps (clk_pll, aclk) and 450 ps (clk_s) at SS. The
+stages above reach this block's registers at about 260 ps (clk_pll family) and
+145 ps (aclk). Left there, a cancellation output that changes 80 ps after its
+own clock edge would leave the block before the receive decimator captures the
+same edge, and an AXI input would arrive 230 ps later than the port budget
+assumes.
+
+A delay chain after each root mux therefore raises the whole tree. The chain is
+grown at the clock tree stage, coarse RVT buffers first and then SLVT ones, until
+the mean register arrival at SS is as close to its ceiling as the steps allow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ceiling of the mean (ps)
+     - Least mean at SS (ps)
+     - Why the ceiling
+   * - clk_pll
+     - 340
+     - 325
+     - its latest pins sit 15 to 45 ps after the mean and must stay under 380 ps
+   * - aclk
+     - 365
+     - 350
+     - its tree spreads by 1 ps, so it can come close to 380 ps
+   * - clk_s
+     - clk_pll's, plus one SLVT buffer at each clk_s gate
+     - 340
+     - a later clk_s would break the 60 ps skew to clk_pll and clk_half
+
+clk_half follows clk_pll. The clk_s port registers therefore stay about 110 ps
+before the neighbors' clk_s edge, which is more than the 60 ps that the trees
+are otherwise balanced to, because 450 ps for clk_s is out of reach while
+clk_pll stays under 380 ps and within 60 ps of clk_s. The functional
+constraints time every port against the neighbor's edge instead (section
+Timing budgets), and the clock check holds each mean at or above its least
+figure.
+
 Timing budgets
 --------------
 
@@ -508,6 +555,22 @@ Timing budgets
 
 The port budgets are counted from the mean clock arrival at the port
 registers, with minimum delays of 0 ps. Inputs are driven by
-BUFx4_ASAP7_75t_R, and outputs drive 4 fF. A transmit input has 1,220 ps of
+BUFx4_ASAP7_75t_R, and outputs drive 4 fF.
+
+Each port is also timed against the neighbor's clock edge, which comes after
+this block's mean arrival by the lag
+
+.. code-block:: text
+
+   lag = mean * (limit - least) / least
+
+where limit is the neighbors' insertion (380 ps for clk_pll and aclk, 450 ps
+for clk_s), least is the least mean arrival at SS from the table above, and
+mean is this block's mean arrival at the corner being timed. The neighbors'
+trees are assumed to scale with the corner as this one does. An input is
+launched that much later, so its maximum delay grows by the lag. An output must
+hold that much longer, so its minimum delay is minus the lag. A neighbor edge
+that came earlier than this block's mean would need the other two checks, but
+the insertion limits keep every mean below the neighbors' figures. A transmit input has 1,220 ps of
 the 2,712 ps clk_s period outside, so 1,492 ps less uncertainty and setup
 remain for its pin-to-register path.

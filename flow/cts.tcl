@@ -122,6 +122,13 @@ read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the roots towards the neighbors' insertion, then time the ports again
+# against the new mean arrivals
+source $flow_dir/clock_insertion.tcl
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 # Repair setup, then hold at both corners, with margin for the macros' hold
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 5

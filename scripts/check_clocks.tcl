@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] read_routed.tcl]
 
 set insertion_limit {clk_pll 380 aclk 380 clk_half 450 clk_s 450}
+# Least mean register arrival at SS, which the functional constraints assume when
+# they time the ports against the neighbors' edges
+set least_mean {clk_pll 325 aclk 350 clk_s 340}
 set skew_limit 60
 set failures 0
 
@@ -63,6 +66,24 @@ foreach clock [dict keys $insertion_limit] {
     rule "insertion $clock" [expr {$latest <= $limit}] \
         [format "%.1f ps at most, %.1f ps least, limit %d ps, %d pins" $latest $earliest $limit [llength $names]]
     puts [format "clocks: $corner spread $clock: %.1f ps over all its pins" [expr {$latest - $earliest}]]
+
+    # Check the mean of the registers against the least that the ports assume
+    set registers {}
+    foreach name $names {
+        if {![get_property [get_cells $name] is_macro]} {
+            lappend registers [dict get $arrival $name]
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    if {![dict exists $least_mean $clock]} {
+        puts [format "clocks: $corner mean $clock: %.1f ps over %d registers" $mean [llength $registers]]
+    } elseif {$corner eq "SS"} {
+        set least [dict get $least_mean $clock]
+        rule "mean $clock" [expr {$mean >= $least}] \
+            [format "%.1f ps over %d registers, least %d ps" $mean [llength $registers] $least]
+    } else {
+        puts [format "clocks: $corner mean $clock: %.1f ps over %d registers, judged at SS only" $mean [llength $registers]]
+    }
 }
 
 # Name the instance of a pin from the pin's own name. Asking the timer for the

@@ -1,15 +1,24 @@
 #!/bin/bash
-# Clock check on a clk_pll source 200 ps late: it must fail on insertion
+# Clock check on a late clk_pll source and on an early aclk source: each must fail
 set -u
-log=build/flow2/cases/check_clocks.log
-mkdir -p $(dirname $log)
-echo "case: clock check at SS with tests/cases/check_clocks/late_source.sdc"
-CORNER=SS SDC=tests/cases/check_clocks/late_source.sdc openroad -no_splash -exit -threads ${THREADS:-8} \
-    scripts/check_clocks.tcl 2>&1 | grep --line-buffered -E "^(clocks|read):" | tee $log
-status=${PIPESTATUS[0]}
-if [ $status -ne 0 ] && grep -q "FAIL insertion clk_pll" $log; then
-    echo "case: pass, the check refused the late clock"
-    exit 0
-fi
-echo "case: FAIL, the check exited $status on the late clock"
-exit 1
+log_dir=build/flow2/cases
+mkdir -p $log_dir
+status=0
+
+# Run the check on one SDC and expect the named rule to fail
+refuse() {
+    local sdc=$1 rule=$2 log=$log_dir/check_clocks_$(basename $1 .sdc).log
+    echo "case: clock check at SS with $sdc"
+    CORNER=SS SDC=$sdc openroad -no_splash -exit -threads ${THREADS:-8} \
+        scripts/check_clocks.tcl 2>&1 | grep --line-buffered -E "^(clocks|read):" | tee $log
+    if [ ${PIPESTATUS[0]} -ne 0 ] && grep -q "FAIL $rule" $log; then
+        echo "case: pass, the check refused $sdc on $rule"
+    else
+        echo "case: FAIL, the check did not refuse $sdc on $rule"
+        status=1
+    fi
+}
+
+refuse tests/cases/check_clocks/late_source.sdc "insertion clk_pll"
+refuse tests/cases/check_clocks/early_source.sdc "mean aclk"
+exit $status
