@@ -114,11 +114,26 @@ placed cell and macro area.
      - 0
      - 16,165
 
+   * - neighbor_edges (commit 34900f3, sign-off slack)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +14.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 16,128
+
 RTL freeze
 ----------
 
-The RTL is frozen at commit f9e6262. The runs up to then settled the lane
-count (H = 12, doc/spec.rst, section Size) and fixed two faults that the
+The RTL was first frozen at commit f9e6262. The runs up to then settled the
+lane count (H = 12, specification, section Size) and fixed two faults that the
 testbench found: the output buffer lost samples when a strobe stretched clk_s,
 and a weight write met by ``rst_n`` reached the master but was answered SLVERR.
-Later RTL changes need a reason from a report, a review or a failing test.
+
+A second review of the plan (design review, R16 to R21) reopened it. Commits
+c60323c and 5650fb4 added CONTROL.CANCEL_EN, which keeps the output silent
+after power-up, tagged the tap fetch with its frame at the request, cleared the
+tag on a LOOP_DELAY write, and held such a write behind a running pass. The
+RTL is frozen again at commit 5650fb4. Later RTL changes need a reason from a
+report, a review or a failing test.

@@ -1,16 +1,16 @@
 name,figure,value
 imc,bench_output_interval_cycles,12
 imc,bench_training_interval_frames,8
-imc,cell_area_um2,12132.2
+imc,cell_area_um2,12095.8
 imc,core_area_um2,26678.1
 imc,die_area_um2,28137.1
 imc,excepted_endpoints,168
 imc,exceptions,12
-imc,hold_slack_ns,0.004091
+imc,hold_slack_ns,0.006133
 imc,max_delays_ns,10.6782
 imc,period_ns,0.678168
-imc,power_mw,159.917
-imc,setup_slack_ns,0.011424
-imc,synth_cells,76225
-imc,timed_endpoints,50864
-imc,wire_length_um,525124
+imc,power_mw,159.883
+imc,setup_slack_ns,0.014803
+imc,synth_cells,75768
+imc,timed_endpoints,50904
+imc,wire_length_um,516475

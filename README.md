@@ -7,12 +7,13 @@ engine adapts the network from an observation of that band. The block is one
 flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock, with H = 12 hidden
 lanes and 31 SRAM macros.
 
-<img src="runs/signoff_closure.png" width="400" alt="Routed imc, cell density">
+<img src="runs/neighbor_edges.png" width="400" alt="Routed imc, cell density">
 
 **Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
---record`) gave SIGNOFF PASS on the layout of commit 10d728b, 28 checks passed
-(runs/signoff_pass.rst), and the project's own checks (clocks, utilization,
-reset simulation, scan shift) pass on the same layout.
+--record`) gave SIGNOFF PASS on the layout of commit 34900f3, 28 checks passed
+(runs/neighbor_edges.rst), and the project's own checks (clocks, utilization,
+reset simulation, scan shift, equivalence, floorplan and route checks, and
+their failing cases) pass on the same layout.
 
 ## Targets and results
 
@@ -22,47 +23,56 @@ means the whole `signoff run` on the layout of that commit.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 10d728b |
-| Training rate | 1 update / 8 frames | 8 | sign-off bench, 10d728b |
-| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | make bench, 0dd0cc6 |
-| Placed instances | about 85,000 | 85,696 | sign-off placement, 10d728b |
-| Utilization (routed) | 62% | 61.1% | sign-off placement, 10d728b |
-| SLVT share | at most 25% | 12.4% | own check, 10d728b |
-| Setup at SS with 5% OCV, both modes | 0 ps | +11.4 ps (est.) | sign-off slack, 10d728b |
-| Hold at SS and FF, both modes | 0 ps | +4.1 ps (est.) | sign-off slack, 10d728b |
-| Insertion clk_pll / aclk at SS | 380 ps | 297.5 / 141.1 ps | own clock check, 10d728b |
-| Insertion clk_half / clk_s at SS | 450 ps | 287.7 / 274.5 ps | own clock check, 10d728b |
-| Skew within a domain, SS and FF | 60 ps | 48.0 ps (clk_half at SS) | own clock check, 10d728b |
-| Skew between clk_pll, clk_half, clk_s, SS and FF | 60 ps | 22.2 ps | own clock check, 10d728b |
-| Port skew (sign-off clocks) | 5% or 30 ps | 11.6 ps | sign-off clocks, 10d728b |
-| Static IR drop | 3% per rail | 2.04% | sign-off ir, 10d728b |
-| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 10d728b |
-| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 10d728b |
-| Line and branch coverage | 90% | 100% and 98.5% | sign-off coverage, 10d728b |
-| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 10d728b |
+| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 34900f3 |
+| Training rate | 1 update / 8 frames | 8 | sign-off bench, 34900f3 |
+| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | sign-off bench, 34900f3 |
+| Placed instances | about 85,000 | 85,547 | sign-off placement, 34900f3 |
+| Utilization (routed) | 62% | 61.0% | sign-off placement, 34900f3 |
+| SLVT share | at most 25% | 15.6% | own check, 34900f3 |
+| Setup at SS with 5% OCV, both modes | 0 ps | +14.8 ps (est.) | sign-off slack, 34900f3 |
+| Hold at SS and FF, both modes | 0 ps | +6.1 ps (est.) | sign-off slack, 34900f3 |
+| Insertion clk_pll / aclk at SS | 380 ps | 346.5 / 359.4 ps | own clock check, 34900f3 |
+| Insertion clk_half / clk_s at SS | 450 ps | 361.0 / 359.1 ps | own clock check, 34900f3 |
+| Skew within a domain, SS and FF | 60 ps | 35.6 ps (clk_half at SS) | own clock check, 34900f3 |
+| Skew between clk_pll, clk_half, clk_s, SS and FF | 60 ps | 28.8 ps | own clock check, 34900f3 |
+| Port skew (sign-off clocks) | 5% or 30 ps | 11.4 ps (clk_s at SS) | sign-off clocks, 34900f3 |
+| Static IR drop | 3% per rail | 2.04% | sign-off ir, 34900f3 |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 34900f3 |
+| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 34900f3 |
+| Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage, 34900f3 |
+| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 34900f3 |
 
 Sign-off's own timing is flat, because the block is one level. The insertion
 and skew figures come from the project's clock check (scripts/check_clocks.tcl),
-which sign-off does not measure.
+which sign-off does not measure. The tree is delayed at its roots towards the
+neighbors' 380 and 450 ps, and every port is timed against the neighbor's
+clock edge (specification, sections Insertion towards the neighbors and Timing
+budgets).
 
 ## What is closed and what is open
 
 Closed: the specification (doc/spec.rst) and the interface (doc/interface.rst),
 the bit-exact reference model (model/), the full RTL (rtl/), the self-checking
-testbench with nine runs that all pass in Verilator and in the simulator, the
+testbench with twelve runs that all pass in Verilator and in the simulator, the
 clocking and AXI unit benches, the constraints of both modes and of the flow
 (constraints/), and a flow that takes the full design from RTL to GDS
-(flow/, Makefile). The RTL is frozen at commit f9e6262, its last functional
-change (see runs/README.rst).
+(flow/, Makefile). The design review (doc/design_review.rst) holds R1 to R21,
+each with the run that covers it. The RTL is frozen at commit 5650fb4 (see
+runs/README.rst).
 
-The whole sign-off passes on the layout of commit 10d728b, and signoff/pending
-is empty. Not yet run end to end from a clean checkout in one command:
-`make signoff` and `make views` (their stages were run one by one).
+The whole sign-off passes on the layout of commit 34900f3, and signoff/pending
+and tb/pending are empty.
 
 Known weaknesses:
 
+- The clk_s port registers are clocked about 109 ps before the neighbors'
+  clk_s edge at SS. The lag is timed at every clk_s port, but the trees are
+  not balanced there to 60 ps (runs/neighbor_edges.rst).
 - Strobes closer than 16 clk_pll cycles can make a frame use the previous
   frame's taps (interface document, Clocks and phase).
+- After a LOOP_DELAY write, a tap fetch that falls due while the previous one
+  still runs may be made or skipped (interface document, Observation beats),
+  and no bench case exercises that window.
 - Three mutants in control logic survive with no test that can see them from
   the ports: two keep the front end's history read pending, one keeps a
   lane's output-term register enabled where it reloads the same value.
