@@ -17,14 +17,19 @@ Hand-off views
      - ``make gds``
    * - LEF abstract
      - ``make views``
-   * - Liberty timing model, one file per corner and mode
+   * - Liberty timing model of the func mode, one file for SS and one for FF
      - ``make views``
    * - gate-level netlist
      - ``make views``
-   * - SPEF, one file per corner
+   * - SPEF (the kit has one set of extraction rules for every corner)
      - ``make views``
    * - SDC, one file per mode (``func``, ``shift``)
      - constraints/
+
+Each Liberty model is written in a session that loads its corner alone, from
+the functional constraints without the input driving cells. The models leave
+out the exceptions that name -through or -to points (the crossing bounds and
+the reset paths), so they can be tighter than the block's own timing there.
 
 Clocks
 ------

@@ -61,7 +61,11 @@ each with the run that covers it. The RTL is frozen at commit 5650fb4 (see
 runs/README.rst).
 
 The whole sign-off passes on the layout of commit 34900f3, and signoff/pending
-and tb/pending are empty.
+and tb/pending are empty. `make signoff` then ran from a clean checkout of
+commit c3baa06: it rebuilt the same stages (same content keys), gave SIGNOFF
+PASS with the recorded figures matched, and every own check and failing case
+passed. `make views` on that build wrote the LEF, the SS and FF Liberty models,
+the netlist, the SPEF and the SDC of both modes.
 
 Known weaknesses:
 
@@ -80,6 +84,9 @@ Known weaknesses:
   endpoint.
 - Gate-level simulation and the own simulations use cell models made from the
   platform's RVT models for every threshold.
+- The Liberty models leave out path exceptions with -through or -to (the
+  crossing bounds and the reset paths), so they can be tighter than the
+  block's own timing at those ports.
 
 ## Using it
 
