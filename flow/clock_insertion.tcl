@@ -20,19 +20,9 @@ proc slow_arrival {clock} {
 proc delay_stage {driver_iterm name x y master} {
     global block
     set net [$driver_iterm getNet]
-    set buffer [odb::dbInst_create $block $master $name]
-    set stage_net [odb::dbNet_create $block ${name}_net]
-    $stage_net setSigType CLOCK
-    foreach iterm [$net getITerms] {
-        if {$iterm eq $driver_iterm} continue
-        $iterm disconnect
-        $iterm connect $stage_net
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $stage_net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    return [$buffer findITerm Y]
+    set loads [lsearch -all -inline -not -exact [$net getITerms] $driver_iterm]
+    trunk_buffer $name $net $x $y $loads $master
+    return [[$block findInst $name] findITerm Y]
 }
 
 # Take a stage out again, its loads back on its input net

@@ -28,9 +28,12 @@ $core_mux setLocation [expr {[$core xMin] + 12 * $dbu}] $pin_y
 $core_mux setPlacementStatus PLACED
 
 # Make a trunk buffer at a place, and move the given loads behind it
-proc trunk_buffer {name driver_net x y loads} {
+proc trunk_buffer {name driver_net x y loads {master ""}} {
     global block trunk_cell
-    set buffer [odb::dbInst_create $block $trunk_cell $name]
+    if {$master eq ""} {
+        set master $trunk_cell
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     # Give the net its own name, because a net named like an instance breaks the
     # extracted parasitics of the trunk when the SPEF is read back.
     set net [odb::dbNet_create $block ${name}_net]

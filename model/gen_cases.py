@@ -698,6 +698,20 @@ def case_power_up():
     return case
 
 
+def write_delay_during_update(case, delay, frames):
+    """Write D two slots into the next update, pause transmit until the write is answered, then run and check."""
+    count = len(case.updates)
+    while len(case.updates) == count:
+        case.frames(1, position=0)
+    case.write(LOOP_DELAY, delay, blocking=False, slot=case.updates[-1] + 2)
+    case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
+    case.frames(frames)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    case.read(LOOP_DELAY)
+
+
 def case_observe():
     case = Case("observe", 12)
     lanes = random_lanes(case.rng)
@@ -726,16 +740,7 @@ def case_observe():
     case.read(STATUS)
 
     # D from 40 to 24 while an update runs: the write waits for the pass, and transmit pauses meanwhile
-    count = len(case.updates)
-    while len(case.updates) == count:
-        case.frames(1, position=0)
-    case.write(LOOP_DELAY, 24, blocking=False, slot=case.updates[-1] + 2)
-    case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
-    case.frames(60)
-    case.drain()
-    case.check()
-    case.read(STATUS)
-    case.read(LOOP_DELAY)
+    write_delay_during_update(case, 24, 60)
 
     # D written again with 24 after the fetch of frame g, so that its observation trains nothing
     while (case.frame + 2 - 24) % 8:
@@ -753,16 +758,7 @@ def case_observe():
     case.read(STATUS)
 
     # D from 24 to 32 after an update, so that the same frame is fetched and trained again
-    count = len(case.updates)
-    while len(case.updates) == count:
-        case.frames(1, position=0)
-    case.write(LOOP_DELAY, 32, blocking=False, slot=case.updates[-1] + 2)
-    case.gap(case.updates[-1] + PASS_LENGTH + AXI_MARGIN - case.cursor)
-    case.frames(30)
-    case.drain()
-    case.check()
-    case.read(STATUS)
-    case.read(LOOP_DELAY)
+    write_delay_during_update(case, 32, 30)
     return case
 
 

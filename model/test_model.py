@@ -8,7 +8,7 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
-    CONTROL, LANES, LOOP_DELAY, OUT_BIAS, STATUS, WORDS, ImcModel, Schedule, ScheduleError, beat_taps, forward,
+    CONTROL, LANES, LOOP_DELAY, OUT_BIAS, STATUS, WORDS, ImcModel, Op, Schedule, ScheduleError, beat_taps, forward,
     lane_forward, pack_word, tanh_pwl, train)
 
 
@@ -156,7 +156,7 @@ class UpdateTiming(unittest.TestCase):
     def test_observation_at_reset_rejected(self):
         schedule = hand_schedule()
         schedule.slots[13] = (schedule.slots[13][0], (0, 0))
-        schedule.ops.append(schedule.ops[0].__class__("rst", 13, phase=1, length=16))
+        schedule.ops.append(Op("rst", 13, phase=1, length=16))
         with self.assertRaises(ScheduleError):
             ImcModel().run(schedule)
 
@@ -169,6 +169,10 @@ def traffic(schedule, frames, observe=lambda number: True):
             sample = ((frame * 977 + band * 131) % 4000 - 2000, (frame * 613 + band * 71) % 4000 - 2000)
             rx = (1000, -1000) if band == 2 and observe(frame) else None
             schedule.beat(tx=(band, *sample), rx=rx)
+
+
+def delay_write(slot, data, **fields):
+    return Op("write", slot, addr=LOOP_DELAY, data=data, **fields)
 
 
 def trained_schedule(control=0x023, delay=16):
@@ -206,7 +210,7 @@ class CancelEnable(unittest.TestCase):
         schedule = trained_schedule(control=0x000)
         traffic(schedule, 20, observe=lambda number: False)
         schedule.slots.extend([(None, None)] * 20)
-        schedule.ops.append(schedule.ops[0].__class__("write", 30, addr=CONTROL, data=0x002))
+        schedule.ops.append(Op("write", 30, addr=CONTROL, data=0x002))
         model = ImcModel()
         model.run(schedule)
         optional = [entry.slot for entry in model.outputs if entry.optional]
@@ -230,7 +234,7 @@ class FetchRule(unittest.TestCase):
         traffic(schedule, 95, observe=lambda number: number < 95)
 
         # Frame 94 closes in slot 284 and fetches frame 16; D = 40 turns the beat after frame 96 into frame 56's
-        schedule.ops.append(schedule.ops[0].__class__("write", 286, addr=LOOP_DELAY, data=40, margin=8))
+        schedule.ops.append(delay_write(286, 40, margin=8))
         for frame in (95, 96):
             for band in range(3):
                 schedule.beat(tx=(band, 0, 0))
@@ -248,7 +252,7 @@ class FetchRule(unittest.TestCase):
         schedule.idle(20)
 
         # Frame 38 closes in slot 116 and fetches under D = 16
-        schedule.ops.append(schedule.ops[0].__class__("write", 110, addr=LOOP_DELAY, data=12))
+        schedule.ops.append(delay_write(110, 12))
         with self.assertRaises(ScheduleError):
             ImcModel().run(schedule)
 
@@ -258,7 +262,7 @@ class FetchRule(unittest.TestCase):
 
         # Frame 30 closes in slot 92 and fetches frame 16; D is written again with 16 while transmit pauses
         schedule.idle(20)
-        write = schedule.ops[0].__class__("write", 94, addr=LOOP_DELAY, data=16)
+        write = delay_write(94, 16)
         schedule.ops.append(write)
         traffic(schedule, 20)
         schedule.idle(20)
@@ -273,7 +277,7 @@ class FetchRule(unittest.TestCase):
             schedule = trained_schedule(delay=16)
             traffic(schedule, 31, observe=lambda number: False)
             schedule.idle(20)
-            schedule.ops.append(schedule.ops[0].__class__("write", slot, addr=LOOP_DELAY, data=16, margin=margin))
+            schedule.ops.append(delay_write(slot, 16, margin=margin))
             with self.assertRaisesRegex(ScheduleError, "which fetches taps", msg=f"slot {slot}"):
                 ImcModel().run(schedule)
 
@@ -281,7 +285,7 @@ class FetchRule(unittest.TestCase):
         schedule = trained_schedule(delay=16)
         traffic(schedule, 20, observe=lambda number: False)
         schedule.idle(40)
-        schedule.ops.append(schedule.ops[0].__class__("write", 70, addr=LOOP_DELAY, data=16, cuttable=True))
+        schedule.ops.append(delay_write(70, 16, cuttable=True))
         with self.assertRaisesRegex(ScheduleError, "aresetn may cut"):
             ImcModel().run(schedule)
 
@@ -291,7 +295,7 @@ class FetchRule(unittest.TestCase):
         schedule.idle(20)
 
         # Frame 30 fetches frame 16 in slot 92, and D = 17 would fetch it again at frame 31 in slot 95
-        schedule.ops.append(schedule.ops[0].__class__("write", 94, addr=LOOP_DELAY, data=17, margin=1))
+        schedule.ops.append(delay_write(94, 17, margin=1))
         with self.assertRaisesRegex(ScheduleError, "while the fetch"):
             ImcModel().run(schedule)
 
@@ -299,7 +303,7 @@ class FetchRule(unittest.TestCase):
         schedule = trained_schedule(delay=16)
         traffic(schedule, 25)
         schedule.idle(40)
-        write = schedule.ops[0].__class__("write", 76, addr=LOOP_DELAY, data=24)
+        write = delay_write(76, 24)
         schedule.ops.append(write)
         model = ImcModel()
         model.run(schedule)
@@ -315,8 +319,8 @@ class CommitInTraffic(unittest.TestCase):
         new[0][37] = 5000
         traffic(schedule, 60, observe=lambda number: False)
         schedule.idle(20)
-        load = schedule.ops[0].__class__("load", 10, weights=new, margin=20)
-        commit = schedule.ops[0].__class__("commit", 60, margin=30)
+        load = Op("load", 10, weights=new, margin=20)
+        commit = Op("commit", 60, margin=30)
         schedule.ops.extend([load, commit])
         model = ImcModel()
         model.run(schedule)
@@ -333,7 +337,7 @@ class CommitInTraffic(unittest.TestCase):
         schedule = trained_schedule(control=0x003)
         traffic(schedule, 20, observe=lambda number: False)
         schedule.idle(20)
-        schedule.ops.append(schedule.ops[0].__class__("commit", 30, margin=30))
+        schedule.ops.append(Op("commit", 30, margin=30))
         with self.assertRaises(ScheduleError):
             ImcModel().run(schedule)
 

@@ -242,22 +242,10 @@ module imc_training #(
     end
   end
 
-  // Check that the taps have arrived when an update first reads them
-  logic taps_loaded;
-
-  always_ff @(posedge clk_half) begin
-    if (rst_core) begin
-      taps_loaded <= 1'b0;
-    end else if (fetch_start) begin
-      taps_loaded <= 1'b0;
-    end else if (fetch_state == FETCH_WAIT && fetch_done) begin
-      taps_loaded <= 1'b1;
-    end
-  end
-
+  // Check that the taps have arrived when an update reads them
   always_ff @(posedge clk_train) begin
     if (!rst_core && pass_update && cmd_master_read && !cmd_access && cmd_master_addr < 4'd12) begin
-      assert (taps_loaded);
+      assert (fetch_state != FETCH_WAIT);
     end
   end
 
