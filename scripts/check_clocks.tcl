@@ -70,7 +70,7 @@ foreach clock [dict keys $insertion_limit] {
     # Check the mean of the registers against the least that the ports assume
     set registers {}
     foreach name $names {
-        if {![get_property [get_cells $name] is_macro]} {
+        if {[get_property [get_cells $name] ref_name] ni $macro_masters} {
             lappend registers [dict get $arrival $name]
         }
     }
