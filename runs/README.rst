@@ -123,6 +123,15 @@ placed cell and macro area.
      - 0
      - 16,128
 
+   * - neighbor_edges, rebuilt after review (commit 71b46fb, sign-off slack)
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +14.8
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 16,128
+
 RTL freeze
 ----------
 
@@ -135,5 +144,6 @@ A second review of the plan (design review, R16 to R21) reopened it. Commits
 c60323c and 5650fb4 added CONTROL.CANCEL_EN, which keeps the output silent
 after power-up, tagged the tap fetch with its frame at the request, cleared the
 tag on a LOOP_DELAY write, and held such a write behind a running pass. The
-RTL is frozen again at commit 5650fb4. Later RTL changes need a reason from a
+RTL is frozen again at commit 5650fb4, and commit 4ac2064 changed only an
+assertion's form after it. Later RTL changes need a reason from a
 report, a review or a failing test.

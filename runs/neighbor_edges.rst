@@ -101,6 +101,19 @@ stage of that layout, since its sign-off did not record them. Every timing
 figure rests on the SRAM macros' typical-only views with a 10% derate, so it is
 an estimate.
 
+Rebuild after review
+--------------------
+
+Commit 4ac2064 made the delay stages with the trunk's own buffer procedure and
+simplified the tap assertion, and commit 71b46fb made the clock check leave the
+macro clock pins out of its mean by their cell. The rebuilt layout differs from
+that of commit 34900f3 only in the order of four nets' pins in the DEF. The
+whole sign-off ran again on it (commit 71b46fb) and gave SIGNOFF PASS with the
+same figures: setup +14.8 ps, hold +6.1 ps, 85,547 placed cells, 2.04% drop.
+The clock check now averages 4,903 clk_pll registers (329.8 ps) and 1,216
+clk_s registers (344.0 ps), against 4,915 and 1,219 pins before, and every own
+check and failing case passed again.
+
 What stays open
 ---------------
 

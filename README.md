@@ -10,10 +10,12 @@ lanes and 31 SRAM macros.
 <img src="runs/neighbor_edges.png" width="400" alt="Routed imc, cell density">
 
 **Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
---record`) gave SIGNOFF PASS on the layout of commit 34900f3, 28 checks passed
+--record`) gave SIGNOFF PASS on the layout of commit 71b46fb, 28 checks passed
 (runs/neighbor_edges.rst), and the project's own checks (clocks, utilization,
 reset simulation, scan shift, equivalence, floorplan and route checks, and
-their failing cases) pass on the same layout.
+their failing cases) pass on the same layout. The layout of commit 34900f3
+gave the same figures, and the table names it where a figure was first
+measured.
 
 ## Targets and results
 
@@ -60,8 +62,8 @@ clocking and AXI unit benches, the constraints of both modes and of the flow
 each with the run that covers it. The RTL is frozen at commit 5650fb4 (see
 runs/README.rst).
 
-The whole sign-off passes on the layout of commit 34900f3, and signoff/pending
-and tb/pending are empty. `make signoff` then ran from a clean checkout of
+The whole sign-off passes on the layouts of commits 34900f3 and 71b46fb, and
+signoff/pending and tb/pending are empty. `make signoff` then ran from a clean checkout of
 commit c3baa06: it rebuilt the same stages (same content keys), gave SIGNOFF
 PASS with the recorded figures matched, and every own check and failing case
 passed. `make views` on that build wrote the LEF, the SS and FF Liberty models,
