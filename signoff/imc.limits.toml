@@ -88,3 +88,8 @@ max = 12
 [[goal]]
 figure = "bench_training_interval_frames"
 max = 8
+
+# Outline at 62% utilization of the frozen design's cells and macros, about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 27700
