@@ -5,7 +5,7 @@
 # Each RUN is a set of plusargs joined by commas (test=workload) and may end in
 # "@EXTRA", options for the command itself, with @ between words. A run passes when the command exits 0
 # and its log holds BENCH PASS and no BENCH FAIL. A failing run listed in
-# tb/pending (imc:bench:test=NAME) is a listed miss; a passing one listed there
+# signoff/pending (imc:bench:test=NAME) is a listed miss; a passing one listed there
 # is an error, because its row must go.
 
 set -u
@@ -20,7 +20,7 @@ done
 shift
 
 mkdir -p "$log_dir"
-pending=tb/pending
+pending=signoff/pending
 errors=0
 total_start=$(date +%s.%N)
 printf '%-10s %-40s %-12s %8s\n' "$label" run result seconds
@@ -69,6 +69,6 @@ done
 total=$(echo "$(date +%s.%N) - $total_start" | bc)
 printf '%-10s %-40s %-12s %8.2f\n' "$label" "all runs" "" "$total"
 if [ $errors -ne 0 ]; then
-    echo "$label: $errors run(s) failed outside tb/pending, or passed while listed there"
+    echo "$label: $errors run(s) failed outside signoff/pending, or passed while listed there"
     exit 1
 fi
