@@ -123,3 +123,13 @@ A run that has not yet been made is marked open.
      - serious
      - CONTROL.CANCEL_EN, cleared by rst_n, holds cancel_valid low until the host has loaded and committed the network. TRAIN_EN is 0 after reset too.
      - bench run power_up (traffic with unloaded masters, random and four-state), four-state reset simulation
+   * - R23
+     - The mutant check leaves three control mutants alive. The band-0 capture flag of the tap fetch (read_pending) stuck at 1 while rst_n is asserted (90) or at all times (101) reloads fetched tap slot 0 from the history macro, and lane 6's output-term register enabled in every cycle (92) reloads its product. Mutant 101 rewrites the slot one clk_s cycle after the training engine has copied the fetch, mutant 90 only in reset, before the next fetch writes the slot again, and mutant 92 changes the term only after rst_n has cut a frame between its two terms, when the output chain no longer adds it.
+     - minor
+     - None. Under the transmit order of the interface document band 0 ends its fetch reads last or together with the other bands, so mutant 101 never rewrites the slot before the copy, and no port shows any of the three. Mutant 101 reaches the output only with an order that the interface document does not support. The specification gives no rule for when the fetched taps or a lane's output term may change, the testbench does not reach inside the design, and the mutant check simulates a flattened netlist in which no probe could find these registers, so the three stay as survivors.
+     - sign-off mutants (survivors 90, 92 and 101); each mutant applied by hand to a copy of the RTL beside the unchanged RTL in all twelve bench runs changed its register and no output
+   * - R24
+     - After a LOOP_DELAY write, a fetch that falls due while the previous one still runs may be made or skipped. The model refused such a case, so no run reached it, and an update that took the running fetch's taps under the new frame's tag would train one frame with another frame's taps unseen.
+     - minor
+     - The model runs a case with such a window both ways, and every sample, read and master check that differ carries the other way's value as its alternative. The testbench requires the LOOP_DELAY write to be taken after the first fetching close and answered before the second, with the closes at most 18 clk_half cycles apart, and every later result to follow one way, which it prints.
+     - bench runs delays (closes 16 clk_half cycles apart, fetch skipped) and observe (18 clk_half cycles apart after a shortened first fetch, fetch made and its frame trained)

@@ -2,6 +2,7 @@
 # Gondalen-IMC test cases
 
 import argparse
+import copy
 import math
 import os
 import random
@@ -11,8 +12,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from imc_model import (  # noqa: E402
     AXI_MARGIN, CONTROL, LANES, LOOP_DELAY, OKAY, OUT_BIAS, OUTPUT_DELAY, PASS_LENGTH, SLVERR, STATUS,
-    PARITY_ERRORS, SWAP_DELAY, TEST, COMMAND, WORDS, ImcModel, Op, Schedule, forward, lane_forward, beat_taps,
-    weight_address, half_data, sat, strobe_edges)
+    PARITY_ERRORS, SWAP_DELAY, TEST, COMMAND, WORDS, ImcModel, Op, Schedule, ScheduleError, forward, lane_forward,
+    beat_taps, weight_address, half_data, sat, strobe_edges)
 
 KINDS = {"write": 1, "read": 2, "commit": 3, "load": 4, "check": 5, "rst": 6, "arst": 7,
          "strobe": 8, "mark": 9, "figure": 10}
@@ -217,8 +218,11 @@ class Case:
     # Model run and files
 
     def build(self, directory):
+        other = copy.deepcopy(self.schedule)
         model = ImcModel()
         model.run(self.schedule)
+        if model.windows:
+            merge_window(self.schedule, model, other)
         self.model = model
         os.makedirs(directory, exist_ok=True)
         header = f"// made by model/gen_cases.py {self.name}\n"
@@ -236,7 +240,8 @@ class Case:
         with open(os.path.join(directory, "expect.hex"), "w") as out:
             out.write(header)
             for entry in model.outputs:
-                flags = int(entry.cut) | (int(entry.optional) << 1) | (int(entry.alt is not None) << 2)
+                flags = (int(entry.cut) | (int(entry.optional) << 1) | (int(entry.alt is not None) << 2)
+                         | (int(entry.window) << 3))
                 alt_i, alt_q = entry.alt or (0, 0)
                 value = (entry.slot << 104) | (entry.frame << 72) | (flags << 64) | ((alt_i & 0xFFFF) << 48) \
                     | ((alt_q & 0xFFFF) << 32) | ((entry.i & 0xFFFF) << 16) | (entry.q & 0xFFFF)
@@ -255,9 +260,46 @@ class Case:
         return model
 
 
+def merge_window(schedule, model, other_schedule):
+    """Run the model again with the window's fetch skipped, and give every result that differs both values."""
+    if len(model.windows) > 1:
+        raise ScheduleError("more than one LOOP_DELAY window in a case")
+    window = model.windows[0]
+    other = ImcModel(window_made=False)
+    other.run(other_schedule)
+
+    # The write carries the slots of both fetching closes, so that the testbench can see the window hit
+    window.write.window = True
+    window.write.tag = ((window.write.slot - window.previous) << 8) | (window.slot - window.write.slot)
+
+    if [(e.slot, e.frame, e.cut, e.optional) for e in model.outputs] != \
+            [(e.slot, e.frame, e.cut, e.optional) for e in other.outputs]:
+        raise ScheduleError("the two ways of the window leave different samples")
+    for made, skipped in zip(model.outputs, other.outputs):
+        if (made.i, made.q) != (skipped.i, skipped.q):
+            if made.alt is not None or skipped.alt is not None:
+                raise ScheduleError(f"frame {made.frame}: a window and a commit both give it an alternative")
+            made.alt = (skipped.i, skipped.q)
+            made.window = True
+
+    for made, skipped in zip(schedule.ops, other_schedule.ops):
+        if (made.deadline, made.earliest, made.resp) != (skipped.deadline, skipped.earliest, skipped.resp):
+            raise ScheduleError(f"slot {made.slot}: {made.kind} depends on the way of the window")
+        if made.kind in ("read", "figure") and (made.expect & made.mask) != (skipped.expect & skipped.mask):
+            if made.alt is not None:
+                raise ScheduleError(f"slot {made.slot}: read with two alternatives")
+            made.alt = skipped.expect
+            made.mask &= skipped.mask
+            made.window = True
+        elif made.kind == "check" and model.snapshots[made.snapshot] != other.snapshots[skipped.snapshot]:
+            model.snapshots.append(other.snapshots[skipped.snapshot])
+            made.alt = len(model.snapshots) - 1
+            made.window = True
+
+
 def encode_op(op):
     flags = (int(op.blocking) | (int(op.after_rst) << 1) | (int(op.after_arst) << 2) | (int(op.cuttable) << 3)
-             | (int(op.alt is not None) << 4) | (int(op.any_resp) << 5))
+             | (int(op.alt is not None) << 4) | (int(op.any_resp) << 5) | (int(op.window) << 6))
     if op.kind == "rst":
         arg, arg2 = op.length, op.phase
     elif op.kind == "arst":
@@ -296,6 +338,9 @@ def report(case, model):
           f"{len(model.update_slots)} updates, {len(model.dropped)} beats dropped by the fetch rule, "
           f"{len(model.snapshots)} weight snapshots, "
           f"tanh regions {regions[0]}/{regions[1]}/{regions[2]}")
+    for window in model.windows:
+        print(f"  {case.name}: LOOP_DELAY window, fetches due in slots {window.previous} and {window.slot}, "
+              f"frame {window.frame} trained or not")
 
 
 # Runs
@@ -585,6 +630,9 @@ def case_delays():
     case.frames(300)
     case.drain()
     case.check()
+
+    # D from 240 to 234 just after a fetch, with the next fetch due eight slots later at full rate
+    delay_window(case, 234, spacing=8, wait_first=False)
     return case
 
 
@@ -712,6 +760,43 @@ def write_delay_during_update(case, delay, frames):
     case.read(LOOP_DELAY)
 
 
+# Slots allowed for the LOOP_DELAY write of a window, which must be answered before the next observation
+WINDOW_MARGIN = 12
+
+
+def delay_window(case, delay, spacing, wait_first):
+    """Write LOOP_DELAY in the slot after a fetching close, with the next fetch due `spacing` slots after it."""
+
+    # Reach a fetching close with no update running
+    quiet = lambda t, g: False
+    case.frames(8, observe=quiet)
+    while (case.frame + 2 - case.delay) % 8:
+        case.frames(1, observe=quiet)
+    case.frames(1, observe=quiet)
+    first = case.last_close
+    case.write(LOOP_DELAY, delay, blocking=False, slot=first + 1, margin=WINDOW_MARGIN)
+
+    # Leave the history unwritten for two slots, so that the running fetch ends sooner
+    if wait_first:
+        case.gap(2)
+    case.frames(1, observe=quiet)
+
+    # Close the frame after next at the given spacing, then send its observation and go on training
+    case.tx(0)
+    case.tx(1)
+    case.gap(first + spacing - case.cursor)
+    case.tx(2)
+    case.close(quiet, None, None)
+    fetched = case.frame - 1 + 2 - case.delay
+    case.frames(1, observe=quiet)
+    case.frames(1, observe=lambda t, g: g == fetched, position=0)
+    case.frames(30)
+    case.drain()
+    case.check()
+    case.read(STATUS)
+    case.read(LOOP_DELAY)
+
+
 def case_observe():
     case = Case("observe", 12)
     lanes = random_lanes(case.rng)
@@ -759,6 +844,9 @@ def case_observe():
 
     # D from 24 to 32 after an update, so that the same frame is fetched and trained again
     write_delay_during_update(case, 32, 30)
+
+    # D from 32 to 34 just after a fetch, with the next fetch due nine slots later and the first one shortened
+    delay_window(case, 34, spacing=9, wait_first=True)
     return case
 
 

@@ -34,7 +34,8 @@ RESTORE_LENGTH = 64
 # Slots allowed for one AXI transfer to be carried out and answered
 AXI_MARGIN = 16
 
-# Slots between two fetches (17 clk_half, and a spare one for the return to idle)
+# Slots between two fetches (17 clk_half, and a spare one for the return to idle). A fetch that falls due
+# sooner after a LOOP_DELAY write may be made or skipped (interface document, section Observation beats).
 FETCH_LENGTH = 10
 
 # Slots before a LOOP_DELAY write in which a fetching close or a counted beat is refused
@@ -181,6 +182,7 @@ class Op:
     frames: int = 0
     margin: int = 0
     earliest: int = 0
+    window: bool = False
 
 
 @dataclass
@@ -192,6 +194,16 @@ class Output:
     cut: bool = False
     optional: bool = False
     alt: tuple = None
+    window: bool = False
+
+
+@dataclass
+class Window:
+    """A fetch that fell due while the previous one may still run, and the LOOP_DELAY write before it."""
+    previous: int
+    slot: int
+    frame: int
+    write: Op
 
 
 @dataclass
@@ -246,7 +258,9 @@ def strobe_edges(schedule):
 
 class ImcModel:
 
-    def __init__(self):
+    def __init__(self, window_made=True):
+        self.window_made = window_made
+        self.windows = []
         self.master = None
         self.active = None
         self.bad = set()
@@ -302,6 +316,7 @@ class ImcModel:
         self.frames = {}
         self.last_fetch = None
         self.fetch_slot = None
+        self.delay_write = None
 
     def count_parity(self, count):
         self.parity_errors = min(self.parity_errors + count, 0xFFFF)
@@ -345,12 +360,21 @@ class ImcModel:
 
         # Fetch the taps of a training frame two frames before its observation is due
         if training(number + 2 - self.delay):
+            made = True
             if self.fetch_slot is not None and slot - self.fetch_slot < FETCH_LENGTH:
-                raise ScheduleError(f"slot {slot}: fetch of frame {number + 2 - self.delay} while the fetch "
-                                    f"from slot {self.fetch_slot} may still run")
-            self.last_fetch = number + 2 - self.delay
-            self.fetch_slot = slot
-            self.fetches.append((slot, self.last_fetch))
+                if self.delay_write is None:
+                    raise ScheduleError(f"slot {slot}: fetch of frame {number + 2 - self.delay} while the fetch "
+                                        f"from slot {self.fetch_slot} may still run")
+
+                # Just after a LOOP_DELAY write the block may make this fetch or skip it. Each run of the
+                # model takes the way it was given, and the cases carry both.
+                self.windows.append(Window(self.fetch_slot, slot, number + 2 - self.delay, self.delay_write))
+                made = self.window_made
+            if made:
+                self.last_fetch = number + 2 - self.delay
+                self.fetch_slot = slot
+                self.delay_write = None
+                self.fetches.append((slot, self.last_fetch))
 
         for band in range(3):
             self.history[band].insert(0, self.partial[band])
@@ -539,6 +563,7 @@ class ImcModel:
             # write's window, so clearing at the issue slot gives the order that the block sees.
             if op.addr == LOOP_DELAY:
                 self.last_fetch = None
+                self.delay_write = op
             op.resp = self.reg_write(op.addr, op.data)
             op.any_resp = op.cuttable
             if op.addr == CONTROL:
@@ -724,8 +749,14 @@ class ImcModel:
         # Refuse a LOOP_DELAY write that meets a close fetching under either delay. The fetch and the update
         # decision come a clk_half cycle after the capture edge, so the slot before the write is refused too,
         # and the order does not rest on how fast the write crosses.
+        # The closes of a window need no guard. The earlier one comes before the write starts, and the later
+        # one fetches only under the new delay, so a write that lands after it has the outcome of a skip.
         for op, old, new in self.delay_writes:
+            exempt = [slot for window in self.windows if window.write is op
+                      for slot in (window.previous, window.slot)]
             for slot, number in self.closes:
+                if slot in exempt:
+                    continue
                 if op.slot - DELAY_GUARD <= slot < op.deadline and (training(number + 2 - old)
                                                                       or training(number + 2 - new)):
                     raise ScheduleError(f"slot {op.slot}: LOOP_DELAY write from {old} to {new} meets the close "

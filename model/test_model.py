@@ -289,15 +289,50 @@ class FetchRule(unittest.TestCase):
         with self.assertRaisesRegex(ScheduleError, "aresetn may cut"):
             ImcModel().run(schedule)
 
-    def test_fetch_while_a_fetch_runs_rejected(self):
+    def test_fetch_while_a_fetch_runs_either_way(self):
+        # Frame 30 fetches frame 16 in slot 92, and D = 17 fetches it again at frame 31 in slot 95, while the
+        # first fetch may still run. The beat after frame 33 is frame 16's, and trains only if the fetch was made.
+        models = []
+        for made in (True, False):
+            schedule = trained_schedule(delay=16)
+            traffic(schedule, 48, observe=lambda number: number == 33)
+            schedule.idle(20)
+            schedule.ops.append(delay_write(94, 17, margin=1))
+            model = ImcModel(window_made=made)
+            model.run(schedule)
+            self.assertEqual([(w.previous, w.slot, w.frame) for w in model.windows], [(92, 95, 16)])
+            models.append(model)
+        made, skipped = models
+        self.assertEqual(made.update_slots, [101])
+        self.assertIn((95, 16), made.fetches)
+        self.assertNotIn((95, 16), skipped.fetches)
+        self.assertEqual(skipped.update_slots, [])
+        self.assertEqual(skipped.dropped, [(101, 16)])
+
+        # Both ways give the same samples until the swap, and the new weights from frame t + 7 on
+        swap = 101 + 19
+        for one, other in zip(made.outputs, skipped.outputs):
+            self.assertEqual(one.frame, other.frame)
+            if one.slot - 14 < swap:
+                self.assertEqual((one.i, one.q), (other.i, other.q), f"frame {one.frame}")
+        self.assertEqual(min(entry.frame for entry in made.outputs if entry.slot - 14 >= swap), 33 + 7)
+        self.assertNotEqual([(e.i, e.q) for e in made.outputs], [(e.i, e.q) for e in skipped.outputs])
+
+    def test_window_write_next_to_its_first_close(self):
+        # The write in the slot after a fetching close is refused, unless the next fetch makes a window of it
         schedule = trained_schedule(delay=16)
         traffic(schedule, 40, observe=lambda number: False)
         schedule.idle(20)
-
-        # Frame 30 fetches frame 16 in slot 92, and D = 17 would fetch it again at frame 31 in slot 95
-        schedule.ops.append(delay_write(94, 17, margin=1))
-        with self.assertRaisesRegex(ScheduleError, "while the fetch"):
+        schedule.ops.append(delay_write(93, 12, margin=4))
+        with self.assertRaisesRegex(ScheduleError, "which fetches taps"):
             ImcModel().run(schedule)
+        schedule = trained_schedule(delay=16)
+        traffic(schedule, 40, observe=lambda number: False)
+        schedule.idle(20)
+        schedule.ops.append(delay_write(93, 18, margin=12))
+        model = ImcModel()
+        model.run(schedule)
+        self.assertEqual([(w.previous, w.slot, w.frame) for w in model.windows], [(92, 98, 16)])
 
     def test_delay_write_waits_for_the_pass(self):
         schedule = trained_schedule(delay=16)

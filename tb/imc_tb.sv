@@ -38,6 +38,7 @@ module imc_tb;
   localparam int FLAG_CUTTABLE = 3;
   localparam int FLAG_ALT = 4;
   localparam int FLAG_ANY_RESP = 5;
+  localparam int FLAG_WINDOW = 6;
 
   // Ports of the design
   logic        clk_pll = 1'b0;
@@ -245,13 +246,15 @@ module imc_tb;
   event cycle_start;
 
   // Expected cancel samples in bench slots. An optional sample may stay away, and a
-  // sample with an alternative may carry the set from before a commit instead.
+  // sample with an alternative may carry the set from before a commit instead, or the
+  // result of the other way of a LOOP_DELAY window.
   typedef struct packed {
     logic [63:0] slot;
     logic [31:0] frame;
     logic        cut;
     logic        optional;
     logic        has_alt;
+    logic        window;
     logic [15:0] alt_i;
     logic [15:0] alt_q;
     logic [15:0] i;
@@ -276,6 +279,16 @@ module imc_tb;
   longint last_valid_edge = -1;
   longint max_interval = 0;
 
+  // LOOP_DELAY window: the two fetching closes around the write, and the way the second went
+  longint slot_edges[longint];
+  longint window_first = -1;
+  longint window_slot = -1;
+  longint window_taken = -1;
+  longint window_answered = -1;
+  int window_due = 0;
+  int window_hits = 0;
+  int window_way = -1;
+
   task automatic schedule_reset(input longint fall, input int length);
     if (reset_fall > pll_edge || reset_rise > pll_edge) fail("a reset was scheduled while another is pending");
     reset_fall = fall;
@@ -289,12 +302,14 @@ module imc_tb;
       if (beat_driving) begin
         beat_driving = 1'b0;
         captured_tslot = tslot_next;
+        slot_edges[tslot_next] = pll_edge;
         tslot_next++;
         beat_pending = 1'b0;
       end else begin
         captured_tslot = -1;
       end
       check_cycle(captured_tslot, pll_edge);
+      if (captured_tslot >= 0 && captured_tslot == window_slot) check_window(pll_edge);
       ->cycle_start;
     end else begin
       check_stable();
@@ -410,6 +425,10 @@ module imc_tb;
       return;
     end
     if (!entry.has_alt) return;
+    if (entry.window) begin
+      window_result(is_new, is_old, $sformatf("the sample of frame %0d", entry.frame));
+      return;
+    end
 
     // Responses count from the first clk_pll edge after them
     lead = commit_response < 0 ? -1 : (edge_now - 56) - (commit_response + 1);
@@ -428,6 +447,39 @@ module imc_tb;
       if (commit_response >= 0 && lead >= 76)
         fail($sformatf("frame %0d: the old weight set %0d clk_pll cycles after the commit's response", entry.frame,
                        lead));
+    end
+  endtask
+
+  function automatic string window_text(input bit made);
+    if (made) return "made and its frame trained";
+    return "skipped";
+  endfunction
+
+  // The first result that tells the two ways apart sets the way, and every later one must agree
+  task automatic window_result(input bit made, input bit skipped, input string what);
+    if (made == skipped) return;
+    if (window_way < 0) begin
+      window_way = int'(made);
+      $display("bench: LOOP_DELAY window: %s shows the fetch %s", what, window_text(made));
+    end else if (window_way != int'(made)) begin
+      fail($sformatf("LOOP_DELAY window: %s shows the fetch %s, but an earlier result showed it %s", what,
+                     window_text(made), window_text(!made)));
+    end
+  endtask
+
+  // The window is hit when LOOP_DELAY is taken after the first fetching close and answered
+  // before the second, and the two closes fall due at most 18 clk_half cycles apart
+  task automatic check_window(input longint second);
+    longint first = slot_edges.exists(window_first) ? slot_edges[window_first] : -1;
+    window_slot = -1;
+    if (first < 0 || window_taken <= first || window_answered < 0 || window_answered >= second
+        || second - first > 36) begin
+      fail($sformatf("LOOP_DELAY window missed: closes at edges %0d and %0d, write taken at %0d, answered at %0d",
+                     first, second, window_taken, window_answered));
+    end else begin
+      window_hits++;
+      $display("bench: LOOP_DELAY window hit: fetching closes at edges %0d and %0d, %0d clk_half cycles apart, the write taken at edge %0d and answered at %0d",
+               first, second, (second - first) / 2, window_taken, window_answered);
     end
   endtask
 
@@ -461,6 +513,7 @@ module imc_tb;
     entry.cut = 1'b0;
     entry.optional = flags[1];
     entry.has_alt = flags[2];
+    entry.window = flags[3];
     {entry.alt_i, entry.alt_q} = alt;
     entry.i = i;
     entry.q = q;
@@ -469,6 +522,8 @@ module imc_tb;
 
   // AXI4-Lite master
   int arst_releases = 0;
+  longint write_taken = -1;
+  longint write_answered = -1;
   int latency_write = -1;
   int latency_read = -1;
 
@@ -493,7 +548,10 @@ module imc_tb;
         cut = 1'b1;
         return;
       end
-      if (s_axi_awready && s_axi_wready) break;
+      if (s_axi_awready && s_axi_wready) begin
+        write_taken = pll_edge;
+        break;
+      end
       if (cycles > AXI_TIMEOUT) begin
         fail($sformatf("write to %h not taken", addr));
         return;
@@ -517,6 +575,7 @@ module imc_tb;
       end
     end
     resp = s_axi_bresp;
+    write_answered = pll_edge;
     transfers++;
     if (latency_write < 0) latency_write = cycles;
   endtask
@@ -703,6 +762,10 @@ module imc_tb;
     case (kind)
       OP_WRITE: begin
         axi_write(addr, op_field(index, 5), resp, cut);
+        if (op_flag(index, FLAG_WINDOW)) begin
+          window_taken = write_taken;
+          window_answered = write_answered;
+        end
         if (cut && !op_flag(index, FLAG_CUTTABLE)) fail({what, ": write cut off"});
         else if (!cut && !op_flag(index, FLAG_ANY_RESP) && resp !== expect_resp)
           fail($sformatf("%s: write to %h, response %0d, expected %0d", what, addr, resp, expect_resp));
@@ -716,6 +779,9 @@ module imc_tb;
                  && !(op_flag(index, FLAG_ALT) && (data & mask) === (alt & mask)))
           fail($sformatf("%s: read of %h gave %h, expected %h%s", what, addr, data, expect_data,
                          op_flag(index, FLAG_ALT) ? $sformatf(" or %h", alt) : ""));
+        if (!cut && op_flag(index, FLAG_WINDOW))
+          window_result((data & mask) === (expect_data & mask), (data & mask) === (alt & mask),
+                        $sformatf("the read of %h", addr));
         if (kind == OP_FIGURE && !cut) begin
           figure_updates[op_field(index, 3)[1:0]] = int'(data[31:16]);
           figure_frames[op_field(index, 3)[1:0]] = int'(op_field(index, 5));
@@ -744,15 +810,48 @@ module imc_tb;
       OP_CHECK: begin
         logic [15:0] lanes = op_field(index, 3)[31:16];
         logic [15:0] words = op_field(index, 3)[15:0];
-        for (int lane = 0; lane < LANES; lane++)
-          for (int word = 0; word < WORDS; word++)
-            if (lanes[lane] && words[word])
-              for (int half = 0; half < 2; half++)
-                read_checked(weight_address(lane, word, half), half_of(snapshot_word(addr, lane, word), half),
-                             '1, parity_bad(snapshot_word(addr, lane, word)) ? SLVERR : OKAY);
+        if (op_flag(index, FLAG_WINDOW)) check_window_master(index, lanes, words);
+        else
+          for (int lane = 0; lane < LANES; lane++)
+            for (int word = 0; word < WORDS; word++)
+              if (lanes[lane] && words[word])
+                for (int half = 0; half < 2; half++)
+                  read_checked(weight_address(lane, word, half), half_of(snapshot_word(addr, lane, word), half),
+                               '1, parity_bad(snapshot_word(addr, lane, word)) ? SLVERR : OKAY);
       end
       default: fail({what, ": not an AXI operation"});
     endcase
+  endtask
+
+  // Read back a master that either way of a LOOP_DELAY window may have left, all of it from one way
+  task automatic check_window_master(input int index, input logic [15:0] lanes, input logic [15:0] words);
+    int made_snapshot = int'(op_field(index, 4));
+    int skipped_snapshot = int'(op_field(index, 7));
+    bit all_made = 1'b1;
+    bit all_skipped = 1'b1;
+    bit stray = 1'b0;
+    logic [31:0] data;
+    logic [1:0] resp;
+    bit cut;
+    for (int lane = 0; lane < LANES; lane++)
+      for (int word = 0; word < WORDS; word++)
+        if (lanes[lane] && words[word])
+          for (int half = 0; half < 2; half++) begin
+            logic [31:0] made = half_of(snapshot_word(made_snapshot, lane, word), half);
+            logic [31:0] skipped = half_of(snapshot_word(skipped_snapshot, lane, word), half);
+            axi_read(weight_address(lane, word, half), data, resp, cut);
+            if (cut || resp !== OKAY)
+              fail($sformatf("lane %0d word %0d half %0d read back with response %0d", lane, word, half, resp));
+            else if (data !== made && data !== skipped) begin
+              fail($sformatf("lane %0d word %0d half %0d is %h, expected %h with the fetch made or %h with it skipped",
+                             lane, word, half, data, made, skipped));
+              stray = 1'b1;
+            end
+            all_made &= data === made;
+            all_skipped &= data === skipped;
+          end
+    if (!all_made && !all_skipped && !stray) fail("the master holds words of both ways of the LOOP_DELAY window");
+    window_result(all_made, all_skipped, "the master read-back");
   endtask
 
   // An access that met a pass must be answered after the pass's last master write
@@ -836,6 +935,13 @@ module imc_tb;
           wait (op_done[index]);
           sync_cycle();
         end else begin
+          if (kind == OP_WRITE && op_flag(index, FLAG_WINDOW)) begin
+            window_first = op_slot(index) - longint'(op_field(index, 3)[15:8]) + slot_offset;
+            window_slot = op_slot(index) + longint'(op_field(index, 3)[7:0]) + slot_offset;
+            window_taken = -1;
+            window_answered = -1;
+            window_due++;
+          end
           queue_op(index, predict_s_edge());
           deadlines.push_back(index);
         end
@@ -900,6 +1006,12 @@ module imc_tb;
     if (commit_old_frames + commit_new_frames > 0)
       $display("bench: around the commit in traffic %0d frames used the old set and %0d the new, the first new one frame %0d, captured %0d clk_pll cycles after the response",
                commit_old_frames, commit_new_frames, commit_first_new, commit_first_lead);
+    if (window_due > 0) begin
+      if (window_hits != window_due) fail($sformatf("LOOP_DELAY window hit %0d of %0d times", window_hits, window_due));
+      else if (window_way < 0) fail("LOOP_DELAY window: no result told whether the fetch was made");
+      else $display("bench: LOOP_DELAY window hit %0d time(s), the fetch %s", window_hits,
+                    window_text(window_way == 1));
+    end
     $display("bench: first write took %0d aclk cycles, first read %0d", latency_write, latency_read);
     if (failures == 0) $display("BENCH PASS");
     else $error("%0d failures", failures);
