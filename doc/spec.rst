@@ -423,7 +423,14 @@ The macros take 4,033 um2: 1,053 for history, 817 for masters, 1,226 for
 copies and 936 for the pending store. The first placement starts near 55%
 utilization, because scan, the clock tree, timing repair and the hold buffers
 at the macro pins add 8 to 24% of cell area on ASAP7, which ends near the
-routed target of 62%. The core size that meets this is recorded in runs/.
+routed target of 62%.
+
+The core is 3,674 sites by 490 rows, 198.40 um by 132.30 um (26,248 um2). The
+frozen design's routed layout at the previous core of 3,704 by 494 (commit
+71b46fb) held 16,274 um2 of cells, taps and macros, fillers left out, which is
+62.0% of the new core. A margin of 8 rows (2.16 um) on every side holds the
+pins, so the die is 202.72 um by 136.62 um, or 27,695 um2, within the outline
+of 27,700 um2. The runs that sized the earlier cores are recorded in runs/.
 
 The fakeram pins lie on one edge, on M4, and need about 50 ps of hold at every
 corner, which is two or three buffers for each switching input at FF. The
@@ -501,6 +508,8 @@ assumes.
 A delay chain after each root mux therefore raises the whole tree. The chain is
 grown at the clock tree stage, coarse RVT buffers first and then SLVT ones, until
 the mean register arrival at SS is as close to its ceiling as the steps allow.
+clk_s then gets buffers of its own at its two gates, and the last of them is
+swapped for a weaker one where that comes closer to the clk_s ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -510,25 +519,28 @@ the mean register arrival at SS is as close to its ceiling as the steps allow.
      - Least mean at SS (ps)
      - Why the ceiling
    * - clk_pll
-     - 340
-     - 325
-     - its latest pins sit 15 to 45 ps after the mean and must stay under 380 ps
+     - 358
+     - 352
+     - its latest pins sit about 15 ps after the mean and must stay under 380 ps
    * - aclk
      - 365
-     - 350
+     - 360
      - its tree spreads by 1 ps, so it can come close to 380 ps
    * - clk_s
-     - clk_pll's, plus one SLVT buffer at each clk_s gate
-     - 340
-     - a later clk_s would break the 60 ps skew to clk_pll and clk_half
+     - 400
+     - 395
+     - the clk_s registers must stay within 60 ps of the clk_pll and clk_half registers that they exchange data with
 
-clk_half follows clk_pll. The clk_s port registers therefore stay about 110 ps
-before the neighbors' clk_s edge, which is more than the 60 ps that the trees
-are otherwise balanced to, because 450 ps for clk_s is out of reach while
-clk_pll stays under 380 ps and within 60 ps of clk_s. The functional
-constraints time every port against the neighbor's edge instead (section
-Timing budgets), and the clock check holds each mean at or above its least
-figure.
+clk_half follows clk_pll. The pairs that exchange data between clk_s and the
+clk_pll family spread by about 22 ps around the difference of the two means, so
+a clk_s mean 41 ps after the clk_pll mean puts the worst pair near 52 ps. The
+clk_s registers are then clocked about 53 ps before the neighbors' 450 ps edge
+at SS on average, and the lag that the constraints add from the least mean is
+55 ps at SS and 34 ps at FF. The macro clock pins each have a BUFx16f of their own, because
+each carries about 25 fF and a weaker buffer made the copy macros the latest
+clk_pll pins. The functional constraints time every port against the
+neighbor's edge (section Timing budgets), and the clock check holds each mean
+at or above its least figure.
 
 Timing budgets
 --------------

@@ -5,11 +5,13 @@
 # earlier. Delay each root by a chain of buffers, coarse ones first and then
 # fine ones, until the mean register arrival at the slow corner comes as close
 # to its ceiling as the steps allow. The clk_pll ceiling leaves the routed spread
-# of its latest pins under the 380 ps limit, and clk_s takes one buffer more at
-# its gates, which its 60 ps skew to clk_pll and clk_half leaves room for.
-set insertion_ceilings {clk_pll 340 aclk 365}
+# of its latest pins under the 380 ps limit. clk_s then gets buffers at its two
+# gates, up to a ceiling that keeps its registers within 60 ps of the clk_pll and
+# clk_half registers that they exchange data with.
+set insertion_ceilings {clk_pll 358 aclk 365 clk_s 400}
 set root_delay_cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
-set slow_gate_delay_cell BUFx6f_ASAP7_75t_SL
+set gate_delay_cell BUFx6f_ASAP7_75t_SL
+set gate_trim_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 proc slow_arrival {clock} {
     estimate_parasitics -placement
@@ -73,14 +75,46 @@ proc delay_root {clock mux ceiling} {
 delay_root clk_pll $core_mux [dict get $insertion_ceilings clk_pll]
 delay_root aclk $register_mux [dict get $insertion_ceilings aclk]
 
-# Give clk_s one more buffer at each of its gates
-set slow_before [slow_arrival clk_s]
-set slow_master [$db findMaster $slow_gate_delay_cell]
-set slow_gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] *u_gate_s_*]
-foreach name $slow_gates {
-    set inst [$block findInst $name]
-    lassign [$inst getLocation] x y
-    delay_stage [$inst findITerm GCLK] clk_delay_s_[lsearch $slow_gates $name] $x [expr {$y + 2 * $dbu}] $slow_master
+# Delay clk_s at its gates, a buffer at each gate a step, up to its ceiling,
+# then trim the last step with slower buffers
+proc delay_gates {clock pattern ceiling} {
+    global block db dbu gate_delay_cell gate_trim_cells
+    set master [$db findMaster $gate_delay_cell]
+    set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    set outputs [lmap name $gates {[$block findInst $name] findITerm GCLK}]
+    set before [slow_arrival $clock]
+    set arrival $before
+    set steps 0
+    while {$steps < 8} {
+        set next {}
+        foreach name $gates output $outputs {
+            lassign [[$block findInst $name] getLocation] x y
+            lappend next [delay_stage $output clk_delay_${clock}_${steps}_[lsearch $gates $name] \
+                              [expr {$x + $steps * $dbu}] [expr {$y + 2 * $dbu}] $master]
+        }
+        set next_arrival [slow_arrival $clock]
+        if {$next_arrival > $ceiling} {
+            foreach output $next { remove_stage $output }
+            break
+        }
+        set outputs $next
+        set arrival $next_arrival
+        incr steps
+    }
+    set last $gate_delay_cell
+    if {$steps > 0} {
+        foreach cell $gate_trim_cells {
+            foreach output $outputs { [$output getInst] swapMaster [$db findMaster $cell] }
+            set trimmed [slow_arrival $clock]
+            if {$trimmed > $ceiling || $trimmed < $arrival} {
+                foreach output $outputs { [$output getInst] swapMaster [$db findMaster $last] }
+                continue
+            }
+            set arrival $trimmed
+            set last $cell
+        }
+    }
+    puts [format "clock insertion: %s mean %.1f ps to %.1f ps at the slow corner, ceiling %d ps, %d buffers at each of %d gates, the last %s" \
+              $clock $before $arrival $ceiling $steps [llength $gates] $last]
 }
-puts [format "clock insertion: clk_s mean %.1f ps to %.1f ps at the slow corner, one buffer at each of %d gates" \
-          $slow_before [slow_arrival clk_s] [llength $slow_gates]]
+delay_gates clk_s *u_gate_s_* [dict get $insertion_ceilings clk_s]

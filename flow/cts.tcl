@@ -66,8 +66,10 @@ foreach flop [$block getInsts] {
 
 # Drive each macro clock pin from a buffer of its own at the pin, fed from the net
 # above that leaf. A leaf net that also carries the macro pins' load and wire
-# clocked the pending macros up to 130 ps after their registers at SS.
-set macro_buffer_cell [$db findMaster BUFx8_ASAP7_75t_SL]
+# clocked the pending macros up to 130 ps after their registers at SS. The buffer
+# is strong because a macro clock pin carries about 25 fF, on which a BUFx8 came
+# 8 ps after the latest clk_pll register.
+set macro_buffer_cell [$db findMaster BUFx16f_ASAP7_75t_SL]
 set macro_index 0
 foreach pair $macro_clocks {
     lassign $pair iterm net

@@ -17,15 +17,15 @@ read_sdc $flow_sdc
 set_wire_values
 
 # Size the core
-# 3704 sites by 494 rows give 200.02 um by 133.38 um, about 1.5:1, with a margin
-# of 8 rows on every side for the pins. The first placement at H = 12 held
-# 15,840 um2 of cells, taps and macros. Routing added 4.4% to that area at
-# H = 16, so the routed block should fill about 16,540 um2, or 62% of the core.
+# 3674 sites by 490 rows give 198.40 um by 132.30 um, about 1.5:1, with a margin
+# of 8 rows on every side for the pins. The routed layout at the previous size
+# held 16,274 um2 of cells, taps and macros, which is 62.0% of this core, and the
+# die of 202.72 um by 136.62 um stays under the 27,700 um2 outline.
 set site_width 0.054
 set row_height 0.27
 set margin [expr {8 * $row_height}]
-set core_width [expr {3704 * $site_width}]
-set core_height [expr {494 * $row_height}]
+set core_width [expr {3674 * $site_width}]
+set core_height [expr {490 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -6,7 +6,7 @@ load_stage 4_cts
 set_propagated_clock [all_clocks]
 
 # Route globally, trunk first, then repair on the routed wires
-global_route -congestion_report_file $build_dir/5_congestion.rpt
+global_route -verbose -congestion_report_file $build_dir/5_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -repair_tns 100
