@@ -22,6 +22,9 @@ CHECKER = openroad -no_splash -exit
 # Router hook that keeps the clock trunk on M6 and M7
 TRUNK_HOOK = tools/hooks/trunk_layers.tcl
 
+# Router hook for the ECO stage's hold repair
+ECO_HOLD_HOOK = tools/hooks/eco_hold.tcl
+
 # GDS merge: KLayout in batch mode, on a Python script
 STREAM = klayout -zz -r
 
