@@ -22,6 +22,7 @@ FLOORPLAN_SOURCES := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.
 PLACE_SOURCES := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 CTS_SOURCES := flow/cts.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl $(TRUNK_HOOK)
 ROUTE_SOURCES := flow/route.tcl
+ECO_SOURCES := flow/eco.tcl $(ECO_HOLD_HOOK)
 FINAL_SOURCES := flow/final.tcl
 
 # Content keys
@@ -33,14 +34,15 @@ FLOORPLAN_KEY := $(call hash,$(SETUP) $(FLOORPLAN_SOURCES),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(SETUP) $(PLACE_SOURCES),$(FLOORPLAN_KEY))
 CTS_KEY := $(call hash,$(SETUP) $(CTS_SOURCES),$(PLACE_KEY))
 ROUTE_KEY := $(call hash,$(SETUP) $(ROUTE_SOURCES),$(CTS_KEY))
-FINAL_KEY := $(call hash,$(SETUP) $(FINAL_SOURCES),$(ROUTE_KEY))
+ECO_KEY := $(call hash,$(SETUP) $(ECO_SOURCES),$(ROUTE_KEY))
+FINAL_KEY := $(call hash,$(SETUP) $(FINAL_SOURCES),$(ECO_KEY))
 GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(FINAL_KEY))
 
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/1_synth.v FLOW_SDC=$(FLOW_SDC) TRUNK_HOOK=$(TRUNK_HOOK)
 
-.PHONY: all synth floorplan place cts route final gds early check-floorplan check-floorplan-case picture clean
+.PHONY: all synth floorplan place cts route eco final gds early check-floorplan check-floorplan-case picture clean
 all: place
 
 synth: $(STAMPS)/1_synth.$(SYNTH_KEY)
@@ -48,6 +50,7 @@ floorplan: $(STAMPS)/2_floorplan.$(FLOORPLAN_KEY)
 place: $(STAMPS)/3_place.$(PLACE_KEY)
 cts: $(STAMPS)/4_cts.$(CTS_KEY)
 route: $(STAMPS)/5_route.$(ROUTE_KEY)
+eco: $(STAMPS)/5_eco.$(ECO_KEY)
 final: $(STAMPS)/6_final.$(FINAL_KEY)
 gds: $(STAMPS)/6_gds.$(GDS_KEY)
 
@@ -81,7 +84,12 @@ $(STAMPS)/5_route.$(ROUTE_KEY): | $(STAMPS)/4_cts.$(CTS_KEY)
 	$(FLOW_ENV) $(ROUTER) flow/route.tcl 2>&1 | tee $(LOGS)/5_route.log
 	$(call finish,5_route,$(ROUTE_KEY))
 
-$(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_route.$(ROUTE_KEY)
+# Repair the last timing and limit misses on the routed database
+$(STAMPS)/5_eco.$(ECO_KEY): | $(STAMPS)/5_route.$(ROUTE_KEY)
+	$(FLOW_ENV) ECO_HOLD_HOOK=$(ECO_HOLD_HOOK) $(ROUTER) flow/eco.tcl 2>&1 | tee $(LOGS)/5_eco.log
+	$(call finish,5_eco,$(ECO_KEY))
+
+$(STAMPS)/6_final.$(FINAL_KEY): | $(STAMPS)/5_eco.$(ECO_KEY)
 	$(FLOW_ENV) $(ROUTER) flow/final.tcl 2>&1 | tee $(LOGS)/6_final.log
 	$(call finish,6_final,$(FINAL_KEY))
 
@@ -104,7 +112,7 @@ check-floorplan-case: place
 
 # Layout pictures of every saved stage
 picture: place
-	for stage in 2_floorplan 3_place 4_cts 5_route 6_final; do \
+	for stage in 2_floorplan 3_place 4_cts 5_route 5_eco 6_final; do \
 	    test -f $(BUILD)/$$stage.def || continue; \
 	    DEF=$(BUILD)/$$stage.def PNG=$(CURDIR)/$(BUILD)/$$stage.png $(VIEWER) scripts/picture.tcl || exit 1; \
 	done

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 5_route
+load_stage 5_eco
 set_propagated_clock [all_clocks]
 
 # Fill any row gaps that the router's repairs left
