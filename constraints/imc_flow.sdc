@@ -67,8 +67,8 @@ source /opt/signoff/sdc.tcl
 proc neighbor_lag {clock limit least} {
     expr {[mean_clock_arrival $clock slow] * ($limit - $least) / $least}
 }
-set strobe_lag [neighbor_lag clk_pll 380 352]
-set sample_lag [neighbor_lag clk_s 450 395]
+set strobe_lag [neighbor_lag clk_pll 380 355]
+set sample_lag [neighbor_lag clk_s 450 398]
 set register_lag [neighbor_lag aclk 380 360]
 
 set transmit [get_ports {tx_valid tx_band[*] tx_i[*] tx_q[*]}]

@@ -508,8 +508,8 @@ assumes.
 A delay chain after each root mux therefore raises the whole tree. The chain is
 grown at the clock tree stage, coarse RVT buffers first and then SLVT ones, until
 the mean register arrival at SS is as close to its ceiling as the steps allow.
-clk_s then gets buffers of its own at its two gates, and the last of them is
-swapped for a weaker one where that comes closer to the clk_s ceiling.
+clk_s then gets buffers of its own at its two gates. The last stage of each
+chain is swapped for a weaker buffer where that comes closer to the ceiling.
 
 .. list-table::
    :header-rows: 1
@@ -519,24 +519,24 @@ swapped for a weaker one where that comes closer to the clk_s ceiling.
      - Least mean at SS (ps)
      - Why the ceiling
    * - clk_pll
-     - 358
-     - 352
+     - 362
+     - 355
      - its latest pins sit about 15 ps after the mean and must stay under 380 ps
    * - aclk
      - 365
      - 360
      - its tree spreads by 1 ps, so it can come close to 380 ps
    * - clk_s
-     - 400
-     - 395
+     - 404
+     - 398
      - the clk_s registers must stay within 60 ps of the clk_pll and clk_half registers that they exchange data with
 
 clk_half follows clk_pll. The pairs that exchange data between clk_s and the
 clk_pll family spread by about 22 ps around the difference of the two means, so
-a clk_s mean 41 ps after the clk_pll mean puts the worst pair near 52 ps. The
-clk_s registers are then clocked about 53 ps before the neighbors' 450 ps edge
-at SS on average, and the lag that the constraints add from the least mean is
-55 ps at SS and 34 ps at FF. The macro clock pins each have a BUFx16f of their own, because
+a clk_s mean 44 ps after the clk_pll mean puts the worst pair near 55 ps. The
+clk_s registers are then clocked about 58 ps before the neighbors' 450 ps edge
+at SS on average, as sign-off extracts the tree, and the lag that the
+constraints add from the least mean is 51 ps at SS and 32 ps at FF. The macro clock pins each have a BUFx16f of their own, because
 each carries about 25 fF and a weaker buffer made the copy macros the latest
 clk_pll pins. The functional constraints time every port against the
 neighbor's edge (section Timing budgets), and the clock check holds each mean

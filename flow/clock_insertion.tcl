@@ -4,14 +4,15 @@
 # (clk_half, clk_s), while the built tree reaches this block's registers much
 # earlier. Delay each root by a chain of buffers, coarse ones first and then
 # fine ones, until the mean register arrival at the slow corner comes as close
-# to its ceiling as the steps allow. The clk_pll ceiling leaves the routed spread
-# of its latest pins under the 380 ps limit. clk_s then gets buffers at its two
+# to its ceiling as the steps allow, and swap the last stage for a slower buffer
+# where that comes closer still. The clk_pll ceiling leaves the routed spread of
+# its latest pins under the 380 ps limit. clk_s then gets buffers at its two
 # gates, up to a ceiling that keeps its registers within 60 ps of the clk_pll and
 # clk_half registers that they exchange data with.
-set insertion_ceilings {clk_pll 358 aclk 365 clk_s 400}
+set insertion_ceilings {clk_pll 362 aclk 365 clk_s 404}
 set root_delay_cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
 set gate_delay_cell BUFx6f_ASAP7_75t_SL
-set gate_trim_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set trim_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
 proc slow_arrival {clock} {
     estimate_parasitics -placement
@@ -41,6 +42,22 @@ proc remove_stage {output} {
     odb::dbNet_destroy $stage_net
 }
 
+# Swap the last stage for slower buffers while the mean stays under the ceiling
+proc trim_last {clock outputs current ceiling arrival} {
+    global db trim_cells
+    foreach cell $trim_cells {
+        foreach output $outputs { [$output getInst] swapMaster [$db findMaster $cell] }
+        set trimmed [slow_arrival $clock]
+        if {$trimmed > $ceiling || $trimmed < $arrival} {
+            foreach output $outputs { [$output getInst] swapMaster [$db findMaster $current] }
+            continue
+        }
+        set arrival $trimmed
+        set current $cell
+    }
+    return [list $arrival $current]
+}
+
 # Grow a chain at a root mux, beside it, up to the ceiling
 proc delay_root {clock mux ceiling} {
     global db dbu root_delay_cells
@@ -67,18 +84,21 @@ proc delay_root {clock mux ceiling} {
             lappend stages $cell
         }
     }
+    if {[llength $stages] > 0} {
+        lassign [trim_last $clock [list $output] [lindex $stages end] $ceiling $arrival] arrival last
+        lset stages end $last
+    }
     puts [format "clock insertion: %s mean %.1f ps to %.1f ps at the slow corner, ceiling %d ps, stages %s" \
-              $clock $before [slow_arrival $clock] $ceiling $stages]
+              $clock $before $arrival $ceiling $stages]
 }
 
 # Delay the clk_pll family at its receiver, and aclk at its own root
 delay_root clk_pll $core_mux [dict get $insertion_ceilings clk_pll]
 delay_root aclk $register_mux [dict get $insertion_ceilings aclk]
 
-# Delay clk_s at its gates, a buffer at each gate a step, up to its ceiling,
-# then trim the last step with slower buffers
+# Delay clk_s at its gates, a buffer at each gate a step, up to its ceiling
 proc delay_gates {clock pattern ceiling} {
-    global block db dbu gate_delay_cell gate_trim_cells
+    global block db dbu gate_delay_cell
     set master [$db findMaster $gate_delay_cell]
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
     set outputs [lmap name $gates {[$block findInst $name] findITerm GCLK}]
@@ -103,16 +123,7 @@ proc delay_gates {clock pattern ceiling} {
     }
     set last $gate_delay_cell
     if {$steps > 0} {
-        foreach cell $gate_trim_cells {
-            foreach output $outputs { [$output getInst] swapMaster [$db findMaster $cell] }
-            set trimmed [slow_arrival $clock]
-            if {$trimmed > $ceiling || $trimmed < $arrival} {
-                foreach output $outputs { [$output getInst] swapMaster [$db findMaster $last] }
-                continue
-            }
-            set arrival $trimmed
-            set last $cell
-        }
+        lassign [trim_last $clock $outputs $last $ceiling $arrival] arrival last
     }
     puts [format "clock insertion: %s mean %.1f ps to %.1f ps at the slow corner, ceiling %d ps, %d buffers at each of %d gates, the last %s" \
               $clock $before $arrival $ceiling $steps [llength $gates] $last]

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] read_routed.tcl]
 set insertion_limit {clk_pll 380 aclk 380 clk_half 450 clk_s 450}
 # Least mean register arrival at SS, which the functional constraints assume when
 # they time the ports against the neighbors' edges
-set least_mean {clk_pll 352 aclk 360 clk_s 395}
+set least_mean {clk_pll 355 aclk 360 clk_s 398}
 set skew_limit 60
 set failures 0
 
