@@ -190,27 +190,69 @@ equiv: final
 own-checks: check-clocks check-utilization sim-reset sim-scan equiv
 own-cases: check-clocks-case check-utilization-case sim-reset-case sim-scan-case
 
-# Hand-off views: abstract, a timing model per corner, netlist, parasitics,
-# constraints and GDS. The models are written from an SDC without the input
-# driving cells, which would count into every arc.
+# Hand-off views: the abstract, a timing model per mode and corner, netlist,
+# parasitics, constraints and GDS. Each model is written in a session of its own,
+# from its mode's constraints without the input driving cells, which would count
+# into every arc. views/ keeps a copy of the abstract and the models, which
+# sign-off compares with these.
+VIEWS := $(BUILD)/views
+MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
 views: gds
-	mkdir -p $(BUILD)/views
-	grep -v set_driving_cell $(FUNC_SDC) > $(BUILD)/views/imc_func.sdc
-	for corner in SS FF; do \
-	    CORNER=$$corner VIEW_SDC=$(BUILD)/views/imc_func.sdc $(FLOW_ENV) $(ROUTER) flow/views.tcl 2>&1 \
-	        | tee $(LOGS)/views_$$corner.log || exit 1; \
+	mkdir -p $(VIEWS)/model_sdc $(LOGS)
+	for pair in $(MODES); do \
+	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    grep -v set_driving_cell $$sdc > $(VIEWS)/model_sdc/imc_$$mode.sdc || exit 1; \
+	    for corner in SS FF; do \
+	        MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc VIEW_SDC=$(VIEWS)/model_sdc/imc_$$mode.sdc $(FLOW_ENV) \
+	            $(ROUTER) flow/views.tcl 2>&1 | tee $(LOGS)/views_$${mode}_$$corner.log || exit 1; \
+	        test -s $(VIEWS)/imc_$${mode}_$$corner.lib || exit 1; \
+	    done; \
 	done
-	cp $(FINAL).v $(FINAL).spef $(FINAL).gds $(SHIFT_SDC) $(BUILD)/views/
-	ls -l $(BUILD)/views
+	cp $(FINAL).v $(FINAL).spef $(FINAL).gds $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	python3 scripts/view_sums.py $(VIEWS)/6_final.gds $(VIEWS)/6_final.spef $(VIEWS)/6_final.v | tee $(LOGS)/view_sums.log
 
-# Sign-off from a clean build: the layout to GDS, the sign-off command once, then
-# the own checks and their failing cases. Every part runs, and any failure fails.
+# Port timing through each model against the routed block, per mode and corner
+MODEL_CHECK := $(BUILD)/model_check
+.PHONY: check-models check-models-case
+check-models: views
+	status=0; \
+	for pair in $(MODES); do \
+	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
+	    for corner in SS FF; do \
+	        out=$(MODEL_CHECK)/$${mode}_$$corner; \
+	        rm -rf $$out; \
+	        CORNER=$$corner OUT=$$out NETLIST=$(FINAL).v SPEF=$(FINAL).spef SDC=$$sdc \
+	            $(CHECKER) -threads $(THREADS) scripts/model_block.tcl 2>&1 | tee $(LOGS)/model_block_$${mode}_$$corner.log \
+	            | grep --line-buffered -E '^block:' || { status=1; continue; }; \
+	        CORNER=$$corner OUT=$$out MODEL=$(VIEWS)/imc_$${mode}_$$corner.lib LEF=$(VIEWS)/imc.lef \
+	            $(CHECKER) -threads $(THREADS) scripts/model_top.tcl 2>&1 | tee $(LOGS)/model_top_$${mode}_$$corner.log \
+	            | grep --line-buffered -E '^model:' || { status=1; continue; }; \
+	        python3 scripts/compare_models.py $$mode $$corner $$out 2>&1 \
+	            | tee $$out/compare.log || status=1; \
+	    done; \
+	done; exit $$status
+
+# The same check on a func model with one setup arc 20 ps shorter, which it must refuse
+check-models-case: check-models
+	BUILD=$(BUILD) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_models/run.sh
+
+# Refresh the generated tables of the integration notes from the committed
+# abstract and this build's clock and scan logs; RUN names the layout
+.PHONY: integration-tables
+integration-tables:
+	python3 scripts/integration_tables.py --doc doc/integration.rst --lef views/imc.lef \
+	    --clocks $(LOGS)/check_clocks_SS.log $(LOGS)/check_clocks_FF.log --chains $(LOGS)/scan_chains.log \
+	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
+
+# Sign-off from a clean build: the layout to GDS and the hand-off views, the
+# sign-off command once, then the own checks, the model check and their failing
+# cases. Every part runs, and any failure fails.
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) gds
+	$(MAKE) views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/imc.toml --out build/signoff/imc -j $(THREADS) 2>&1 | tee build/signoff/imc.log || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
-	$(MAKE) -k own-checks own-cases || status=1; \
+	$(MAKE) -k own-checks own-cases check-models check-models-case || status=1; \
 	exit $$status

@@ -85,3 +85,24 @@ reason = "the response is loaded before the acknowledge rises and held until the
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every transfer is a full 32-bit word, so the byte offset within the word is not decoded"
+
+# Hand-off views, kept in views/ and written again by make views
+[[rebuilt]]
+committed = "views/imc.lef"
+built = "build/imc/views/imc.lef"
+
+[[rebuilt]]
+committed = "views/imc_func_SS.lib"
+built = "build/imc/views/imc_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/imc_func_FF.lib"
+built = "build/imc/views/imc_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/imc_shift_SS.lib"
+built = "build/imc/views/imc_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/imc_shift_FF.lib"
+built = "build/imc/views/imc_shift_FF.lib"
