@@ -116,13 +116,18 @@ A run that has not yet been made is marked open.
    * - R20
      - Port budgets counted from this block's mean arrival (about 260 ps) while the neighbors clock at 380 and 450 ps. A cancellation output that changes 80 ps after its edge leaves before the decimator captures that edge, and an AXI input loses 230 ps.
      - serious
-     - Delay chains at the root muxes raise the tree towards the neighbors, and every port is timed against the neighbor's edge. clk_s stays about 110 ps short of 450 ps, because clk_pll must stay under 380 ps and within 60 ps of it.
-     - sign-off output hold and setup in func, clock check (least mean at SS); still open: the 110 ps to the neighbors' clk_s edge
+     - Delay chains at the root muxes raise the tree towards the neighbors, and every port is timed against the neighbor's edge. clk_s stays short of 450 ps, by the lag that R22 brings below 60 ps.
+     - sign-off output hold and setup in func, clock check (least mean at SS)
    * - R21
      - At power-up the masters hold arbitrary words, the restore pass copies them, and cancel_valid rises with them while the host cannot yet load weights.
      - serious
      - CONTROL.CANCEL_EN, cleared by rst_n, holds cancel_valid low until the host has loaded and committed the network. TRAIN_EN is 0 after reset too.
      - bench run power_up (traffic with unloaded masters, random and four-state), four-state reset simulation
+   * - R22
+     - The clk_s port registers were clocked 109 ps before the neighbors' 450 ps clk_s edge at SS, while the latest clk_pll pin stood at 346.5 ps against 380 and the worst pair between domains at 28.8 ps against 60, so the stated reason did not hold.
+     - minor
+     - The clk_pll chain reaches a mean of 358 ps, clk_s gets three buffers at each of its gates to a mean of 401 ps, the last stage of each chain is trimmed to a weaker buffer, and the macro clock pins get BUFx16f buffers, which took the latest clk_pll pin 7 ps earlier. The lag at the sample ports is 51 ps at SS and 32 ps at FF.
+     - clock check at SS and FF (latest clk_pll pin 372.8 ps, worst pair between domains 55.2 ps, clk_s mean 401.4 ps against the least 398), sign-off setup and hold in func
    * - R23
      - The mutant check leaves three control mutants alive. The band-0 capture flag of the tap fetch (read_pending) stuck at 1 while rst_n is asserted (90) or at all times (101) reloads fetched tap slot 0 from the history macro, and lane 6's output-term register enabled in every cycle (92) reloads its product. Mutant 101 rewrites the slot one clk_s cycle after the training engine has copied the fetch, mutant 90 only in reset, before the next fetch writes the slot again, and mutant 92 changes the term only after rst_n has cut a frame between its two terms, when the output chain no longer adds it.
      - minor

@@ -273,7 +273,7 @@ and d_l from the pending store. The history macros hold each band's taps at
 address n mod 256 for frame n, so they cover the longest loop delay (240
 frames) with room for the four taps and the fetch.
 
-The fetch takes up to 17 clk_half cycles, longer than the two frames before
+The fetch takes up to 18 clk_half cycles, longer than the two frames before
 the observation can come, so the frame number is recorded when the fetch is
 requested. An update reads the taps from its step 7 on, which is at least 19
 clk_half cycles after the request, and an RTL assertion checks in every

@@ -132,6 +132,31 @@ placed cell and macro area.
      - 0
      - 16,128
 
+   * - outline_62, run 1: core 3,674 x 490, clk_s raised uniformly (flow only)
+     - GDS
+     - +8.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 16,341 (flow's report, taps included)
+   * - outline_62, run 2: macro clock buffers and trimmed gate stage (sign-off slack)
+     - GDS, whole sign-off
+     - +13.8
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 16,151
+   * - outline_62, run 3: trimmed root stage (commit 320938d, sign-off slack)
+     - GDS, whole sign-off, ECO stage with no change
+     - +30.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,166
+
 RTL freeze
 ----------
 

@@ -1,16 +1,16 @@
 name,figure,value
 imc,bench_output_interval_cycles,12
 imc,bench_training_interval_frames,8
-imc,cell_area_um2,12095.8
-imc,core_area_um2,26678.1
-imc,die_area_um2,28137.1
+imc,cell_area_um2,12133.8
+imc,core_area_um2,26247.8
+imc,die_area_um2,27695.1
 imc,excepted_endpoints,168
 imc,exceptions,12
-imc,hold_slack_ns,0.006133
+imc,hold_slack_ns,0.004869
 imc,max_delays_ns,10.6782
 imc,period_ns,0.678168
-imc,power_mw,159.883
-imc,setup_slack_ns,0.014803
+imc,power_mw,160.976
+imc,setup_slack_ns,0.030681
 imc,synth_cells,75768
 imc,timed_endpoints,50904
-imc,wire_length_um,516475
+imc,wire_length_um,514682

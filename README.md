@@ -7,49 +7,52 @@ engine adapts the network from an observation of that band. The block is one
 flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock, with H = 12 hidden
 lanes and 31 SRAM macros.
 
-<img src="runs/neighbor_edges.png" width="400" alt="Routed imc, cell density">
+<img src="runs/outline_62.png" width="400" alt="Routed imc, cell density">
 
 **Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
---record`) gave SIGNOFF PASS on the layout of commit 71b46fb, 28 checks passed
-(runs/neighbor_edges.rst), and the project's own checks (clocks, utilization,
-reset simulation, scan shift, equivalence, floorplan and route checks, and
-their failing cases) pass on the same layout. The layout of commit 34900f3
-gave the same figures, and the table names it where a figure was first
-measured.
+--record`) gave SIGNOFF PASS on commit d54876a, whose layout is that of commit
+320938d, 29 checks passed (runs/outline_62.rst), and the project's own checks
+(clocks, utilization, reset simulation, scan shift, equivalence, floorplan and
+route checks, the model check, and their failing cases) pass on the same
+layout. The die is 27,695 um2, within the outline of 27,700 um2.
 
 ## Targets and results
 
-Figures come from the runs named in runs/, on the commits named. Every figure
-that rests on the SRAM macros' typical-only views is an estimate. "sign-off"
-means the whole `signoff run` on the layout of that commit.
+Figures come from the runs named in runs/, on the layout of commit 320938d.
+Every figure that rests on the SRAM macros' typical-only views is an estimate.
+"sign-off" means the whole `signoff run` on that layout.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench, 34900f3 |
-| Training rate | 1 update / 8 frames | 8 | sign-off bench, 34900f3 |
-| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | sign-off bench, 34900f3 |
-| Placed instances | about 85,000 | 85,547 | sign-off placement, 34900f3 |
-| Utilization (routed) | 62% | 61.0% | sign-off placement, 34900f3 |
-| SLVT share | at most 25% | 15.6% | own check, 34900f3 |
-| Setup at SS with 5% OCV, both modes | 0 ps | +14.8 ps (est.) | sign-off slack, 34900f3 |
-| Hold at SS and FF, both modes | 0 ps | +6.1 ps (est.) | sign-off slack, 34900f3 |
-| Insertion clk_pll / aclk at SS | 380 ps | 346.5 / 359.4 ps | own clock check, 34900f3 |
-| Insertion clk_half / clk_s at SS | 450 ps | 361.0 / 359.1 ps | own clock check, 34900f3 |
-| Skew within a domain, SS and FF | 60 ps | 35.6 ps (clk_half at SS) | own clock check, 34900f3 |
-| Skew between clk_pll, clk_half, clk_s, SS and FF | 60 ps | 28.8 ps | own clock check, 34900f3 |
-| Port skew (sign-off clocks) | 5% or 30 ps | 11.4 ps (clk_s at SS) | sign-off clocks, 34900f3 |
-| Static IR drop | 3% per rail | 2.04% | sign-off ir, 34900f3 |
-| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off, 34900f3 |
-| Equivalence, final netlist to RTL | proved | pass | sign-off equiv, 34900f3 |
-| Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage, 34900f3 |
-| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants, 34900f3 |
+| Cancellation throughput | 1 sample / 12 clk_pll cycles | 12 | sign-off bench |
+| Training rate | 1 update / 8 frames | 8 | sign-off bench |
+| Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | sign-off bench |
+| Die area (outline goal) | at most 27,700 um2 | 27,695 um2 (202.72 x 136.62 um) | sign-off goals |
+| Placed instances | about 85,000 | 85,645 | sign-off placement |
+| Utilization (routed) | 62% | 62.1% | sign-off placement |
+| SLVT share | at most 25% | 21.8% | own check |
+| Setup at SS with 5% OCV, both modes | 0 ps | +30.7 ps (est.) | sign-off slack |
+| Hold at SS and FF, both modes | 0 ps | +4.9 ps (est., shift at FF) | sign-off slack |
+| Insertion clk_pll / aclk at SS | 380 ps | 372.8 / 365.7 ps | own clock check |
+| Insertion clk_half / clk_s at SS | 450 ps | 377.7 / 406.7 ps | own clock check |
+| Skew within a domain, SS and FF | 60 ps | 29.5 ps (clk_half at FF) | own clock check |
+| Skew between clk_pll, clk_half, clk_s, SS and FF | 60 ps | 55.2 ps (clk_half to clk_s at SS) | own clock check |
+| Lag to the neighbors' clk_s edge, SS / FF | below 60 ps | 51.2 / 31.6 ps | sign-off clock means |
+| Port skew (sign-off clocks) | 5% or 30 ps | 10.0 ps (clk_half at SS) | sign-off clocks |
+| Static IR drop | 3% per rail | 1.97% | sign-off ir |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off |
+| Equivalence, final netlist to RTL | proved | pass | sign-off equiv |
+| Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage |
+| Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants |
+| Timing models against the block | no port kinder | at most 0.5 ps kinder, within the 1 ps tolerance | own model check |
 
 Sign-off's own timing is flat, because the block is one level. The insertion
 and skew figures come from the project's clock check (scripts/check_clocks.tcl),
-which sign-off does not measure. The tree is delayed at its roots towards the
-neighbors' 380 and 450 ps, and every port is timed against the neighbor's
-clock edge (specification, sections Insertion towards the neighbors and Timing
-budgets).
+which sign-off does not measure. The tree is delayed at its roots and at the
+clk_s gates towards the neighbors' 380 and 450 ps, and every port is timed
+against the neighbor's clock edge (specification, sections Insertion towards
+the neighbors and Timing budgets). The lag is the figure that the constraints
+add at the sample ports, from sign-off's mean clk_s arrival.
 
 ## What is closed and what is open
 
@@ -58,37 +61,45 @@ the bit-exact reference model (model/), the full RTL (rtl/), the self-checking
 testbench with twelve runs that all pass in Verilator and in the simulator, the
 clocking and AXI unit benches, the constraints of both modes and of the flow
 (constraints/), and a flow that takes the full design from RTL to GDS
-(flow/, Makefile). The design review (doc/design_review.rst) holds R1 to R21,
-each with the run that covers it. The RTL is frozen at commit 5650fb4 (see
-runs/README.rst).
+(flow/, Makefile), with an ECO stage between routing and the final stage
+(runs/eco_stage.rst). The hand-off views (views/: the LEF abstract and timing
+models of the func and shift modes at SS and FF) are kept in git, sign-off
+compares them with the ones just built, and the model check finds no port
+kinder through a model than in the block (runs/model_check.rst). The
+integration notes (doc/integration.rst) cover the pins, supplies, clocks,
+budgets, sequences, scan chains, power and macros. The design review
+(doc/design_review.rst) holds R1 to R24, each with the run that covers it. The
+RTL is frozen at commit 5650fb4 (see runs/README.rst).
 
-The whole sign-off passes on the layouts of commits 34900f3 and 71b46fb, and
-signoff/pending and tb/pending are empty. `make signoff` then ran from a clean checkout of
-commit c3baa06: it rebuilt the same stages (same content keys), gave SIGNOFF
-PASS with the recorded figures matched, and every own check and failing case
-passed. `make views` on that build wrote the LEF, the SS and FF Liberty models,
-the netlist, the SPEF and the SDC of both modes.
+signoff/pending is empty. On the final layout the ECO stage found nothing to
+repair, so it changed no cell or wire; its repair was shown on a test case
+with tightened clocks.
 
 Known weaknesses:
 
-- The clk_s port registers are clocked about 109 ps before the neighbors'
-  clk_s edge at SS. The lag is timed at every clk_s port, but the trees are
-  not balanced there to 60 ps (runs/neighbor_edges.rst).
+- The clk_s registers are clocked about 58 ps before the neighbors' 450 ps
+  clk_s edge at SS as sign-off extracts the tree, and the worst pair between
+  domains is within 4.8 ps of the 60 ps skew limit, so clk_s cannot come
+  later without a finer tree (runs/outline_62.rst).
 - Strobes closer than 16 clk_pll cycles can make a frame use the previous
   frame's taps (interface document, Clocks and phase).
 - After a LOOP_DELAY write, a tap fetch that falls due while the previous one
-  still runs may be made or skipped (interface document, Observation beats),
-  and no bench case exercises that window.
-- Three mutants in control logic survive with no test that can see them from
-  the ports: two keep the front end's history read pending, one keeps a
-  lane's output-term register enabled where it reloads the same value.
-- The own clock check measures without derates and at most four paths per
-  endpoint.
+  still runs may be made or skipped (interface document, Observation beats).
+  Bench runs delays and observe drive that window, one each way. Which way
+  it goes depends on internal timing, not on the ports.
+- Three mutants in control logic survive: two keep the front end's history
+  read pending, one keeps a lane's output-term register enabled. Each changes
+  a register but no port (design review R23). Sign-off's design check bars a
+  testbench that reaches inside the design, so no test can see them.
+- The own clock check measures the flow's extraction without derates, and
+  reads the clock tree about 9 ps slower than sign-off does.
 - Gate-level simulation and the own simulations use cell models made from the
   platform's RVT models for every threshold.
-- The Liberty models leave out path exceptions with -through or -to (the
-  crossing bounds and the reset paths), so they can be tighter than the
-  block's own timing at those ports.
+- The timing models are written by the router's timer and carry 1% more late
+  clock derate to stay at or below the block's timing. A port on clk_s or
+  clk_half is timed through them with a multicycle on clk_pll, and rst_n and
+  aresetn carry the insertion in their setup arcs (integration notes, Timing
+  with the models).
 
 ## Using it
 
@@ -101,12 +112,16 @@ the tools that tools/README.rst lists with the step that each runs.
 | `make bench` | the model's self-test, the unit benches and every bench run in Verilator and the simulator |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make route`, `make gds` | the flow by stages; each stage restarts from the last saved database |
-| `make signoff` | rebuilds to GDS from a clean checkout and runs the whole sign-off and the own checks |
-| `make views` | the hand-off views: LEF, Liberty per corner, netlist, SPEF |
+| `make eco` | the ECO stage on the routed database (part of `make gds`) |
+| `make signoff` | rebuilds to GDS and the views from a clean checkout, and runs the whole sign-off, the own checks and the model check |
+| `make views` | the hand-off views: LEF, a Liberty model per mode and corner, netlist, SPEF, sums |
+| `make check-models` | times each model in a one-block top and compares every port with the routed block |
+| `make integration-tables` | regenerates the pin, supply, clock and scan tables of the integration notes |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
-36 GB at this size, so run one at a time.
+36 GB at this size, so run one at a time. The views and the model check add
+about 20 minutes.
 
 ## Where things are
 
@@ -121,4 +136,5 @@ survive a fresh clone. The whole sign-off takes about 30 minutes and up to
 | flow/, scripts/ | layout stages and the own checks |
 | tools/ | tool commands, synthesis script, tool versions |
 | signoff/ | sign-off configuration, locked limits, open items |
+| views/ | hand-off abstract and timing models, written by `make views` |
 | runs/ | run table and records |
