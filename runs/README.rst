@@ -156,6 +156,14 @@ placed cell and macro area.
      - 0
      - 0
      - 16,166
+   * - release_1_0, clean checkout of commit 04cdd3a (sign-off slack)
+     - GDS, make signoff and the release run, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 16,166
 
 RTL freeze
 ----------

@@ -9,12 +9,14 @@ lanes and 31 SRAM macros.
 
 <img src="runs/outline_62.png" width="400" alt="Routed imc, cell density">
 
-**Status: signed off.** The whole sign-off (`signoff run signoff/imc.toml
---record`) gave SIGNOFF PASS on commit d54876a, whose layout is that of commit
-320938d, 29 checks passed (runs/outline_62.rst), and the project's own checks
-(clocks, utilization, reset simulation, scan shift, equivalence, floorplan and
-route checks, the model check, and their failing cases) pass on the same
-layout. The die is 27,695 um2, within the outline of 27,700 um2.
+**Release 1.0 is commit 04cdd3a, signed off with nothing open.** From a clean
+checkout of that commit, `make signoff` rebuilt the layout and the views and
+gave SIGNOFF PASS (29 checks), with every own check, the model check and their
+failing cases passing, and `signoff run signoff/imc.toml --release` gave
+SIGNOFF PASS (30 checks, lock and record included). Every figure below was
+matched by that run (runs/release_1_0.rst). The layout is that of commit
+320938d, first signed off on commit d54876a (runs/outline_62.rst). The die is
+27,695 um2, within the outline of 27,700 um2.
 
 ## Targets and results
 
