@@ -39,6 +39,7 @@ FINAL_KEY := $(call hash,$(SETUP) $(FINAL_SOURCES),$(ECO_KEY))
 GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(FINAL_KEY))
 
 STAMPS := $(BUILD)/stamps
+CASES := $(BUILD)/cases
 LOGS := $(BUILD)/logs
 FLOW_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/1_synth.v FLOW_SDC=$(FLOW_SDC) TRUNK_HOOK=$(TRUNK_HOOK)
 
@@ -108,7 +109,7 @@ check-floorplan: place
 
 # The same check on a placement with one macro flipped, which it must refuse
 check-floorplan-case: place
-	tests/cases/check_floorplan/run.sh $(BUILD)/3_place.def
+	CASES=$(CASES) tests/cases/check_floorplan/run.sh $(BUILD)/3_place.def
 
 # Layout pictures of every saved stage
 picture: place
@@ -150,7 +151,7 @@ check-clocks: final
 
 # The same check with a clock source 200 ps late, which it must refuse
 check-clocks-case: final
-	$(ROUTED_ENV) tests/cases/check_clocks/run.sh
+	$(ROUTED_ENV) CASES=$(CASES) tests/cases/check_clocks/run.sh
 
 # Routed utilization and SLVT share
 check-utilization: final
@@ -158,7 +159,7 @@ check-utilization: final
 
 # The same check with every RVT cell made SLVT, which it must refuse
 check-utilization-case: final
-	DEF=$(FINAL).def tests/cases/check_utilization/run.sh
+	DEF=$(FINAL).def CASES=$(CASES) tests/cases/check_utilization/run.sh
 
 sim-models: final
 	mkdir -p $(SIM)
@@ -171,7 +172,7 @@ sim-reset: sim-models
 
 # The same simulation with rst_n cut from the netlist, which it must refuse
 sim-reset-case: sim-models
-	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_reset/run.sh
+	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" CASES=$(CASES) tests/cases/sim_reset/run.sh
 
 # Scan shift through every chain of the routed netlist
 sim-scan: sim-models
@@ -181,7 +182,7 @@ sim-scan: sim-models
 
 # The same shift with one flop's scan enable tied low, which it must refuse
 sim-scan-case: sim-models
-	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" tests/cases/sim_scan/run.sh
+	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" CASES=$(CASES) tests/cases/sim_scan/run.sh
 
 # Final netlist against the RTL
 equiv: final

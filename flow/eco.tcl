@@ -8,9 +8,7 @@ set block [ord::get_db_block]
 file delete -force $build_dir/5_eco_drc.rpt $build_dir/5_eco_antenna.rpt
 
 # Time on the route stage's extracted wires
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
+read_wires 5_route
 
 # Collect the endpoints under a slack at one corner, with their worst slack
 proc missed_endpoints {delay corner {limit 0}} {
@@ -319,12 +317,7 @@ report_names "hold endpoints left under the margin" $left
 save_stage 5_eco
 
 # Extract the new wires and time both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_eco.spef
-}
+extract_wires 5_eco
 set after_misses [report_slack after]
 set after_limits [report_limits after]
 report_design_area

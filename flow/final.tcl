@@ -17,12 +17,7 @@ save_stage 6_final
 write_verilog $build_dir/6_final.v
 
 # Extract the routed wires and report both corners on them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/6_final.spef
-}
+extract_wires 6_final
 report_design_area
 report_stage
 report_check_types -max_slew -max_capacitance -max_fanout -violators

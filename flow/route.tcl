@@ -29,11 +29,6 @@ check_antennas -report_file $build_dir/5_antenna.rpt
 save_stage 5_route
 
 # Report on extracted wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/5_route.spef
-}
+extract_wires 5_route
 report_design_area
 report_stage

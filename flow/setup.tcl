@@ -65,6 +65,23 @@ proc save_stage {name} {
     write_def $build_dir/$name.def
 }
 
+# Read a stage's extracted wires at both corners
+proc read_wires {name} {
+    global build_dir
+    foreach corner {slow fast} {
+        read_spef -corner $corner $build_dir/$name.spef
+    }
+}
+
+# Extract a stage's routed wires, write them, and time both corners on them
+proc extract_wires {name} {
+    global build_dir platform
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/$name.spef
+    read_wires $name
+}
+
 # Report worst slack by clock at both corners, and the totals
 proc report_stage {} {
     foreach {corner delay} {slow max fast min slow min} {

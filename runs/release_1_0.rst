@@ -121,3 +121,16 @@ skew limit, the strobe spacing, the LOOP_DELAY window that goes either way,
 three unobservable control mutants, the own clock check's reading without
 derates, RVT cell models in the own simulations, and the limits of the timing
 models.
+
+After the release
+-----------------
+
+A later commit moved the extraction that the route, ECO and final stages each
+wrote out into one procedure of the flow setup, and the reading of a corner's
+libraries that the clock check, the model check and the view writer each held
+into scripts/read_corner.tcl, and gave the own checks' failing cases a folder
+under the build they read. The flow was rebuilt from the floorplan on. The
+routed and final DEF, the netlist and both SPEF files are byte-equal to those
+of the release, the ECO stage again changed nothing, the rewritten views are
+byte-equal to those in views/, and the clock check and model check logs are
+the same line by line. Every failing case was refused as before.

@@ -1,11 +1,8 @@
 # Port timing of the routed block
 
-set platform $::env(PLATFORM_DIR)
-set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
 set out_dir $::env(OUT)
 set script_dir [file dirname [file normalize [info script]]]
-set macro_masters {fakeram7_256x32 fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64}
 
 foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
     if {![file exists $file]} {
@@ -16,15 +13,8 @@ foreach file [list $::env(NETLIST) $::env(SPEF) $::env(SDC)] {
 
 # Read the views of this corner alone
 source $script_dir/read_views.tcl
-foreach flavor {LVT RVT SLVT} {
-    foreach group [list INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz \
-                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $flavor $corner]
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+source $script_dir/read_corner.tcl
+read_corner_libraries $corner
 
 # Read the netlist and its wires
 puts "block: $::env(NETLIST) at $corner"

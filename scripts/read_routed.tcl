@@ -1,7 +1,5 @@
 # Routed design at one corner
 
-set platform $::env(PLATFORM_DIR)
-set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
 set def_file $::env(DEF)
 set spef_file $::env(SPEF)
@@ -20,15 +18,8 @@ if {$corner ni {SS FF}} {
 
 # Read the views of this corner alone
 source [file join [file dirname [file normalize [info script]]] read_views.tcl]
-foreach flavor {LVT RVT SLVT} {
-    foreach group [list INVBUF_%s_%s_nldm_220122.lib.gz AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz \
-                       SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib] {
-        read_liberty $lib_dir/asap7sc7p5t_[format $group $flavor $corner]
-    }
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+source [file join [file dirname [file normalize [info script]]] read_corner.tcl]
+read_corner_libraries $corner
 
 # Read the layout, the functional constraints and the extracted wires
 puts "read: $def_file at $corner"

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Clock check on a late clk_pll source and on an early aclk source: each must fail
 set -u
-log_dir=build/flow2/cases
+log_dir=${CASES:?name the folder for the bad inputs in CASES}
 mkdir -p $log_dir
 status=0
 

@@ -2,7 +2,7 @@
 # Floorplan check on a flipped macro: the check must fail on orientation
 set -u
 placed=${1:-build/imc/3_place.def}
-bad=build/flowdev/check_floorplan/flipped.def
+bad=${CASES:?name the folder for the bad inputs in CASES}/flipped.def
 mkdir -p $(dirname $bad)
 echo "case: flipping a weight macro of $placed"
 DEF=$placed BAD_DEF=$bad openroad -no_splash -exit tests/cases/check_floorplan/flipped_macro.tcl > /dev/null || exit 1

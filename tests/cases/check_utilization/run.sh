@@ -2,7 +2,7 @@
 # Utilization check on a layout with every RVT cell made SLVT: it must fail on the SLVT share
 set -u
 routed=${DEF:-build/imc/6_final.def}
-bad=build/flow2/cases/all_slvt.def
+bad=${CASES:?name the folder for the bad inputs in CASES}/all_slvt.def
 mkdir -p $(dirname $bad)
 echo "case: making every RVT cell of $routed SLVT"
 sed -E 's/(- [^ ]+ [A-Za-z0-9]+_ASAP7_75t_)R /\1SL /' $routed > $bad || exit 1

@@ -23,5 +23,5 @@ stage twice with these constraints:
      - the stage exits with an error that names new setup misses
 
 The case takes about 80 s with 4 threads (``THREADS=4 tests/cases/eco/run.sh``)
-and writes into ``build/eco/case``, or ``ECO_CASE_DIR``. The rounds on the
+and writes into ``cases/eco`` under the build it reads, or ``ECO_CASE_DIR``. The rounds on the
 layout of commit 71b46fb are in the run record ECO stage.

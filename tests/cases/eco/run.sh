@@ -2,7 +2,7 @@
 # ECO stage on tightened clocks, which it must repair, and on stale parasitics, which it must refuse
 set -u
 routed=${1:-build/imc}
-work=${ECO_CASE_DIR:-build/eco/case}
+work=${ECO_CASE_DIR:-$routed/cases/eco}
 export PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 export THREADS=${THREADS:-8}
 status=0

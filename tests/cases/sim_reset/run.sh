@@ -1,7 +1,7 @@
 #!/bin/bash
 # Reset simulation of a netlist whose rst_n input is cut: it must find unknown outputs
 set -u
-bad=build/flow2/cases/rst_n_open.v
+bad=${CASES:?name the folder for the bad inputs in CASES}/rst_n_open.v
 mkdir -p $(dirname $bad)
 echo "case: cutting rst_n from $NETLIST"
 sed 's/(rst_n)/(rst_n_open)/' $NETLIST > $bad || exit 1

@@ -1,7 +1,7 @@
 #!/bin/bash
 # Scan shift of a netlist with one flop's scan enable tied low: it must find mismatches
 set -u
-folder=build/flow2/cases/sim_scan
+folder=${CASES:?name the folder for the bad inputs in CASES}/sim_scan
 bad=$folder/se_low.v
 mkdir -p $folder
 echo "case: tying SE low on the thousandth scan flop of $NETLIST"

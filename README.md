@@ -97,9 +97,6 @@ Known weaknesses:
   reads the clock tree about 9 ps slower than sign-off does.
 - Gate-level simulation and the own simulations use cell models made from the
   platform's RVT models for every threshold.
-- The failing cases of the own checks write their bad inputs to fixed folders
-  under build/ (build/flow2/cases, build/flowdev), not under the build that
-  `BUILD` names, so two builds side by side share them.
 - The timing models are written by the router's timer and carry 1% more late
   clock derate to stay at or below the block's timing. A port on clk_s or
   clk_half is timed through them with a multicycle on clk_pll, and rst_n and
