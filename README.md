@@ -95,6 +95,8 @@ Known weaknesses:
   testbench that reaches inside the design, so no test can see them.
 - The own clock check measures the flow's extraction without derates, and
   reads the clock tree about 9 ps slower than sign-off does.
+- The least mean arrivals stand in both SDC files and in the clock check, and
+  must be changed together.
 - Gate-level simulation and the own simulations use cell models made from the
   platform's RVT models for every threshold.
 - The timing models are written by the router's timer and carry 1% more late
