@@ -300,6 +300,15 @@ in bits [14:0]. Weights are 15-bit two's complement. Other bits read 0 and are
 ignored on write. A lane above 11 or a word above 12 gets SLVERR and has no
 effect.
 
+A refused weight access (a lane above 11 or a word above 12) is answered
+without waiting for a pass, whether or not an update or commit pass is
+running. From release 1.1 on, a refused weight read returns 0 with SLVERR, as a
+read refused under ``rst_n`` does. Release 1.0 answers such a read with SLVERR
+at the same time, but its data are not defined. A lane above 11 returns an
+undefined value (X in the RTL), and word 13 to 15 of a valid lane returns a
+half of the master word that the lane read last, in a weight access or a pass.
+Use no data of a refused read from release 1.0.
+
 A weight read returns the master word. If its parity is wrong, the response is
 SLVERR, the data are returned all the same, and PARITY_ERRORS counts one. A
 weight write replaces the weights of its half in the master word, leaves the

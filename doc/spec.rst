@@ -351,6 +351,67 @@ is ``scan_en``, so every flop shifts on scan_clk. The RTL drives ``scan_out``
 low and ties the test enables to ``scan_en``. The chains are stitched after
 the first placement.
 
+Synthesis warnings
+------------------
+
+Synthesis of the RTL and the functional constraints prints 31 warnings, the
+same in release 1.0 and 1.1. The table gives each one's disposition. A read
+past the end of an array gives X in simulation and any value in the netlist, so
+each such read is either fixed or unreachable. Release 1.1 adds an assertion on
+each unreachable index, and the named testbench runs evaluate it. The
+testbench turns these assertions on once ``rst_n`` has held the core in reset,
+because a state from before the first reset is never judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Warning
+     - Count
+     - Disposition
+   * - Read of ``read_word`` past lane 11 (imc_train_control)
+     - 1
+     - Reachable from the ports by a weight read of lane 12 to 15, which is
+       refused. Fixed in release 1.1: a refused weight read returns 0 (Registers
+       and crossing). The read itself stays and is still reported, because its
+       value is no longer used.
+   * - Read of ``parity_bad`` past lane 11 (imc_train_control)
+     - 1
+     - Unreachable. The index is read only in the access states after
+       ACCESS_WAIT, which a refused access never enters. Assertion: no access
+       past ACCESS_WAIT has a lane above 11. Every run evaluates it, and the axi run
+       issues refused lanes and words, idle and while updates run.
+   * - Read of ``word_copy`` outside words 1 to 11 (imc_tap_bus)
+     - 1
+     - Unreachable. The word is read only while words are sent, which a launch
+       starts at word 1 and which stops after word 11. Assertion: a word being
+       sent lies in 1 to 11. Every run evaluates it.
+   * - Reads of the five output entries by ``send_index`` (imc_output)
+     - 6
+     - Unreachable. The entry indices reset to 0 and wrap after entry 4.
+       Assertion: every entry index is below 5 out of reset. Every run evaluates it.
+   * - Read of ``taps`` past bit 359 (imc_training)
+     - 1
+     - Unreachable. The read is guarded by a master address below 12 in the
+       same condition, and a pass reads no word above 12. Assertion: a pass
+       reads no master address above 12. Every run evaluates it. Every run
+       starts with a restore pass, the workload run makes updates, and the
+       commit run commits.
+   * - A change of ``scan_mode`` reaches a clock by two ways (SV-265)
+     - 20
+     - Inherent in the root clock muxes, whose select drives both AND terms.
+       One warning is printed for each clocked group behind the clk_pll and
+       aclk roots. A change of ``scan_mode`` while a mux input is high can give
+       a short clock pulse, so the chip must change ``scan_mode`` only while
+       clk_pll, aclk and scan_clk are low, and reset both domains after the
+       change to the functional mode (integration notes, section Scan).
+   * - The ``ref_name`` filter of the leaf clock gates (SDC-002)
+     - 1
+     - No action. The filter in the functional constraints selects the leaf
+       clock gates, which are instantiated in the RTL, and synthesis infers no
+       other clock gate. Sign-off's constraint checks find every divided clock
+       on its gate in the layout.
+
 Memories
 --------
 
