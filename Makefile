@@ -136,6 +136,11 @@ ci:
 
 # Own checks on the final layout
 FINAL := $(BUILD)/6_final
+
+# Stages that the checks and views wait for. The ECO runs them on a layout
+# that its own targets have built, and sets both empty.
+FINAL_STAGE ?= final
+VIEWS_STAGE ?= gds
 ROUTED_ENV := DEF=$(FINAL).def SPEF=$(FINAL).spef SDC=$(FUNC_SDC)
 MACRO_MODELS := $(wildcard tb/models/fake*)
 SIM := $(BUILD)/sim
@@ -143,25 +148,25 @@ SIM := $(BUILD)/sim
 .PHONY: sim-reset sim-reset-case sim-scan sim-scan-case sim-models equiv views signoff own-checks own-cases
 
 # Clock insertion and skew, one corner loaded at a time
-check-clocks: final
+check-clocks: $(FINAL_STAGE)
 	status=0; for corner in SS FF; do \
 	    CORNER=$$corner $(ROUTED_ENV) $(CHECKER) -threads $(THREADS) scripts/check_clocks.tcl 2>&1 \
 	        | tee $(LOGS)/check_clocks_$$corner.log | grep --line-buffered -E '^(clocks|read):' || status=1; \
 	done; exit $$status
 
 # The same check with a clock source 200 ps late, which it must refuse
-check-clocks-case: final
+check-clocks-case: $(FINAL_STAGE)
 	$(ROUTED_ENV) CASES=$(CASES) tests/cases/check_clocks/run.sh
 
 # Routed utilization and SLVT share
-check-utilization: final
+check-utilization: $(FINAL_STAGE)
 	DEF=$(FINAL).def $(CHECKER) scripts/check_utilization.tcl 2>&1 | tee $(LOGS)/check_utilization.log | grep -E '^utilization:'
 
 # The same check with every RVT cell made SLVT, which it must refuse
-check-utilization-case: final
+check-utilization-case: $(FINAL_STAGE)
 	DEF=$(FINAL).def CASES=$(CASES) tests/cases/check_utilization/run.sh
 
-sim-models: final
+sim-models: $(FINAL_STAGE)
 	mkdir -p $(SIM)
 	python3 scripts/cell_models.py $(SIM)/cells.v
 
@@ -185,7 +190,7 @@ sim-scan-case: sim-models
 	SIMULATE_NETLIST="$(SIMULATE_NETLIST)" NETLIST=$(FINAL).v CELLS=$(SIM)/cells.v MODELS="$(MACRO_MODELS)" CASES=$(CASES) tests/cases/sim_scan/run.sh
 
 # Final netlist against the RTL
-equiv: final
+equiv: $(FINAL_STAGE)
 	$(EQUIV) $(FINAL).v $(BUILD)/synth/stages $(BUILD)/equiv $(RTL) 2>&1 | tee $(LOGS)/equiv.log
 
 own-checks: check-clocks check-utilization sim-reset sim-scan equiv
@@ -198,7 +203,7 @@ own-cases: check-clocks-case check-utilization-case sim-reset-case sim-scan-case
 # sign-off compares with these.
 VIEWS := $(BUILD)/views
 MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
-views: gds
+views: $(VIEWS_STAGE)
 	mkdir -p $(VIEWS)/model_sdc $(LOGS)
 	for pair in $(MODES); do \
 	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
@@ -257,3 +262,6 @@ signoff:
 	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
 	$(MAKE) -k own-checks own-cases check-models check-models-case || status=1; \
 	exit $$status
+
+# Functional ECO 1.1
+include eco/eco.mk

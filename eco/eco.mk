@@ -1,0 +1,106 @@
+# Functional ECO 1.1 on the 1.0 layout
+#
+# The 1.0 design stays as the working tree holds it, so that make rebuilds its
+# database. The ECO's RTL, model and bench changes are patches in eco/, applied
+# to a copy under ECO_BUILD, and its layout is a script on the 1.0 final database.
+
+ECO_BUILD := build/imc_1_1
+ECO_SRC := $(ECO_BUILD)/src
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+ECO_COPIED := design.json $(RTL) $(wildcard tb/*.sv tb/*.mk tb/*.sh tb/models/* tb/unit/*) \
+              $(wildcard model/*.py) $(wildcard tests/cases/*/*)
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+ECO_SRC_KEY := $(call hash,$(ECO_PATCHES) eco/copy_design.py $(ECO_COPIED),eco_src)
+ECO_SYNTH_KEY := $(call hash,eco/rtl.patch $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),eco_synth)
+
+.PHONY: eco-src eco-synth eco-diff
+eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
+eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
+
+$(ECO_STAMPS) $(ECO_LOGS):
+	mkdir -p $@
+
+# Copy the design, patch it, and point its description at the copy
+$(ECO_STAMPS)/src.$(ECO_SRC_KEY): | $(ECO_STAMPS) $(ECO_LOGS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)/tests
+	cp -r design.json rtl tb model $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/copy_design.py $(ECO_SRC)
+	cd $(ECO_SRC) && python3 model/test_model.py && python3 model/gen_cases.py
+	rm -f $(ECO_STAMPS)/src.*
+	touch $@
+
+# Synthesize the patched RTL, which sign-off takes as the ECO's reference netlist
+$(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
+	$(SYNTHESIZE) $(ECO_BUILD)/synth $(FUNC_SDC) $(ECO_RTL) 2>&1 | tee $(ECO_LOGS)/synth.log
+	rm -f $(ECO_STAMPS)/synth.*
+	touch $@
+
+# Layout stages on the 1.0 final database
+ECO_START := build/imc/6_final
+ECO_ENV := BUILD_DIR=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) ECO_START=$(ECO_START) ECO_REGISTERS=eco/registers.txt
+ECO_PLACE_KEY := $(call hash,$(SETUP) eco/eco_layout.tcl eco/held_wires.py eco/registers.txt,$(GDS_KEY))
+ECO_ROUTE_KEY := $(call hash,$(SETUP) eco/eco_route.tcl eco/held_wires.py,$(ECO_PLACE_KEY))
+ECO_FINAL_KEY := $(call hash,$(SETUP) eco/eco_final.tcl eco/held_wires.py,$(ECO_ROUTE_KEY))
+ECO_GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(ECO_FINAL_KEY))
+
+.PHONY: eco-place eco-route eco-final eco-gds eco-timing eco-frozen-case
+eco-place: $(ECO_STAMPS)/7_eco_place.$(ECO_PLACE_KEY)
+eco-route: $(ECO_STAMPS)/7_eco_route.$(ECO_ROUTE_KEY)
+eco-final: $(ECO_STAMPS)/6_final.$(ECO_FINAL_KEY)
+eco-gds: $(ECO_STAMPS)/6_gds.$(ECO_GDS_KEY)
+
+# Add and place the gating logic, with every start cell locked
+$(ECO_STAMPS)/7_eco_place.$(ECO_PLACE_KEY): | $(STAMPS)/6_gds.$(GDS_KEY) $(ECO_STAMPS) $(ECO_LOGS)
+	$(ECO_ENV) $(ROUTER) eco/eco_layout.tcl 2>&1 | tee $(ECO_LOGS)/7_eco_place.log
+	rm -f $(ECO_STAMPS)/7_eco_place.*
+	touch $@
+
+# Route the changed nets alone, with every other wire held
+$(ECO_STAMPS)/7_eco_route.$(ECO_ROUTE_KEY): | $(ECO_STAMPS)/7_eco_place.$(ECO_PLACE_KEY)
+	$(ECO_ENV) $(ROUTER) eco/eco_route.tcl 2>&1 | tee $(ECO_LOGS)/7_eco_route.log
+	rm -f $(ECO_STAMPS)/7_eco_route.*
+	touch $@
+
+# Check, extract and save the 1.1 layout under the final stage's name
+$(ECO_STAMPS)/6_final.$(ECO_FINAL_KEY): | $(ECO_STAMPS)/7_eco_route.$(ECO_ROUTE_KEY)
+	$(ECO_ENV) $(ROUTER) eco/eco_final.tcl 2>&1 | tee $(ECO_LOGS)/6_final.log
+	rm -f $(ECO_STAMPS)/6_final.*
+	touch $@
+
+$(ECO_STAMPS)/6_gds.$(ECO_GDS_KEY): | $(ECO_STAMPS)/6_final.$(ECO_FINAL_KEY)
+	DEF=$(ECO_BUILD)/6_final.def GDS=$(ECO_BUILD)/6_final.gds $(STREAM) flow/stream_gds.py 2>&1 | tee $(ECO_LOGS)/6_gds.log
+	rm -f $(ECO_STAMPS)/6_gds.*
+	touch $@
+
+# Slack of the touched paths in each mode, on the 1.0 and the 1.1 layout
+eco-timing: eco-final
+	for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	    for timed in $(ECO_START) $(ECO_BUILD)/6_final; do \
+	        BUILD_DIR=$(ECO_BUILD) FLOW_SDC=$$sdc ECO_TIMED=$$timed ECO_REGISTERS=eco/registers.txt \
+	            $(ROUTER) eco/eco_timing.tcl 2>&1 | tee $(ECO_LOGS)/timing_$$(basename $$sdc .sdc)_$$(basename $$(dirname $$timed)).log \
+	            | grep -E '^eco: ' || exit 1; \
+	    done; \
+	done
+
+# The layout script on a resized start cell, and the held-wire check on a moved
+# start cell and a changed clock wire, each of which must be refused
+eco-frozen-case: $(STAMPS)/6_gds.$(GDS_KEY)
+	CASES=$(ECO_BUILD)/cases ECO_START=$(ECO_START) tests/cases/eco_frozen/run.sh
+
+# Own checks, views and model check of the 1.1 layout, by the 1.0 targets
+ECO_CHECK_VARS := BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_STAGE= VIEWS_STAGE=
+.PHONY: eco-views eco-own-checks eco-signoff
+eco-views: eco-gds eco-synth
+	$(MAKE) views $(ECO_CHECK_VARS)
+
+eco-own-checks: eco-views
+	$(MAKE) -k own-checks own-cases check-models check-models-case $(ECO_CHECK_VARS)
