@@ -20,11 +20,9 @@ ECO_SYNTH_KEY := $(call hash,eco/rtl.patch $(RTL) tools/synth.tcl tools/tools.mk
 eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
 
-$(ECO_STAMPS) $(ECO_LOGS):
-	mkdir -p $@
-
 # Copy the design, patch it, and point its description at the copy
-$(ECO_STAMPS)/src.$(ECO_SRC_KEY): | $(ECO_STAMPS) $(ECO_LOGS)
+$(ECO_STAMPS)/src.$(ECO_SRC_KEY):
+	mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/tests
 	cp -r design.json rtl tb model $(ECO_SRC)/
@@ -59,7 +57,8 @@ eco-final: $(ECO_STAMPS)/6_final.$(ECO_FINAL_KEY)
 eco-gds: $(ECO_STAMPS)/6_gds.$(ECO_GDS_KEY)
 
 # Add and place the gating logic, with every start cell locked
-$(ECO_STAMPS)/7_eco_place.$(ECO_PLACE_KEY): | $(STAMPS)/6_gds.$(GDS_KEY) $(ECO_STAMPS) $(ECO_LOGS)
+$(ECO_STAMPS)/7_eco_place.$(ECO_PLACE_KEY): | $(STAMPS)/6_gds.$(GDS_KEY)
+	mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
 	$(ECO_ENV) $(ROUTER) eco/eco_layout.tcl 2>&1 | tee $(ECO_LOGS)/7_eco_place.log
 	rm -f $(ECO_STAMPS)/7_eco_place.*
 	touch $@
@@ -101,6 +100,19 @@ ECO_CHECK_VARS := BUILD=$(ECO_BUILD) RTL="$(ECO_RTL)" FINAL_STAGE= VIEWS_STAGE=
 .PHONY: eco-views eco-own-checks eco-signoff
 eco-views: eco-gds eco-synth
 	$(MAKE) views $(ECO_CHECK_VARS)
+
+# The 1.1 abstract against the 1.0 one, and the same comparison with one pin
+# shape moved, which it must refuse
+.PHONY: eco-lef eco-lef-case
+eco-lef:
+	python3 eco/compare_lef.py views/imc.lef views/1_1/imc.lef 2>&1 | tee $(ECO_LOGS)/compare_lef.log
+
+eco-lef-case:
+	mkdir -p $(ECO_BUILD)/cases
+	awk '/^  PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.1; done = 1; $$0 = "        " $$0 } { print }' \
+	    views/1_1/imc.lef > $(ECO_BUILD)/cases/moved_pin.lef
+	! python3 eco/compare_lef.py views/imc.lef $(ECO_BUILD)/cases/moved_pin.lef
+	@echo "eco-lef-case: the moved pin shape was refused"
 
 eco-own-checks: eco-views
 	$(MAKE) -k own-checks own-cases check-models check-models-case $(ECO_CHECK_VARS)
