@@ -137,16 +137,16 @@ lassign [centre $address_cells] x y
 set word_valid [add_net eco_word_valid]
 set lane_valid [add_net eco_lane_valid]
 set read_allowed [add_net eco_read_allowed]
-set cell [add_cell eco_word_valid AO211x2_ASAP7_75t_R $x $y]
+set cell [add_cell eco_word_decode AO211x2_ASAP7_75t_R $x $y]
 foreach {pin bit} {A1 4 A2 3 B 6 C 5} {
     [$cell findITerm $pin] connect [dict get $address $bit]
 }
 [$cell findITerm Y] connect $word_valid
-set cell [add_cell eco_lane_valid OR2x2_ASAP7_75t_R $x $y]
+set cell [add_cell eco_lane_decode OR2x2_ASAP7_75t_R $x $y]
 [$cell findITerm A] connect [dict get $address 10]
 [$cell findITerm B] connect [dict get $address 9]
 [$cell findITerm Y] connect $lane_valid
-set cell [add_cell eco_read_allowed AO21x2_ASAP7_75t_R $x $y]
+set cell [add_cell eco_read_decode AO21x2_ASAP7_75t_R $x $y]
 [$cell findITerm A1] connect $lane_valid
 [$cell findITerm A2] connect $word_valid
 [$cell findITerm B] connect [dict get $address 11]
