@@ -252,15 +252,20 @@ integration-tables:
 
 # Sign-off from a clean build: the layout to GDS and the hand-off views, the
 # sign-off command once, then the own checks, the model check and their failing
-# cases. Every part runs, and any failure fails.
+# cases, first for release 1.0 and then for the ECO of release 1.1 on its
+# layout. Every part runs, and any failure fails.
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) views
 	mkdir -p build/signoff
 	status=0; \
 	signoff run signoff/imc.toml --out build/signoff/imc -j $(THREADS) 2>&1 | tee build/signoff/imc.log || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
 	$(MAKE) -k own-checks own-cases check-models check-models-case || status=1; \
+	$(MAKE) eco-views || status=1; \
+	signoff run signoff/imc_1_1.toml --out build/signoff/imc_1_1 -j $(THREADS) 2>&1 | tee build/signoff/imc_1_1.log || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/imc_1_1.log || status=1; \
+	$(MAKE) -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case || status=1; \
 	exit $$status
 
 # Functional ECO 1.1

@@ -116,3 +116,8 @@ eco-lef-case:
 
 eco-own-checks: eco-views
 	$(MAKE) -k own-checks own-cases check-models check-models-case $(ECO_CHECK_VARS)
+
+# Picture of the ECO layout with the added cells and nets highlighted
+.PHONY: eco-picture
+eco-picture: eco-final
+	DEF=$(ECO_BUILD)/6_final.def PNG=$(CURDIR)/$(ECO_BUILD)/eco.png $(VIEWER) eco/picture.tcl

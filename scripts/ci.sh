@@ -34,7 +34,7 @@ verdict() {
 signoff_only() {
     local out=$1
     shift
-    signoff run signoff/imc.toml "$@" --out "build/ci/$out" -j "$THREADS" > "build/ci/$out.verdict" 2>&1
+    signoff run "${CONFIG:-signoff/imc.toml}" "$@" --out "build/ci/$out" -j "$THREADS" > "build/ci/$out.verdict" 2>&1
     local status=$?
     cat "build/ci/$out.verdict"
     [ $status -eq 0 ] && verdict "build/ci/$out.verdict"
@@ -44,6 +44,12 @@ mkdir -p build/ci
 
 # Function: lock, design description and bench on the RTL
 step function signoff_only function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+
+# Release 1.1: the patched copy's lock, design description and bench
+eco_function() {
+    make eco-src && CONFIG=signoff/imc_1_1.toml signoff_only eco_function --only lock,design,bench
+}
+step eco_function eco_function
 
 # Flow at full size, as far as it goes
 step flow make route THREADS="$THREADS"
