@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work against concrete cases: area and pin
 counts against the floorplan, timing budgets across boundaries and corners,
 clock and power plans, and the design's own hazards. A second review of the
-plan, after the first sign-off, added R16 to R21. Each finding below has a
+plan, after the first sign-off, added R16 to R21. R25 came from the synthesis
+warnings after release 1.0, and the review of the plan for its ECO, release
+1.1, added R26 to R30. Each finding below has a
 failing case, and the fix now stands in the specification or the interface
 document. The last column names the testbench run or flow run that covers it.
 A run that has not yet been made is marked open.
@@ -138,3 +140,33 @@ A run that has not yet been made is marked open.
      - minor
      - The model runs a case with such a window both ways, and every sample, read and master check that differ carries the other way's value as its alternative. The testbench requires the LOOP_DELAY write to be taken after the first fetching close and answered before the second, with the closes at most 18 clk_half cycles apart, and every later result to follow one way, which it prints.
      - bench runs delays (closes 16 clk_half cycles apart, fetch skipped) and observe (18 clk_half cycles apart after a shortened first fetch, fetch made and its frame trained)
+   * - R25
+     - A weight read of lane 12 to 15 answers SLVERR with data read from past the end of the lane array, so the RTL drives X on s_axi_rdata and the netlist any value. Word 13 to 15 of a valid lane returns the lane's last master word. The interface document said nothing of the data, the model did not check them, and equivalence matches an X of the RTL with either value.
+     - minor
+     - From release 1.1 a refused weight read returns 0, as one refused in reset does, by a gate in front of the read data registers. The model answers every refused access at once with full mask, and every synthesis warning has a disposition in the specification.
+     - bench run axi (20 refused reads and 13 refused writes, idle and during updates, failing on the 1.0 RTL in both simulators), sign-off of release 1.1
+   * - R26
+     - A repair or legalization in the ECO moves an unchanged neighbor of a new cell, which breaks the frozen placement of the 1.0 layout.
+     - serious
+     - The ECO locks every start cell before its edits, runs no repair, and fails if a start cell moved or changed size.
+     - ECO failing case eco_frozen (a resized, a moved start cell refused), sign-off frozen placement of release 1.1
+   * - R27
+     - The router moves clock trunks near the new cells to make room, which the frozen clock tree (cells, places and sinks) does not see, while the worst pair between domains is 55.2 ps against 60.
+     - serious
+     - Every net but the 78 changed ones is held as special wiring while they are routed, and the ECO fails unless each held net keeps its 1.0 wiring exactly.
+     - ECO failing case eco_frozen (a changed clock wire refused), clock check before and after the ECO
+   * - R28
+     - The new sign-off configuration has no rows in the run table, so its record check cannot pass until it is recorded.
+     - minor
+     - The ECO layout was signed off once with --record before the clean-checkout runs.
+     - runs/signoff.csv rows of imc_1_1, release 1.1 sign-off
+   * - R29
+     - A refused read whose window meets an update makes the model look up lane 12 to 15 or word 13 to 15 of the master, which crashes the case generation.
+     - minor
+     - The patched model answers a refused access at once and never lets it wait with the reads that an update can overlap.
+     - model tests RefusedReads and RefusedWrites (crash and wrong answer on the 1.0 model), bench run axi
+   * - R30
+     - A change in rtl/ or the flow scripts for the ECO would change the 1.0 database that make rebuilds, so 1.0 could no longer be reproduced.
+     - serious
+     - The ECO's RTL, model and bench changes are patches applied to a copy, and its layout is a script on the 1.0 database in a build folder of its own.
+     - make signoff from a clean checkout (1.0 netlist and parasitics equal to the release 1.0 sums)
