@@ -121,3 +121,22 @@ eco-own-checks: eco-views
 .PHONY: eco-picture
 eco-picture: eco-final
 	DEF=$(ECO_BUILD)/6_final.def PNG=$(CURDIR)/$(ECO_BUILD)/eco.png $(VIEWER) eco/picture.tcl
+
+# The 1.1 bench's axi run on the 1.0 RTL, which must fail on the data of a
+# refused read, in Verilator and in the simulator
+ECO_BENCH_1_0 := $(ECO_BUILD)/bench_1_0
+ECO_BENCH_FILES_1_0 = $(RTL) $(wildcard $(ECO_SRC)/tb/models/*.sv $(ECO_SRC)/tb/models/*.v) $(ECO_SRC)/tb/imc_tb.sv
+.PHONY: eco-axi-1_0
+eco-axi-1_0: eco-src
+	rm -rf $(ECO_BENCH_1_0)
+	mkdir -p $(ECO_BENCH_1_0)
+	verilator $(VERILATOR_FLAGS) --top-module imc_tb --Mdir $(ECO_BENCH_1_0)/verilator -o imc_tb \
+	    $(ECO_BENCH_FILES_1_0) > $(ECO_BENCH_1_0)/build.log 2>&1
+	! $(ECO_BENCH_1_0)/verilator/imc_tb +test=axi +cases=$(ECO_SRC)/tests/cases +period_ns=$(BENCH_PERIOD) \
+	    > $(ECO_BENCH_1_0)/verilator.log 2>&1
+	grep -m 1 "BENCH FAIL axi: .*refused read" $(ECO_BENCH_1_0)/verilator.log
+	printf '%s\n' $(ECO_BENCH_FILES_1_0) > $(ECO_BENCH_1_0)/files.f
+	! $(SIMULATE) -f $(ECO_BENCH_1_0)/files.f $(SIM_TOP) imc_tb +test=axi +cases=$(ECO_SRC)/tests/cases \
+	    +period_ns=$(BENCH_PERIOD) > $(ECO_BENCH_1_0)/simulator.log 2>&1
+	grep -m 1 "BENCH FAIL axi: .*refused read" $(ECO_BENCH_1_0)/simulator.log
+	@echo "eco-axi-1_0: the 1.1 axi run fails on the 1.0 RTL in both simulators"
