@@ -164,6 +164,22 @@ placed cell and macro area.
      - 0
      - 0
      - 16,166
+   * - eco_1_1, functional ECO on the 1.0 layout (commit 9d97777, sign-off slack)
+     - ECO to GDS, whole sign-off with --record, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +4.8
+     - not read (78 nets routed)
+     - 0
+     - 16,170 (39 cells, 4 um2 added)
+   * - release_1_1, clean checkout of commit 9d97777 (sign-off slack)
+     - 1.0 and ECO to GDS, make signoff and the release run, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +4.8
+     - not read (78 nets routed)
+     - 0
+     - 16,170
 
 RTL freeze
 ----------

@@ -7,21 +7,31 @@ engine adapts the network from an observation of that band. The block is one
 flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock, with H = 12 hidden
 lanes and 31 SRAM macros.
 
-<img src="runs/outline_62.png" width="400" alt="Routed imc, cell density">
+<img src="runs/eco_1_1.png" width="400" alt="Routed imc with the ECO 1.1 cells highlighted">
 
-**Release 1.0 is commit 04cdd3a, signed off with nothing open.** From a clean
-checkout of that commit, `make signoff` rebuilt the layout and the views and
-gave SIGNOFF PASS (29 checks), with every own check, the model check and their
-failing cases passing, and `signoff run signoff/imc.toml --release` gave
-SIGNOFF PASS (30 checks, lock and record included). Every figure below was
-matched by that run (runs/release_1_0.rst). The layout is that of commit
-320938d, first signed off on commit d54876a (runs/outline_62.rst). The die is
-27,695 um2, within the outline of 27,700 um2.
+**Release 1.1 is commit 9d97777, signed off with nothing open.** Its layout is
+the release 1.0 layout with one functional ECO, 39 cells that make a refused
+weight read return 0 (runs/eco_1_1.rst, design review R25). From a clean
+checkout of that commit, `make signoff` rebuilt 1.0 to GDS with the 1.0
+netlist and parasitics byte-equal to the release 1.0 sums, gave SIGNOFF PASS
+for 1.0 (29 checks), applied the ECO and gave SIGNOFF PASS for 1.1 (30 checks,
+frozen pins, pin order, outline, clock tree and placement unchanged), with
+every own check, the model check and their failing cases passing for both.
+`signoff run signoff/imc_1_1.toml --release` on that build gave SIGNOFF PASS
+(runs/release_1_1.rst).
+
+Release 1.0 is commit 04cdd3a (runs/release_1_0.rst). Its views stay in
+views/, and the 1.1 views are in views/1_1. The 1.1 abstract has the outline,
+pins and pin shapes of 1.0, and only its obstructions changed where the new
+cells and wires lie. Because release 1.1 is an ECO, its RTL, model and bench
+changes are patches in eco/ that make applies to a copy, and the working tree's
+rtl/, model/, tb/ and flow/ are those of 1.0.
 
 ## Targets and results
 
-Figures come from the runs named in runs/, on the layout of commit 320938d.
-Every figure that rests on the SRAM macros' typical-only views is an estimate.
+Figures come from the runs named in runs/, on the release 1.1 layout, and
+were matched by the clean-checkout sign-off of commit 9d97777. Every figure
+that rests on the SRAM macros' typical-only views is an estimate.
 "sign-off" means the whole `signoff run` on that layout.
 
 | Target | Limit | Measured | Run |
@@ -30,11 +40,11 @@ Every figure that rests on the SRAM macros' typical-only views is an estimate.
 | Training rate | 1 update / 8 frames | 8 | sign-off bench |
 | Update to bank swap | 48 clk_half cycles | 40 (RTL assertion in every bench run) | sign-off bench |
 | Die area (outline goal) | at most 27,700 um2 | 27,695 um2 (202.72 x 136.62 um) | sign-off goals |
-| Placed instances | about 85,000 | 85,645 | sign-off placement |
-| Utilization (routed) | 62% | 62.1% | sign-off placement |
-| SLVT share | at most 25% | 21.8% | own check |
+| Placed instances | about 85,000 | 85,684 | sign-off placement |
+| Utilization (routed) | 62% | 62.2% | sign-off placement |
+| SLVT share | at most 25% | 21.7% | own check |
 | Setup at SS with 5% OCV, both modes | 0 ps | +30.7 ps (est.) | sign-off slack |
-| Hold at SS and FF, both modes | 0 ps | +4.9 ps (est., shift at FF) | sign-off slack |
+| Hold at SS and FF, both modes | 0 ps | +4.8 ps (est., shift at FF) | sign-off slack |
 | Insertion clk_pll / aclk at SS | 380 ps | 372.8 / 365.7 ps | own clock check |
 | Insertion clk_half / clk_s at SS | 450 ps | 377.7 / 406.7 ps | own clock check |
 | Skew within a domain, SS and FF | 60 ps | 29.5 ps (clk_half at FF) | own clock check |
@@ -43,10 +53,13 @@ Every figure that rests on the SRAM macros' typical-only views is an estimate.
 | Port skew (sign-off clocks) | 5% or 30 ps | 10.0 ps (clk_half at SS) | sign-off clocks |
 | Static IR drop | 3% per rail | 1.97% | sign-off ir |
 | DRC, LVS, router violations | clean | pass, pass, 0 | sign-off |
-| Equivalence, final netlist to RTL | proved | pass | sign-off equiv |
+| Equivalence, final netlist to the patched synthesis and RTL | proved | pass | sign-off equiv, rtl |
 | Line and branch coverage | 90% | 100% and 98.8% | sign-off coverage |
 | Mutants, all and control | 85% and 70% | 100% and 85% | sign-off mutants |
-| Timing models against the block | no port kinder | at most 0.5 ps kinder, within the 1 ps tolerance | own model check |
+| Timing models against the block | no port kinder | at most 0.45 ps kinder, within the 1 ps tolerance | own model check |
+| ECO cells added, moved (release 1.1 targets) | at most 64, none | 39, 0 | sign-off frozen |
+| ECO frozen pins, pin order, outline, clock tree, placement | unchanged | 0 changes | sign-off frozen |
+| ECO clock insertion and skew | within 1.0's figures | insertion and the worst pair between domains equal; three pairs 0.1 ps over | own clock check |
 
 Sign-off's own timing is flat, because the block is one level. The insertion
 and skew figures come from the project's clock check (scripts/check_clocks.tcl),
@@ -70,14 +83,37 @@ compares them with the ones just built, and the model check finds no port
 kinder through a model than in the block (runs/model_check.rst). The
 integration notes (doc/integration.rst) cover the pins, supplies, clocks,
 budgets, sequences, scan chains, power and macros. The design review
-(doc/design_review.rst) holds R1 to R24, each with the run that covers it. The
+(doc/design_review.rst) holds R1 to R30, each with the run that covers it. The
 RTL is frozen at commit 5650fb4 (see runs/README.rst).
+
+Release 1.1 closes the refused weight read. The interface document states its
+data (0 from 1.1 on, undefined in 1.0), the specification tabulates every
+synthesis warning with its disposition and an RTL assertion on each
+unreachable index, and the integration notes give the rule for changing
+scan_mode. The patched bench's axi run checks 20 refused reads and 13 refused
+writes and fails on the 1.0 RTL in both simulators (`make eco-axi-1_0`). The
+ECO's layout stages lock every start cell, route the 78 changed nets with
+every other wire held, and refuse a moved or resized start cell and a changed
+clock wire (runs/eco_1_1.rst).
 
 signoff/pending is empty. On the final layout the ECO stage found nothing to
 repair, so it changed no cell or wire; its repair was shown on a test case
 with tightened clocks.
 
 Known weaknesses:
+
+- Three pairs of the own clock check are 0.1 ps worse on the 1.1 layout than
+  on 1.0 (clk_half within its domain at SS, 25.1 ps, and clk_pll with
+  clk_half at FF), from the coupling of the ECO's new wires. Insertion and the
+  worst pair between domains are unchanged.
+- The ECO's layout script holds the decode of a refused access (address bits
+  3 to 6 and 9 to 11) as written from the RTL, and its list of registers
+  (eco/registers.txt) was taken from the RTL, so the script serves this patch
+  alone.
+- In release 1.0's bench an RTL assertion of the output stage can fire before
+  the first reset from a random start (seeds 9, 12, 18 and 19 of power_up and
+  reset_min, which the bench does not use). The 1.1 bench turns the design's
+  assertions on once the reset has acted.
 
 - The clk_s registers are clocked about 58 ps before the neighbors' 450 ps
   clk_s edge at SS as sign-off extracts the tree, and the worst pair between
@@ -112,20 +148,25 @@ the tools that tools/README.rst lists with the step that each runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, the flow through routing, early sign-off, floorplan and route checks |
+| `make ci` | the test command: function checks, the 1.1 copy's lock, design and bench, the flow through routing, early sign-off, floorplan and route checks |
 | `make bench` | the model's self-test, the unit benches and every bench run in Verilator and the simulator |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make route`, `make gds` | the flow by stages; each stage restarts from the last saved database |
 | `make eco` | the ECO stage on the routed database (part of `make gds`) |
-| `make signoff` | rebuilds to GDS and the views from a clean checkout, and runs the whole sign-off, the own checks and the model check |
+| `make signoff` | rebuilds 1.0 to GDS and the views from a clean checkout, applies the ECO, and runs the whole sign-off, the own checks and the model check of both releases |
 | `make views` | the hand-off views: LEF, a Liberty model per mode and corner, netlist, SPEF, sums |
 | `make check-models` | times each model in a one-block top and compares every port with the routed block |
 | `make integration-tables` | regenerates the pin, supply, clock and scan tables of the integration notes |
+| `make eco-src`, `make eco-synth` | the patched copy of release 1.1 under build/imc_1_1/src, and its synthesis |
+| `make eco-gds` | the ECO layout stages on the 1.0 final database, to the 1.1 GDS |
+| `make eco-views`, `make eco-own-checks` | the 1.1 views, and the own checks and model check on the 1.1 layout |
+| `make eco-timing`, `make eco-lef`, `make eco-frozen-case` | the touched paths before and after, the abstract against 1.0's, the ECO's failing cases |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
 36 GB at this size, so run one at a time. The views and the model check add
-about 20 minutes.
+about 20 minutes. `make signoff` with both releases takes about 70 minutes with 8
+threads.
 
 ## Where things are
 
@@ -140,5 +181,6 @@ about 20 minutes.
 | flow/, scripts/ | layout stages and the own checks |
 | tools/ | tool commands, synthesis script, tool versions |
 | signoff/ | sign-off configuration, locked limits, open items |
-| views/ | hand-off abstract and timing models, written by `make views` |
+| views/ | hand-off abstract and timing models of 1.0, written by `make views`, and of 1.1 in views/1_1 |
+| eco/ | the release 1.1 patches, the ECO layout stages and their make include |
 | runs/ | run table and records |
