@@ -1,17 +1,10 @@
 # ECO layout picture
 
-set platform $::env(PLATFORM_DIR)
 set def_file $::env(DEF)
 set png_file $::env(PNG)
 
 # Read the views and the layout
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x32 fakeram_32x46 fakeregfile_32x46 fakeregfile_64x64} {
-    read_lef $platform/lef/$macro.lef
-}
+source [file join [file dirname [file normalize [info script]]] .. scripts read_views.tcl]
 puts "picture: reading $def_file"
 read_def $def_file
 
