@@ -96,8 +96,8 @@ ECO's layout stages lock every start cell, route the 78 changed nets with
 every other wire held, and refuse a moved or resized start cell and a changed
 clock wire (runs/eco_1_1.rst).
 
-signoff/pending is empty. On the final layout the ECO stage found nothing to
-repair, so it changed no cell or wire; its repair was shown on a test case
+signoff/pending is empty. On the 1.0 layout the flow's own ECO stage (make
+eco) found nothing to repair, so it changed no cell or wire; its repair was shown on a test case
 with tightened clocks.
 
 Known weaknesses:
@@ -114,7 +114,6 @@ Known weaknesses:
   the first reset from a random start (seeds 9, 12, 18 and 19 of power_up and
   reset_min, which the bench does not use). The 1.1 bench turns the design's
   assertions on once the reset has acted.
-
 - The clk_s registers are clocked about 58 ps before the neighbors' 450 ps
   clk_s edge at SS as sign-off extracts the tree, and the worst pair between
   domains is within 4.8 ps of the 60 ps skew limit, so clk_s cannot come
