@@ -45,9 +45,9 @@ $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY): | $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 # Layout stages on the 1.0 final database
 ECO_START := build/imc/6_final
 ECO_ENV := BUILD_DIR=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) ECO_START=$(ECO_START) ECO_REGISTERS=eco/registers.txt
-ECO_PLACE_KEY := $(call hash,$(SETUP) eco/eco_layout.tcl eco/held_wires.py eco/registers.txt,$(GDS_KEY))
-ECO_ROUTE_KEY := $(call hash,$(SETUP) eco/eco_route.tcl eco/held_wires.py,$(ECO_PLACE_KEY))
-ECO_FINAL_KEY := $(call hash,$(SETUP) eco/eco_final.tcl eco/held_wires.py,$(ECO_ROUTE_KEY))
+ECO_PLACE_KEY := $(call hash,$(SETUP) eco/common.tcl eco/eco_layout.tcl eco/held_wires.py eco/registers.txt,$(GDS_KEY))
+ECO_ROUTE_KEY := $(call hash,$(SETUP) eco/common.tcl eco/eco_route.tcl eco/held_wires.py,$(ECO_PLACE_KEY))
+ECO_FINAL_KEY := $(call hash,$(SETUP) eco/common.tcl eco/eco_final.tcl scripts/read_views.tcl eco/held_wires.py,$(ECO_ROUTE_KEY))
 ECO_GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(ECO_FINAL_KEY))
 
 .PHONY: eco-place eco-route eco-final eco-gds eco-timing eco-frozen-case

@@ -2,6 +2,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow setup.tcl]
+source [file join $eco_dir common.tcl]
 set ::clock_tree_built 1
 set start $::env(ECO_START)
 foreach name {6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_drc.rpt 6_final_antenna.rpt} {
@@ -9,13 +10,7 @@ foreach name {6_final.odb 6_final.def 6_final.v 6_final.spef 6_final_drc.rpt 6_f
 }
 
 # Read the technology, the cells of each flavor and the macros
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro $macro_masters {
-    read_lef $platform/lef/$macro.lef
-}
+source [file join $eco_dir .. scripts read_views.tcl]
 
 # Read the spliced layout
 read_def $build_dir/7_eco_route.def
@@ -41,17 +36,7 @@ puts "eco: supply pins without a supply net [llength $unpowered]"
 check_placement
 set wiring_faults [check_wiring]
 detailed_route -check_only -output_drc $build_dir/6_final_drc.rpt
-if {![file exists $build_dir/6_final_drc.rpt]} {
-    error "eco: FAIL, the router wrote no violation report"
-}
-set violations 0
-set report [open $build_dir/6_final_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[string match "violation type*" $line]} {
-        incr violations
-    }
-}
-close $report
+set violations [count_violations $build_dir/6_final_drc.rpt]
 set antennas [check_antennas -report_file $build_dir/6_final_antenna.rpt]
 puts "eco: wiring faults $wiring_faults, router violations $violations, antenna violations $antennas"
 

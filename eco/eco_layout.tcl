@@ -2,6 +2,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow setup.tcl]
+source [file join $eco_dir common.tcl]
 set start $::env(ECO_START)
 read_db $start.odb
 set_layers
@@ -21,10 +22,7 @@ proc find_cell {name} {
 
 # Read the registers to gate
 set registers {}
-set stream [open $::env(ECO_REGISTERS)]
-foreach line [split [read $stream] \n] {
-    set name [string map {\\ ""} [string trim $line]]
-    if {$name eq ""} continue
+foreach name [read_register_names $::env(ECO_REGISTERS)] {
     set inst [find_cell $name]
     if {[$inst findITerm D] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
         error "eco: FAIL, $name is no register with a D pin"
@@ -33,10 +31,6 @@ foreach line [split [read $stream] \n] {
         error "eco: FAIL, $name is listed twice in $::env(ECO_REGISTERS)"
     }
     lappend registers $inst
-}
-close $stream
-if {[llength $registers] == 0} {
-    error "eco: FAIL, $::env(ECO_REGISTERS) names no register"
 }
 puts "eco: [llength $registers] registers to gate from $::env(ECO_REGISTERS)"
 

@@ -2,6 +2,7 @@
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join $eco_dir .. flow setup.tcl]
+source [file join $eco_dir common.tcl]
 set ::clock_tree_built 1
 load_stage 7_eco_place
 set_propagated_clock [all_clocks]
@@ -77,17 +78,7 @@ global_route
 detailed_route -output_drc $build_dir/7_eco_route_drc.rpt -bridge_antennas
 
 # Count the violations and the nets left open
-if {![file exists $build_dir/7_eco_route_drc.rpt]} {
-    error "eco: FAIL, the router wrote no violation report"
-}
-set violations 0
-set report [open $build_dir/7_eco_route_drc.rpt]
-foreach line [split [read $report] \n] {
-    if {[string match "violation type*" $line]} {
-        incr violations
-    }
-}
-close $report
+set violations [count_violations $build_dir/7_eco_route_drc.rpt]
 set open_nets {}
 dict for {name net} $changed {
     if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {

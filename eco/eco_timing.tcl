@@ -1,6 +1,8 @@
 # ECO 1.1 timing of one mode
 
-source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join $eco_dir .. flow setup.tcl]
+source [file join $eco_dir common.tcl]
 set ::clock_tree_built 1
 set timed $::env(ECO_TIMED)
 read_db $timed.odb
@@ -16,17 +18,13 @@ report_stage
 
 # Find the gated registers' D pins and the address registers
 set d_pins {}
-set stream [open $::env(ECO_REGISTERS)]
-foreach line [split [read $stream] \n] {
-    set name [string map {\\ ""} [string trim $line]]
-    if {$name eq ""} continue
+foreach name [read_register_names $::env(ECO_REGISTERS)] {
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]/D]
     if {[llength $pin] != 1} {
         error "eco: FAIL, no D pin on register $name"
     }
     lappend d_pins $pin
 }
-close $stream
 set address_cells [get_cells -quiet {u_axi.reg_addr\[*}]
 if {[llength $address_cells] == 0} {
     error "eco: FAIL, no address registers"

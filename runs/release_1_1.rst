@@ -115,3 +115,17 @@ Nothing is on the pending list. The weaknesses of the README stay, with three
 that release 1.1 adds: three pairs of the own clock check 0.1 ps over 1.0's
 figures, the ECO script's decode written for this patch alone, and the list
 of gated registers taken from the RTL.
+
+After the release
+-----------------
+
+The ECO stages' reading of the register list and counting of router
+violations, which two stages each wrote out, are now the procedures of
+eco/common.tcl, and the final stage reads the views through
+scripts/read_views.tcl. The ECO stages were run again from the 1.0 final
+database on the refactored scripts: the placed, routed and final DEF, the
+netlist and the SPEF are byte-equal to the release build's, the GDS has the
+same size, the touched paths' slack is unchanged, and the three failing cases
+were refused again. The router's violation counting of the flow's own ECO
+stage (flow/eco.tcl) is left as it is, because it belongs to the 1.0 scripts
+that rebuild the 1.0 database.
