@@ -8,7 +8,7 @@ ECO_BUILD := build/imc_1_1
 ECO_SRC := $(ECO_BUILD)/src
 ECO_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/bench.patch)
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_COPIED := design.json $(RTL) $(wildcard tb/*.sv tb/*.mk tb/*.sh tb/models/* tb/unit/*) \
               $(wildcard model/*.py) $(wildcard tests/cases/*/*)
 ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
@@ -16,7 +16,7 @@ ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
 ECO_SRC_KEY := $(call hash,$(ECO_PATCHES) eco/copy_design.py $(ECO_COPIED),eco_src)
 ECO_SYNTH_KEY := $(call hash,eco/rtl.patch $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),eco_synth)
 
-.PHONY: eco-src eco-synth eco-diff
+.PHONY: eco-src eco-synth
 eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
 
