@@ -253,20 +253,42 @@ integration-tables:
 # Sign-off from a clean build: the layout to GDS and the hand-off views, the
 # sign-off command once, then the own checks, the model check and their failing
 # cases, first for release 1.0 and then for the ECO of release 1.1 on its
-# layout. Every part runs, and any failure fails.
+# layout. Every part runs, and any failure fails. Each rebuilt release is first
+# compared with its release record, and the ECO is not applied to a rebuilt 1.0
+# that differs from its own, since the 1.1 frozen check would compare with it.
 signoff:
 	rm -rf $(BUILD) $(ECO_BUILD)
 	$(MAKE) views
 	mkdir -p build/signoff
-	status=0; \
+	status=0; released=1; \
+	$(MAKE) release-check RELEASE=1_0 RELEASE_BUILD=$(BUILD) || { status=1; released=0; }; \
 	signoff run signoff/imc.toml --out build/signoff/imc -j $(THREADS) 2>&1 | tee build/signoff/imc.log || status=1; \
 	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
-	$(MAKE) -k own-checks own-cases check-models check-models-case || status=1; \
-	$(MAKE) eco-views || status=1; \
-	signoff run signoff/imc_1_1.toml --out build/signoff/imc_1_1 -j $(THREADS) 2>&1 | tee build/signoff/imc_1_1.log || status=1; \
-	grep -q '^SIGNOFF PASS' build/signoff/imc_1_1.log || status=1; \
-	$(MAKE) -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case || status=1; \
+	$(MAKE) -k own-checks own-cases check-models check-models-case release-check-case || status=1; \
+	if [ $$released -eq 0 ]; then \
+	    echo "signoff: FAIL, the rebuilt 1.0 differs from its release record, so the 1.1 ECO is not applied to it"; \
+	else \
+	    $(MAKE) eco-views || status=1; \
+	    $(MAKE) release-check RELEASE=1_1 RELEASE_BUILD=$(ECO_BUILD) || status=1; \
+	    signoff run signoff/imc_1_1.toml --out build/signoff/imc_1_1 -j $(THREADS) 2>&1 | tee build/signoff/imc_1_1.log || status=1; \
+	    grep -q '^SIGNOFF PASS' build/signoff/imc_1_1.log || status=1; \
+	    $(MAKE) -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case || status=1; \
+	fi; \
 	exit $$status
+
+# Rebuilt netlist, parasitics and GDS against a release record. The GDS is
+# compared without the dates of its library and structure records, which hold
+# its time of writing.
+RELEASE ?= 1_0
+RELEASE_BUILD ?= $(BUILD)
+.PHONY: release-check release-check-case
+release-check:
+	python3 scripts/release_sums.py check runs/release_$(RELEASE).rst $(RELEASE_BUILD)
+
+# The same check on a resized delay buffer, a moved GDS vertex, a cut GDS and a
+# record without its GDS row, which it must refuse, and on changed GDS dates alone
+release-check-case:
+	CASES=$(CASES) tests/cases/release_sums/run.sh runs/release_$(RELEASE).rst $(RELEASE_BUILD)
 
 # Functional ECO 1.1
 include eco/eco.mk

@@ -134,3 +134,48 @@ routed and final DEF, the netlist and both SPEF files are byte-equal to those
 of the release, the ECO stage again changed nothing, the rewritten views are
 byte-equal to those in views/, and the clock check and model check logs are
 the same line by line. Every failing case was refused as before.
+
+Release check
+-------------
+
+``make signoff`` compares the rebuilt 1.0 netlist, parasitics and GDS with
+this record (``make release-check RELEASE=1_0``) before the ECO of release 1.1
+starts from them. The netlist and SPEF must equal the sums of the table of
+views. The GDS carries its time of writing in the modification and access
+dates of its BGNLIB and BGNSTR records, so it is compared by its size and by
+the SHA-256 of the stream with those dates set to zero, as
+scripts/release_sums.py reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 with dates zeroed
+   * - 6_final.gds
+     - 102,126,342
+     - b2bc38784d8f34ddfafd4fd88019e40753336110b2fb5780fbbf81ac6bbf800c
+
+This sum was added after the release. Five separate writes of the 1.0 layout
+gave it:
+
+- the release build's GDS, whose whole-file SHA-256 is the one in the table of
+  views,
+- the 1.0 GDS that the clean-checkout sign-off of release 1.1 rebuilt,
+- the GDS of the development build (build/imc), whose netlist and SPEF equal
+  the sums above,
+- two merges of that build's final DEF with the flow's GDS script, written
+  about half a minute apart.
+
+The two merges differ in 1,048 bytes, and every one of them lies in a BGNLIB or
+BGNSTR date. On the development build the check gives::
+
+   release: pass 6_final.v, 14711561 bytes, SHA-256 7d808a3d1e045823be725a3c17363b99503e631dec8115f7227f29205cabb5cd
+   release: pass 6_final.spef, 91863093 bytes, SHA-256 89878eed03e2a367732edc01679f0b8703412893d6db162832e2102cc3ad633e
+   release: pass 6_final.gds with dates zeroed, 102126342 bytes, SHA-256 b2bc38784d8f34ddfafd4fd88019e40753336110b2fb5780fbbf81ac6bbf800c
+   release: pass, build/imc equals runs/release_1_0.rst in 3 of 3 files
+
+Its failing case (``make release-check-case``) refuses a netlist with the
+first aclk delay buffer resized from BUFx2 to BUFx3, a GDS with one vertex
+moved by one database unit, a GDS cut 4 kB short and a copy of this record
+without the row above. It accepts a GDS whose dates alone were changed.

@@ -129,3 +129,42 @@ same size, the touched paths' slack is unchanged, and the three failing cases
 were refused again. The router's violation counting of the flow's own ECO
 stage (flow/eco.tcl) is left as it is, because it belongs to the 1.0 scripts
 that rebuild the 1.0 database.
+
+Release check
+-------------
+
+``make signoff`` compares the 1.1 netlist, parasitics and GDS with this record
+(``make release-check RELEASE=1_1 RELEASE_BUILD=build/imc_1_1``) once the ECO
+has written them. The netlist and SPEF must equal the sums of the table of
+views. The GDS is compared by its size and by the SHA-256 of the stream with
+the modification and access dates of its BGNLIB and BGNSTR records set to
+zero, because those dates hold its time of writing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256 with dates zeroed
+   * - 6_final.gds
+     - 102,205,882
+     - 5dc5975731e01b2d416e9d8aacb66e30d48f140551eaa78330d00e333831c7ae
+
+This sum was added after the release, and scripts/release_sums.py took it on
+five separate writes of the 1.1 layout, which all gave it:
+
+- the release build's GDS, whose whole-file SHA-256 is the one in the table of
+  views,
+- an earlier GDS of the development build, kept with its views,
+- the GDS of the ECO stages' run after the release (build/imc_1_1), whose
+  netlist and SPEF equal the sums above,
+- two merges of that run's final DEF with the flow's GDS script, written about
+  half a minute apart.
+
+The two merges differ in 1,052 bytes, and every one of them lies in a BGNLIB or
+BGNSTR date. On the build of the run after the release the check gives::
+
+   release: pass 6_final.v, 14718277 bytes, SHA-256 e72c73f4bb9a89cc4c845f9616ee364b81931c838b2de5fb6bb4b7548e01753e
+   release: pass 6_final.spef, 91995065 bytes, SHA-256 86e8c27a0ffaac2694d0dac60ca92c0c6636f1f6f9f23003e49df0161c2cb711
+   release: pass 6_final.gds with dates zeroed, 102205882 bytes, SHA-256 5dc5975731e01b2d416e9d8aacb66e30d48f140551eaa78330d00e333831c7ae
+   release: pass, build/imc_1_1 equals runs/release_1_1.rst in 3 of 3 files
