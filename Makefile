@@ -121,14 +121,21 @@ picture: place
 clean:
 	rm -rf $(BUILD)
 
-# Router violations and negative slack that signoff/pending does not list
+# Router violations and negative slack that signoff/pending does not list under
+# the configuration's name
+CONFIG ?= imc
 .PHONY: check-route check-route-case ci signoff
 check-route: route
-	python3 scripts/check_route.py $(LOGS)/5_route.log $(BUILD)/5_route_drc.rpt signoff/pending
+	python3 scripts/check_route.py $(LOGS)/5_route.log $(BUILD)/5_route_drc.rpt signoff/pending $(CONFIG)
 
-# The same check on a route log with violations, which it must refuse
+# The same check on a route log with violations, which it must refuse with no
+# row listed and with the rows listed under another configuration's name
+OTHER_CONFIG := $(if $(filter imc,$(CONFIG)),imc_h16,imc)
 check-route-case:
-	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt /dev/null
+	mkdir -p $(CASES)/check_route
+	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt /dev/null $(CONFIG)
+	printf '%s:routing router violations\n%s:slack setup\n' $(OTHER_CONFIG) $(OTHER_CONFIG) > $(CASES)/check_route/pending
+	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt $(CASES)/check_route/pending $(CONFIG)
 
 # Continuous integration, the README's test command
 ci:

@@ -18,8 +18,11 @@ def pending_keys(path):
 
 
 def main():
+    if len(sys.argv) != 5:
+        sys.exit("usage: check_route.py ROUTE_LOG DRC_REPORT PENDING CONFIGURATION")
     log, drc, pending = (Path(arg) for arg in sys.argv[1:4])
-    print(f"check_route: reading {log} and {drc}")
+    config = sys.argv[4]
+    print(f"check_route: reading {log} and {drc} for {config}")
     text = log.read_text()
 
     # Take the router's last violation count
@@ -41,14 +44,14 @@ def main():
 
     listed = pending_keys(pending)
     misses = []
-    if (violations or markers) and "imc:routing" not in listed:
+    if (violations or markers) and f"{config}:routing" not in listed:
         misses.append(f"{max(violations, markers)} router violations")
-    if setup < 0 and not listed & {"imc:slack", "imc:slack:setup/*"}:
+    if setup < 0 and not listed & {f"{config}:slack", f"{config}:slack:setup/*"}:
         misses.append(f"setup slack {setup} ps")
-    if hold < 0 and not listed & {"imc:slack", "imc:slack:hold/*"}:
+    if hold < 0 and not listed & {f"{config}:slack", f"{config}:slack:hold/*"}:
         misses.append(f"hold slack {hold} ps")
     if misses:
-        sys.exit("check_route: not listed in signoff/pending: " + ", ".join(misses))
+        sys.exit(f"check_route: not listed for {config} in signoff/pending: " + ", ".join(misses))
     print("check_route: pass")
 
 
