@@ -299,3 +299,6 @@ release-check-case:
 
 # Functional ECO 1.1
 include eco/eco.mk
+
+# The 16-lane derivative
+include h16/h16.mk

@@ -414,3 +414,34 @@ family, ends with SLVERR, and a write of it has no effect. A read of it
 returns 0. A transfer already carried out ends with its own response. A transfer cut off by ``aresetn`` gets
 no response. After either reset the handshake starts afresh, and the first
 transfer behaves as any other.
+
+The 16-lane derivative
+----------------------
+
+The derivative ``imc_h16`` is the block with 16 hidden lanes. Its ports,
+clocks, timing, registers and weight layout are those given above, and it
+answers refused weight accesses as release 1.1 does. Only the lane count
+changes what you can reach.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1 (12 lanes)
+     - imc_h16 (16 lanes)
+   * - Valid weight lanes
+     - 0 to 11
+     - 0 to 15
+   * - Refused weight addresses
+     - a lane above 11, or word 13 to 15 of a valid lane
+     - word 13 to 15 of every lane
+   * - Weight writes in a full load
+     - 312
+     - 416
+
+A lane 16 would start at address 0x1000, beyond the 12-bit address, so every
+lane that an address can name is valid, and only the word decides whether a
+weight access is refused. A refused access gets its response at once,
+without waiting for a pass, whether or not one is running. A refused read
+returns 0 with SLVERR. A refused write gets SLVERR and has no effect, so it
+leaves PARITY_INJECT set.

@@ -1,0 +1,46 @@
+# The 16-lane derivative imc_h16
+#
+# The released design stays as the working tree holds it. The derivative's
+# sources are the release 1.1 sources with H = 16: a copy under H16_BUILD with
+# eco/'s patches and then this folder's. Its layout runs the shared flow scripts
+# in a make of its own, with its own constraints and layout settings, which the
+# released build never reads.
+
+H16_BUILD := build/imc_h16
+H16_SRC := $(H16_BUILD)/src
+H16_STAMPS := $(H16_BUILD)/stamps
+H16_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch h16/rtl.patch h16/model.patch h16/bench.patch
+H16_COPIED := design.json $(RTL) $(wildcard tb/*.sv tb/*.mk tb/*.sh tb/models/* tb/unit/*) \
+              $(wildcard model/*.py) $(wildcard tests/cases/*/*)
+H16_SRC_KEY := $(call hash,$(H16_PATCHES) eco/copy_design.py $(H16_COPIED),h16_src)
+
+# The derivative's make: its build folder, sources, constraints and settings
+H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
+    FUNC_SDC=constraints/imc_h16_func.sdc SHIFT_SDC=constraints/imc_h16_shift.sdc \
+    FLOW_SDC=constraints/imc_h16_flow.sdc LAYOUT_SETTINGS=h16/layout.tcl CONFIG=imc_h16
+
+.PHONY: h16-src
+h16-src: $(H16_STAMPS)/src.$(H16_SRC_KEY)
+
+# Copy the design, patch it, and point its description at the copy
+$(H16_STAMPS)/src.$(H16_SRC_KEY):
+	mkdir -p $(H16_STAMPS)
+	rm -rf $(H16_SRC)
+	mkdir -p $(H16_SRC)/tests
+	cp -r design.json rtl tb model $(H16_SRC)/
+	cp -r tests/cases $(H16_SRC)/tests/
+	for patch in $(H16_PATCHES); do \
+	    echo "h16: applying $$patch"; \
+	    patch -p1 -d $(H16_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/copy_design.py $(H16_SRC)
+	cd $(H16_SRC) && python3 model/test_model.py && python3 model/gen_cases.py
+	rm -f $(H16_STAMPS)/src.*
+	touch $@
+
+# Layout stages and own checks of the derivative, each in the derivative's make
+H16_TARGETS := synth floorplan place cts route eco final gds picture check-route check-clocks \
+               check-utilization check-floorplan sim-reset sim-scan equiv
+.PHONY: $(addprefix h16-,$(H16_TARGETS))
+$(addprefix h16-,$(H16_TARGETS)): h16-src
+	$(H16_MAKE) $(patsubst h16-%,%,$@)
