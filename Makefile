@@ -17,7 +17,10 @@ RTL := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/imc_func.sdc
 SHIFT_SDC := constraints/imc_shift.sdc
 FLOW_SDC := constraints/imc_flow.sdc
-SETUP := flow/setup.tcl $(FLOW_SDC)
+# A derivative's layout settings, which override the released figures of the
+# flow scripts; the released build reads none
+LAYOUT_SETTINGS ?=
+SETUP := flow/setup.tcl $(FLOW_SDC) $(LAYOUT_SETTINGS)
 FLOORPLAN_SOURCES := flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/grid.tcl
 PLACE_SOURCES := flow/place.tcl flow/scan_swap.tcl flow/scan_stitch.tcl
 CTS_SOURCES := flow/cts.tcl flow/clock_trunk.tcl flow/clock_insertion.tcl $(TRUNK_HOOK)
@@ -41,7 +44,8 @@ GDS_KEY := $(call hash,flow/stream_gds.py tools/tools.mk,$(FINAL_KEY))
 STAMPS := $(BUILD)/stamps
 CASES := $(BUILD)/cases
 LOGS := $(BUILD)/logs
-FLOW_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/1_synth.v FLOW_SDC=$(FLOW_SDC) TRUNK_HOOK=$(TRUNK_HOOK)
+FLOW_ENV := BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/1_synth.v FLOW_SDC=$(FLOW_SDC) TRUNK_HOOK=$(TRUNK_HOOK) \
+            LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 
 .PHONY: all synth floorplan place cts route eco final gds early check-floorplan check-floorplan-case picture clean
 all: place
@@ -148,7 +152,7 @@ FINAL := $(BUILD)/6_final
 # that its own targets have built, and sets both empty.
 FINAL_STAGE ?= final
 VIEWS_STAGE ?= gds
-ROUTED_ENV := DEF=$(FINAL).def SPEF=$(FINAL).spef SDC=$(FUNC_SDC)
+ROUTED_ENV := DEF=$(FINAL).def SPEF=$(FINAL).spef SDC=$(FUNC_SDC) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 MACRO_MODELS := $(wildcard tb/models/fake*)
 SIM := $(BUILD)/sim
 .PHONY: check-clocks check-clocks-case check-utilization check-utilization-case

@@ -9,8 +9,8 @@
 # its latest pins under the 380 ps limit. clk_s then gets buffers at its two
 # gates, up to a ceiling that keeps its registers within 60 ps of the clk_pll and
 # clk_half registers that they exchange data with.
-set insertion_ceilings {clk_pll 362 aclk 365 clk_s 404}
-set root_delay_cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}
+set insertion_ceilings [setting insertion_ceilings {clk_pll 362 aclk 365 clk_s 404}]
+set root_delay_cells [setting root_delay_cells {BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL}]
 set gate_delay_cell BUFx6f_ASAP7_75t_SL
 set trim_cells {BUFx4f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 
@@ -102,6 +102,9 @@ proc delay_gates {clock pattern ceiling} {
     set master [$db findMaster $gate_delay_cell]
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
     set outputs [lmap name $gates {[$block findInst $name] findITerm GCLK}]
+    # A derivative can delay the gates at their clock inputs, where each stage
+    # drives one pin, since a gate's output net can span a wide part of the core.
+    set at_input [setting gate_delay_at_input 0]
     set before [slow_arrival $clock]
     set arrival $before
     set steps 0
@@ -109,8 +112,15 @@ proc delay_gates {clock pattern ceiling} {
         set next {}
         foreach name $gates output $outputs {
             lassign [[$block findInst $name] getLocation] x y
-            lappend next [delay_stage $output clk_delay_${clock}_${steps}_[lsearch $gates $name] \
-                              [expr {$x + $steps * $dbu}] [expr {$y + 2 * $dbu}] $master]
+            set stage clk_delay_${clock}_${steps}_[lsearch $gates $name]
+            if {$at_input} {
+                set clock_pin [[$block findInst $name] findITerm CLK]
+                trunk_buffer $stage [$clock_pin getNet] [expr {$x - (1 + $steps) * $dbu}] [expr {$y + 2 * $dbu}] \
+                    [list $clock_pin] $master
+                lappend next [[$block findInst $stage] findITerm Y]
+                continue
+            }
+            lappend next [delay_stage $output $stage [expr {$x + $steps * $dbu}] [expr {$y + 2 * $dbu}] $master]
         }
         set next_arrival [slow_arrival $clock]
         if {$next_arrival > $ceiling} {

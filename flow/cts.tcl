@@ -70,6 +70,22 @@ foreach flop [$block getInsts] {
 # is strong because a macro clock pin carries about 25 fF, on which a BUFx8 came
 # 8 ps after the latest clk_pll register.
 set macro_buffer_cell [$db findMaster BUFx16f_ASAP7_75t_SL]
+# A derivative can feed the buffer from the leaf net whose buffer lies nearest,
+# and place it at that leaf buffer to drive the wire to the pin itself, because
+# with its weight macros stacked the net above a leaf can lie 60 to 90 um from
+# the pin. The tree builder leaves most clk_pll registers under the receiver's
+# net rather than their quadrant's, so every net of the trunk is searched.
+set macro_feed_at_leaf [setting macro_feed_at_leaf 0]
+set trunk_names [lmap trunk_net $trunk_nets {$trunk_net getName}]
+set macro_repeat_distance [setting macro_repeat_distance 40]
+proc leaf_location {leaf x y} {
+    foreach driver [$leaf getITerms] {
+        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return [[$driver getInst] getLocation]
+        }
+    }
+    return [list $x $y]
+}
 set macro_index 0
 foreach pair $macro_clocks {
     lassign $pair iterm net
@@ -79,9 +95,24 @@ foreach pair $macro_clocks {
     }
     set best $net
     set distance -1
+    set registers {}
     if {[dict exists $leaves [$net getName]]} {
-        foreach register [dict get $leaves [$net getName]] {
+        set registers [dict get $leaves [$net getName]]
+    }
+    if {$macro_feed_at_leaf && [lsearch -exact $trunk_names [$net getName]] >= 0} {
+        set registers {}
+        foreach name $trunk_names {
+            if {[dict exists $leaves $name]} {
+                lappend registers {*}[dict get $leaves $name]
+            }
+        }
+    }
+    if {[llength $registers] > 0} {
+        foreach register $registers {
             lassign $register fx fy leaf
+            if {$macro_feed_at_leaf} {
+                lassign [leaf_location $leaf $fx $fy] fx fy
+            }
             set gap [expr {abs($fx - $x) + abs($fy - $y)}]
             if {$distance < 0 || $gap < $distance} {
                 set best $leaf
@@ -105,6 +136,9 @@ foreach pair $macro_clocks {
         $iterm connect $best
         continue
     }
+    if {$macro_feed_at_leaf} {
+        set feed $best
+    }
     set name clkbuf_macro_$macro_index
     incr macro_index
     set buffer [odb::dbInst_create $block $macro_buffer_cell $name]
@@ -113,6 +147,23 @@ foreach pair $macro_clocks {
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $macro_net
     $iterm connect $macro_net
+    if {$macro_feed_at_leaf} {
+        lassign [leaf_location $best $x $y] leaf_x leaf_y
+        # Repeat a long wire with a second buffer at the pin
+        if {$distance > $macro_repeat_distance * $dbu} {
+            set repeater [odb::dbInst_create $block $macro_buffer_cell ${name}_repeat]
+            set repeat_net [odb::dbNet_create $block ${name}_repeat_net]
+            $repeat_net setSigType CLOCK
+            [$buffer findITerm Y] disconnect
+            [$buffer findITerm Y] connect $repeat_net
+            [$repeater findITerm A] connect $repeat_net
+            [$repeater findITerm Y] connect $macro_net
+            $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+            $repeater setPlacementStatus PLACED
+        }
+        set x $leaf_x
+        set y $leaf_y
+    }
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
 }
@@ -132,7 +183,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners, with margin for the macros' hold
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 {*}[setting cts_setup_options {}]
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

@@ -24,8 +24,8 @@ set_wire_values
 set site_width 0.054
 set row_height 0.27
 set margin [expr {8 * $row_height}]
-set core_width [expr {3674 * $site_width}]
-set core_height [expr {490 * $row_height}]
+set core_width [expr {[setting core_sites 3674] * $site_width}]
+set core_height [expr {[setting core_rows 490] * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
     -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]

@@ -83,6 +83,7 @@ place_one [lindex $history 2] $core_left $core_bottom MY
 
 # Stack each lane's copy on its master at the east side of its column, pins west.
 # Lane i sits in column i/4, the first lane of a column to the north.
+# A derivative can stack a column's pairs into one block at the core's middle.
 set lanes [array size lane_master]
 set per_column [expr {$lanes / 4}]
 set slot [expr {($core_top - $core_bottom) / $per_column}]
@@ -96,6 +97,9 @@ foreach lane [lsort -integer [array names lane_master]] {
     set pair_height [expr {$master_height + [rows_of [expr {[[$copy getMaster] getHeight] / double($dbu)}]]}]
     set x [expr {$core_left + $west_width + ($column + 1) * $column_width - $width}]
     set y [expr {$core_bottom + $row * $slot + ($slot - $pair_height) / 2.0}]
+    if {[setting weight_stack 0]} {
+        set y [expr {($core_bottom + $core_top - $per_column * $pair_height) / 2.0 + $row * $pair_height}]
+    }
     set y [expr {floor($y / $row_height + 1e-6) * $row_height}]
     place_one $master $x $y R0
     place_one $copy $x [expr {$y + $master_height}] R0

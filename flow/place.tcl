@@ -7,7 +7,7 @@ load_stage 2_floorplan
 source $flow_dir/scan_swap.tcl
 
 # Place globally, then stitch the chains by place
-set density 0.62
+set density [setting place_density 0.62]
 global_placement -timing_driven -routability_driven -density $density
 source $flow_dir/scan_stitch.tcl
 

@@ -9,6 +9,20 @@ set macro_masters {fakeram7_256x32 fakeram_32x46 fakeregfile_32x46 fakeregfile_6
 
 set_thread_count $::env(THREADS)
 
+# Read a derivative's layout settings, which stand in for the released figures
+# that the stage scripts give as defaults
+set layout_settings [dict create]
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+    source $::env(LAYOUT_SETTINGS)
+}
+proc setting {name default} {
+    global layout_settings
+    if {[dict exists $layout_settings $name]} {
+        return [dict get $layout_settings $name]
+    }
+    return $default
+}
+
 # Read the slow and fast corners, the macros' typical views in both
 define_corners slow fast
 foreach {corner pvt} {slow SS fast FF} {
