@@ -39,8 +39,17 @@ $(H16_STAMPS)/src.$(H16_SRC_KEY):
 	touch $@
 
 # Layout stages and own checks of the derivative, each in the derivative's make
-H16_TARGETS := synth floorplan place cts route eco final gds picture check-route check-clocks \
+H16_TARGETS := synth floorplan place cts route eco final gds picture check-route check-route-case check-clocks \
                check-utilization check-floorplan sim-reset sim-scan equiv
 .PHONY: $(addprefix h16-,$(H16_TARGETS))
 $(addprefix h16-,$(H16_TARGETS)): h16-src
 	$(H16_MAKE) $(patsubst h16-%,%,$@)
+
+# Pin edges and order against the released layout, which the derivative keeps
+.PHONY: h16-check-pin-order h16-check-pin-order-case
+h16-check-pin-order:
+	python3 scripts/compare_pin_order.py $(BUILD)/6_final.def $(H16_BUILD)/6_final.def
+
+# The same check on the released layout with two pins swapped, which it must refuse
+h16-check-pin-order-case:
+	CASES=$(H16_BUILD)/cases tests/cases/pin_order/run.sh $(BUILD)/6_final.def

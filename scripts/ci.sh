@@ -25,6 +25,44 @@ step() {
     fi
 }
 
+# Run steps side by side, each in the background, and count them once all end
+side_by_side() {
+    local names=() name
+    while [ $# -gt 0 ]; do
+        name=$1
+        shift
+        local command=()
+        while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+            command+=("$1")
+            shift
+        done
+        [ $# -gt 0 ] && shift
+        echo "ci: step $name: ${command[*]} (side by side)"
+        names+=("$name")
+        (
+            start=$SECONDS
+            "${command[@]}" > "build/ci/$name.log" 2>&1
+            echo "$? $((SECONDS - start))" > "build/ci/$name.status"
+        ) &
+    done
+    wait
+    local index
+    for index in "${!names[@]}"; do
+        name=${names[$index]}
+        local status seconds
+        read -r status seconds < "build/ci/$name.status" || status=missing
+        if [ "$status" = 0 ]; then
+            passed=$((passed + 1))
+            echo "ci: step $name passed in $seconds s"
+        else
+            failed=$((failed + 1))
+            failures+=("$name")
+            echo "ci: step $name FAILED ($status) in ${seconds:-?} s; last lines of build/ci/$name.log:"
+            tail -n 25 "build/ci/$name.log"
+        fi
+    done
+}
+
 # Check that sign-off's verdict is no FAIL and no ERROR
 verdict() {
     local log=$1
@@ -51,8 +89,15 @@ eco_function() {
 }
 step eco_function eco_function
 
-# Flow at full size, as far as it goes
-step flow make route THREADS="$THREADS"
+# 16-lane derivative: the patched copy's lock, design description and bench
+h16_function() {
+    make h16-src && CONFIG=signoff/imc_h16.toml signoff_only h16_function --only lock,design,bench
+}
+step h16_function h16_function
+
+# Flow at full size of both designs, side by side on the cores, as far as it goes
+FLOW_THREADS=${FLOW_THREADS:-7}
+side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_flow make h16-route THREADS="$FLOW_THREADS"
 
 # Early sign-off of constraints and taps on the placed design
 step early signoff_only early --early build/imc/3_place.def
@@ -65,8 +110,15 @@ step floorplan_case make check-floorplan-case
 step route_result make check-route
 step route_case make check-route-case
 
-# Final netlist of the flow against the RTL
+# The derivative's router violations and slack, under its own name
+step h16_route_result make h16-check-route
+step h16_route_case make h16-check-route-case
+
+# Final netlist of each flow against its RTL
 step equiv make equiv THREADS="$THREADS"
+step h16_equiv make h16-equiv THREADS="$THREADS"
+
+echo "ci: total $SECONDS s"
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "ci: $passed passed, $failed failed"
