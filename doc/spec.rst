@@ -647,3 +647,139 @@ that came earlier than this block's mean would need the other two checks, but
 the insertion limits keep every mean below the neighbors' figures. A transmit input has 1,220 ps of
 the 2,712 ps clk_s period outside, so 1,492 ps less uncertainty and setup
 remain for its pin-to-register path.
+
+The 16-lane derivative
+----------------------
+
+The derivative ``imc_h16`` is the released block with H = 16. Its ports,
+clocks, modes, port budgets and register map are those of ``imc`` (the
+interface document gives its weight map), and its sources are those of
+release 1.1 with the lane count changed. It is built beside the released
+design, in a layout of its own, and the released layout stays as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Derivative
+   * - Hidden lanes
+     - 12
+     - 16
+   * - Macros
+     - 31 (3 history, 12 master, 12 copy, 4 pending)
+     - 39 (3 history, 16 master, 16 copy, 4 pending)
+   * - Macro area
+     - 4,033 um2
+     - 4,714 um2
+   * - Synthesized cells and area, macros included
+     - 75,799 and 14,083 um2
+     - 98,126 and 17,631 um2
+   * - Core
+     - 3,674 sites by 490 rows, 198.40 by 132.30 um
+     - 4,122 sites by 550 rows, 222.59 by 148.50 um
+   * - Die
+     - 202.72 by 136.62 um, 27,695 um2
+     - 226.91 by 152.82 um, 34,676 um2
+   * - Static drop budget
+     - 3% per rail with 41.6 mW of macro power
+     - 3% per rail with 53.6 mW of macro power
+
+Core size
+~~~~~~~~~
+
+The released layout holds 12,279 um2 of logic (cells, taps and repair
+buffers, fillers left out) for 10,050 um2 of synthesized logic, a factor of
+1.222. The derivative synthesizes 12,917 um2 of logic, so its routed layout was
+estimated at 15,781 um2 of logic and 4,714 um2 of macros, 20,495 um2, which
+needs 33,056 um2 of core at 62%. The core of 4,122 sites by 550 rows keeps
+1.5:1 and gives 33,054 um2. The derivative's first routed layout held
+20,579 um2, which is 62.3% of this core, within the 61.5 to 62.5% window,
+so the core was kept (run record h16_first_pass). The same 8-row margin holds
+the pins.
+
+Floorplan
+~~~~~~~~~
+
+The regions are those of the released design. The west region stays 25 um
+wide and the east region 30 um, so the four lane columns are 41.9 um wide.
+Each column holds four lanes (lane i in column i / 4). Its four macro pairs
+are stacked into one block of 4 x (11.2 + 16.8) = 112 um at the core's
+middle, at the column's east side with pins facing west, which leaves
+18 um above and below for the tap bus and the output chain to cross. The
+history macros stay in the north-west and south-west corners, two pending
+macros in each east corner, and the pins keep their edges and order.
+
+Clock tree
+~~~~~~~~~~
+
+The staged tree of the Clock distribution section is kept: receiver, centre
+driver, four quadrant drivers, leaf clusters. The larger core lengthens the
+trunk by about an eighth, and the stage budget at SS becomes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Budget (ps)
+   * - receiver and scan mux
+     - 60
+   * - centre and quadrant drivers with the trunk wire
+     - 110
+   * - leaf cell (buffer or clock gate)
+     - 40
+   * - two local levels
+     - 120
+   * - left for skew and derate
+     - 50
+   * - limit for clk_pll and aclk
+     - 380
+
+The tree before the root delay reaches the clk_pll registers at about 270 ps
+at SS, as in the released design, and the delay chains raise it as the
+section Insertion towards the neighbors describes. The derivative's figures
+are its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ceiling of the mean (ps)
+     - Least mean at SS (ps)
+     - Reason
+   * - clk_pll
+     - 357
+     - 345
+     - the latest registers sit up to 23 ps after the mean, and the RVT steps of about 24 ps land the mean between 347 and 357 ps
+   * - aclk
+     - 365
+     - 360
+     - as released
+   * - clk_s
+     - 399
+     - 392
+     - the lag to the neighbors' 450 ps edge stays at most 58 ps, and the registers stay within 60 ps of the clk_pll family
+
+The late spread of clk_pll grows from 15 to about 23 ps over the mean, so the
+ceiling drops by 5 ps to keep the latest register under 380 ps. The
+cross-domain budget is the difference of the clk_s and clk_pll means, 40 to
+44 ps, with the pairs that exchange data spreading by up to 12 ps around it,
+which leaves at least 4 ps of the 60 ps limit. The functional and flow
+constraints of the derivative time the ports from these least means. The
+clk_s gates are delayed at their clock inputs, because the east gate's output
+net spans half the core and a weak last stage on it made its registers 58 ps
+later than the west gate's. Each macro clock buffer is fed from the nearest
+leaf of its clock and placed at that leaf, with a second buffer at the pin
+when the wire is longer than 40 um, because the macro pins of a stacked
+column and of the pending store lie 60 to 160 um from the net above a leaf.
+
+Power grid
+~~~~~~~~~~
+
+The grid of the released design is kept. Its rails and straps are set per
+unit of core area and the M8 supply pins cover the whole block, so the drop
+follows the power density rather than the block size. The derivative's macro
+power is 53.6 mW (32 weight macros at 1.5 mW, 7 others at 0.8 mW) in 1.26
+times the core area, and its logic scales with the core, so its density and
+its drop were expected near the released 1.97%. The first pass measured
+2.03% on VDD and 1.97% on VSS (run record h16_first_pass).
