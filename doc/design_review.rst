@@ -170,3 +170,28 @@ A run that has not yet been made is marked open.
      - serious
      - The ECO's RTL, model and bench changes are patches applied to a copy, and its layout is a script on the 1.0 database in a build folder of its own.
      - make signoff from a clean checkout (1.0 netlist and parasitics equal to the release 1.0 sums)
+   * - D1
+     - The refused-access tests of release 1.1 refuse lanes 12 and 15, which are valid at 16 lanes, so the model's self-test fails and no case is generated. The access to lane 16 (0x1010) wraps to STATUS in the bench's 12-bit address and gets OKAY.
+     - serious
+     - The derivative's model and bench patches refuse words 13 to 15 of lanes 0, 7 and 15, as reads and writes, idle and around updates, drop the access to lane 16, and check reads and writes of lanes 12 to 15 against the model.
+     - model self-test at 16 lanes (30 tests, including UpperLanes), bench run axi at 16 lanes (22 refused reads, 23 refused writes, 26 reads and 17 writes of lanes 12 to 15), sign-off bench of imc_h16
+   * - D2
+     - The clock figures (least mean arrivals, insertion ceilings) stand in the released SDC, clock check and insertion script, so the larger tree would either change the released timing models or be held to figures that leave it no room.
+     - serious
+     - The derivative has its own func, flow and shift constraints, which time the ports again from its own least means, and a settings file with its ceilings and least means that only its make names. The specification budgets them.
+     - own clock check of imc_h16 (means 356.0, 360.4 and 397.8 ps against 345, 360 and 392), release check of the rebuilt 1.0 (netlist, parasitics and GDS equal)
+   * - D3
+     - Nothing checks that the released design still rebuilds after a change of a shared flow script.
+     - serious
+     - make signoff compares the rebuilt 1.0 and 1.1 netlist, parasitics and GDS, the GDS without its dates, with the sums of their release records and fails on any difference.
+     - release check failing case (a resized buffer, a moved vertex, a cut stream and a record without its GDS row refused), make signoff of the landing
+   * - D4
+     - The route check honours only pending rows named imc, so a derivative's listed miss fails it, and a row under imc would open the signed-off design.
+     - minor
+     - The route check takes the configuration's name.
+     - route check failing case under imc_h16 (rows listed under imc refused)
+   * - D5
+     - CI with the derivative's flow added one after the other runs past its time.
+     - minor
+     - The two designs' flow steps run side by side, and CI logs each step's time and the total.
+     - CI log of the landing

@@ -180,6 +180,14 @@ placed cell and macro area.
      - not read (78 nets routed)
      - 0
      - 16,170
+   * - h16_first_pass, 16-lane derivative (flow of commit 7018c90, sign-off slack)
+     - GDS, whole sign-off
+     - -4.7
+     - -4.7
+     - +2.7
+     - 0 (final global route)
+     - 0
+     - 20,400
 
 RTL freeze
 ----------

@@ -83,7 +83,7 @@ compares them with the ones just built, and the model check finds no port
 kinder through a model than in the block (runs/model_check.rst). The
 integration notes (doc/integration.rst) cover the pins, supplies, clocks,
 budgets, sequences, scan chains, power and macros. The design review
-(doc/design_review.rst) holds R1 to R30, each with the run that covers it. The
+(doc/design_review.rst) holds R1 to R30, and D1 to D5 for the 16-lane derivative, each with the run that covers it. The
 RTL is frozen at commit 5650fb4 (see runs/README.rst).
 
 Release 1.1 closes the refused weight read. The interface document states its
@@ -96,7 +96,7 @@ ECO's layout stages lock every start cell, route the 78 changed nets with
 every other wire held, and refuse a moved or resized start cell and a changed
 clock wire (runs/eco_1_1.rst).
 
-signoff/pending is empty. On the 1.0 layout the flow's own ECO stage (make
+signoff/pending has no row for release 1.0 or 1.1; its one row is the 16-lane derivative's (below). On the 1.0 layout the flow's own ECO stage (make
 eco) found nothing to repair, so it changed no cell or wire; its repair was shown on a test case
 with tightened clocks.
 
@@ -131,7 +131,8 @@ Known weaknesses:
 - The own clock check measures the flow's extraction without derates, and
   reads the clock tree about 9 ps slower than sign-off does.
 - The least mean arrivals stand in both SDC files and in the clock check, and
-  must be changed together.
+  must be changed together. The derivative's stand in its own SDC files and
+  its layout settings (h16/layout.tcl), under the same rule.
 - Gate-level simulation and the own simulations use cell models made from the
   platform's RVT models for every threshold.
 - The timing models are written by the router's timer and carry 1% more late
@@ -140,6 +141,63 @@ Known weaknesses:
   aresetn carry the insertion in their setup arcs (integration notes, Timing
   with the models).
 
+## The 16-lane derivative
+
+`imc_h16` is the same block at H = 16 with 39 macros, built beside the
+released design from a patched copy of the release 1.1 sources (h16/, make
+`h16-src`) and signed off with signoff/imc_h16.toml. It has had its first
+full pass, and its closure is still to come. Its specification is the section
+The 16-lane derivative of doc/spec.rst, its register map the section of the
+same name in doc/interface.rst, and its record runs/h16_first_pass.rst.
+
+<img src="runs/h16_first_pass.png" width="400" alt="Routed imc_h16">
+
+Figures of the first pass, on the layout of the flow of commit 7018c90, from
+the whole `signoff run signoff/imc_h16.toml --record` (SIGNOFF FAIL on one
+listed endpoint, 27 checks passed) and the own checks:
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, training rate | 12 cycles, 8 frames | 12, 8 | sign-off bench |
+| Synthesized cells, placed instances | within 224,000 cells | 98,087, 112,081 | sign-off size, placement |
+| Die | no goal yet | 226.91 x 152.82 um, 34,676 um2 | sign-off goals |
+| Utilization (routed) | 62% | 62.3% | own check and sign-off |
+| SLVT share | at most 25% | 21.5% | own check |
+| Setup, both modes | 0 ps | -4.7 ps (est., one scan input at func SS, listed) | sign-off slack |
+| Hold, both modes | 0 ps | +2.7 ps (est., shift FF) | sign-off slack |
+| Insertion clk_pll / aclk at SS | 380 ps | 397.3 (pending macro pin) / 361.2 ps | own clock check |
+| Insertion clk_half / clk_s at SS | 450 ps | 441.6 / 432.2 ps | own clock check |
+| Skew within a domain | 60 ps | 88.7 ps (clk_half at SS, pending macro 3) | own clock check |
+| Skew between clk_pll, clk_half, clk_s | 60 ps | 51.7 ps | own clock check |
+| Lag to the neighbors' clk_s edge at SS | below 60 ps | 60.4 ps | sign-off clock means |
+| Static IR drop | 3% | 2.03% | sign-off ir |
+| DRC, LVS, router violations | clean | pass, pass, 0 | sign-off |
+| Equivalence to the patched RTL | proved | pass | sign-off equiv, rtl |
+| Coverage, lines and branches | 90% | 100%, 98.9% | sign-off coverage |
+| Mutants, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
+| Whole sign-off | one run alone | 51 min, 20.9 GB peak in use | runs/h16_first_pass.rst |
+
+Open on the derivative:
+
+- One setup endpoint at func SS, -4.7 ps from scan_in[0], listed in
+  signoff/pending as imc_h16:slack:setup/func/SS. The flow constraints time
+  the scan inputs against scan_clk alone, so no flow stage saw their 339 ps
+  functional budget.
+- The clock pins of pending macro 3 lie 100 um or more from the nearest leaf
+  of their clocks: clk_pll insertion 397.3 ps against 380, skew 87.9 and
+  88.7 ps within clk_pll and clk_half at SS (64.3 and 65.8 ps at FF).
+- The clk_s port registers sit at 389.6 ps at SS in sign-off, so the lag to
+  the neighbors' 450 ps edge is 60.4 ps, just over the limit.
+- The pins stand on the released edges but not in the released order
+  (`make h16-check-pin-order` fails on every edge).
+- A control mutant new to the derivative survives (lane 12's sum_done reset
+  value inverted). Its one pulse after reset writes the pending store, and
+  the slot's own frame rewrites it before an update reads it, so no port
+  shows it.
+- The own clock, floorplan and pin order misses are not sign-off items, so
+  they stand here and in the run record rather than in signoff/pending. The
+  die goal joins the locked limits after this pass.
+
 ## Using it
 
 You need the installed `signoff` command, which is the project's sign-off, and
@@ -147,12 +205,12 @@ the tools that tools/README.rst lists with the step that each runs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks, the 1.1 copy's lock, design and bench, the flow through routing, early sign-off, floorplan and route checks |
+| `make ci` | the test command: function checks, the lock, design and bench of the 1.1 copy and the derivative, both flows through routing side by side, early sign-off, floorplan, route checks and equivalence of both |
 | `make bench` | the model's self-test, the unit benches and every bench run in Verilator and the simulator |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make route`, `make gds` | the flow by stages; each stage restarts from the last saved database |
 | `make eco` | the ECO stage on the routed database (part of `make gds`) |
-| `make signoff` | rebuilds 1.0 to GDS and the views from a clean checkout, applies the ECO, and runs the whole sign-off, the own checks and the model check of both releases |
+| `make signoff` | rebuilds 1.0 to GDS and the views from a clean checkout, checks it against the release 1.0 record, applies the ECO, checks 1.1 against its record, and runs the whole sign-off, the own checks and the model check of both releases |
 | `make views` | the hand-off views: LEF, a Liberty model per mode and corner, netlist, SPEF, sums |
 | `make check-models` | times each model in a one-block top and compares every port with the routed block |
 | `make integration-tables` | regenerates the pin, supply, clock and scan tables of the integration notes |
@@ -160,6 +218,9 @@ the tools that tools/README.rst lists with the step that each runs.
 | `make eco-gds` | the ECO layout stages on the 1.0 final database, to the 1.1 GDS |
 | `make eco-views`, `make eco-own-checks` | the 1.1 views, and the own checks and model check on the 1.1 layout |
 | `make eco-timing`, `make eco-lef`, `make eco-frozen-case` | the touched paths before and after, the abstract against 1.0's, the ECO's failing cases |
+| `make release-check RELEASE=1_0` (or `1_1` with `RELEASE_BUILD`) | compares a rebuilt release's netlist, parasitics and GDS with its release record |
+| `make h16-src`, `make h16-gds` | the derivative's patched copy under build/imc_h16/src, and its flow to GDS |
+| `make h16-check-clocks`, `h16-check-utilization`, `h16-check-floorplan`, `h16-check-route`, `h16-sim-reset`, `h16-sim-scan`, `h16-check-pin-order` | the own checks on the derivative's layout |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
@@ -182,4 +243,5 @@ threads.
 | signoff/ | sign-off configuration, locked limits, open items |
 | views/ | hand-off abstract and timing models of 1.0, written by `make views`, and of 1.1 in views/1_1 |
 | eco/ | the release 1.1 patches, the ECO layout stages and their make include |
+| h16/ | the 16-lane derivative's patches, layout settings and make include |
 | runs/ | run table and records |
