@@ -177,6 +177,12 @@ listed endpoint, 27 checks passed) and the own checks:
 | Mutants, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
 | Whole sign-off | one run alone | 51 min, 20.9 GB peak in use | runs/h16_first_pass.rst |
 
+CI builds the derivative's flow through detailed routing beside the released
+one, with its route check and equivalence. `.ci/run` on a clean clone of
+commit 840953f with an empty HOME passed 14 of 14 steps in 1,328 s (22
+minutes), the two flows side by side in 328 and 386 s, while `make signoff`
+ran beside it.
+
 Open on the derivative:
 
 - One setup endpoint at func SS, -4.7 ps from scan_in[0], listed in
