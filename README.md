@@ -200,7 +200,7 @@ Open on the derivative:
   value inverted). Its one pulse after reset writes the pending store, and
   the slot's own frame rewrites it before an update reads it, so no port
   shows it.
-- The own clock, floorplan and pin order misses are not sign-off items, so
+- The own clock, lag and pin order misses are not sign-off items, so
   they stand here and in the run record rather than in signoff/pending. The
   die goal joins the locked limits after this pass.
 
