@@ -171,7 +171,9 @@ Not met, and open
 -----------------
 
 - Setup at func SS, -4.7 ps from scan_in[0] to one scan input, in
-  signoff/pending. The flow constraints time the scan inputs only against
+  signoff/pending. With the row listed, ``signoff run signoff/imc_h16.toml
+  --only slack`` on the same layout reads the item as open (``OPEN  slack
+  35 of 36 items passed``). The flow constraints time the scan inputs only against
   scan_clk, so no stage saw the 339 ps functional budget of the scan ports.
 - Own clock check: clk_pll insertion 397.3 ps at SS (limit 380), skew within
   clk_pll 87.9 ps at SS and 64.3 ps at FF, skew within clk_half 88.7 ps at SS
