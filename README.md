@@ -20,6 +20,12 @@ every own check, the model check and their failing cases passing for both.
 `signoff run signoff/imc_1_1.toml --release` on that build gave SIGNOFF PASS
 (runs/release_1_1.rst).
 
+`make signoff` now also compares each rebuilt release with its record (netlist,
+SPEF, and GDS without its dates). From a clean checkout of commit 840953f,
+whose flow scripts also serve the 16-lane derivative, the rebuilt 1.0 and 1.1
+equalled their release records in all three files, and both gave SIGNOFF PASS
+again (1.0: 30 checks, 1.1: 31).
+
 Release 1.0 is commit 04cdd3a (runs/release_1_0.rst). Its views stay in
 views/, and the 1.1 views are in views/1_1. The 1.1 abstract has the outline,
 pins and pin shapes of 1.0, and only its obstructions changed where the new
