@@ -23,8 +23,9 @@ every own check, the model check and their failing cases passing for both.
 `make signoff` now also compares each rebuilt release with its record (netlist,
 SPEF, and GDS without its dates). From a clean checkout of commit 840953f,
 whose flow scripts also serve the 16-lane derivative, the rebuilt 1.0 and 1.1
-equalled their release records in all three files, and both gave SIGNOFF PASS
-again (1.0: 30 checks, 1.1: 31).
+equalled their release records in all three files, both gave SIGNOFF PASS
+again (1.0: 30 checks, 1.1: 31), and every own check, model check and failing
+case of both passed (exit status 0, 1 h 46 min with CI running beside it).
 
 Release 1.0 is commit 04cdd3a (runs/release_1_0.rst). Its views stay in
 views/, and the 1.1 views are in views/1_1. The 1.1 abstract has the outline,
