@@ -8,21 +8,28 @@ failed=0
 failures=()
 THREADS=${THREADS:-8}
 
+# Count a step's result, and show the end of its log if it failed
+count() {
+    local name=$1 status=$2 seconds=$3
+    if [ "$status" = 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $seconds s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED ($status) in $seconds s; last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log"
+    fi
+}
+
 # Run one step and count it
 step() {
     local name=$1
     shift
     echo "ci: step $name: $*"
     local start=$SECONDS
-    if "$@" > "build/ci/$name.log" 2>&1; then
-        passed=$((passed + 1))
-        echo "ci: step $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of build/ci/$name.log:"
-        tail -n 25 "build/ci/$name.log"
-    fi
+    "$@" > "build/ci/$name.log" 2>&1
+    count "$name" $? $((SECONDS - start))
 }
 
 # Run steps side by side, each in the background, and count them once all end
@@ -46,20 +53,12 @@ side_by_side() {
         ) &
     done
     wait
-    local index
-    for index in "${!names[@]}"; do
-        name=${names[$index]}
-        local status seconds
-        read -r status seconds < "build/ci/$name.status" || status=missing
-        if [ "$status" = 0 ]; then
-            passed=$((passed + 1))
-            echo "ci: step $name passed in $seconds s"
-        else
-            failed=$((failed + 1))
-            failures+=("$name")
-            echo "ci: step $name FAILED ($status) in ${seconds:-?} s; last lines of build/ci/$name.log:"
-            tail -n 25 "build/ci/$name.log"
-        fi
+    local status seconds
+    for name in "${names[@]}"; do
+        status=missing
+        seconds=?
+        read -r status seconds < "build/ci/$name.status"
+        count "$name" "$status" "$seconds"
     done
 }
 
