@@ -20,19 +20,24 @@ ECO_SYNTH_KEY := $(call hash,eco/rtl.patch $(RTL) tools/synth.tcl tools/tools.mk
 eco-src: $(ECO_STAMPS)/src.$(ECO_SRC_KEY)
 eco-synth: $(ECO_STAMPS)/synth.$(ECO_SYNTH_KEY)
 
-# Copy the design, patch it, and point its description at the copy
+# Copy the design into a folder ($(1)), apply patches in order ($(2)), point its
+# description at the copy, and run the copy's model test and case generator
+define patched_copy
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r design.json rtl tb model $(1)/
+	cp -r tests/cases $(1)/tests/
+	for patch in $(2); do \
+	    echo "copy: applying $$patch"; \
+	    patch -p1 -d $(1) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/copy_design.py $(1)
+	cd $(1) && python3 model/test_model.py && python3 model/gen_cases.py
+endef
+
 $(ECO_STAMPS)/src.$(ECO_SRC_KEY):
 	mkdir -p $(ECO_STAMPS) $(ECO_LOGS)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/tests
-	cp -r design.json rtl tb model $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
-	for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch"; \
-	    patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 eco/copy_design.py $(ECO_SRC)
-	cd $(ECO_SRC) && python3 model/test_model.py && python3 model/gen_cases.py
+	$(call patched_copy,$(ECO_SRC),$(ECO_PATCHES))
 	rm -f $(ECO_STAMPS)/src.*
 	touch $@
 

@@ -10,9 +10,7 @@ H16_BUILD := build/imc_h16
 H16_SRC := $(H16_BUILD)/src
 H16_STAMPS := $(H16_BUILD)/stamps
 H16_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch h16/rtl.patch h16/model.patch h16/bench.patch
-H16_COPIED := design.json $(RTL) $(wildcard tb/*.sv tb/*.mk tb/*.sh tb/models/* tb/unit/*) \
-              $(wildcard model/*.py) $(wildcard tests/cases/*/*)
-H16_SRC_KEY := $(call hash,$(H16_PATCHES) eco/copy_design.py $(H16_COPIED),h16_src)
+H16_SRC_KEY := $(call hash,$(H16_PATCHES) eco/copy_design.py $(ECO_COPIED),h16_src)
 
 # The derivative's make: its build folder, sources, constraints and settings
 H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
@@ -22,19 +20,10 @@ H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
 .PHONY: h16-src
 h16-src: $(H16_STAMPS)/src.$(H16_SRC_KEY)
 
-# Copy the design, patch it, and point its description at the copy
+# Copy the design and patch it, as the ECO's copy is made
 $(H16_STAMPS)/src.$(H16_SRC_KEY):
 	mkdir -p $(H16_STAMPS)
-	rm -rf $(H16_SRC)
-	mkdir -p $(H16_SRC)/tests
-	cp -r design.json rtl tb model $(H16_SRC)/
-	cp -r tests/cases $(H16_SRC)/tests/
-	for patch in $(H16_PATCHES); do \
-	    echo "h16: applying $$patch"; \
-	    patch -p1 -d $(H16_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	python3 eco/copy_design.py $(H16_SRC)
-	cd $(H16_SRC) && python3 model/test_model.py && python3 model/gen_cases.py
+	$(call patched_copy,$(H16_SRC),$(H16_PATCHES))
 	rm -f $(H16_STAMPS)/src.*
 	touch $@
 
