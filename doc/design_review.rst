@@ -194,4 +194,4 @@ A run that has not yet been made is marked open.
      - CI with the derivative's flow added one after the other runs past its time.
      - minor
      - The two designs' flow steps run side by side, and CI logs each step's time and the total.
-     - CI on a clean clone of commit 840953f with an empty HOME: 14 of 14 steps in 1,328 s, the two flows side by side in 328 and 386 s
+     - CI on a clean clone of commit 840953f with an empty HOME: 14 of 14 steps in 1,328 s, the two flows side by side in 328 and 386 s; on commit 5849ad1 alone, 14 of 14 in 925 s

@@ -188,7 +188,9 @@ CI builds the derivative's flow through detailed routing beside the released
 one, with its route check and equivalence. `.ci/run` on a clean clone of
 commit 840953f with an empty HOME passed 14 of 14 steps in 1,328 s (22
 minutes), the two flows side by side in 328 and 386 s, while `make signoff`
-ran beside it.
+ran beside it. Run alone on commit 5849ad1, after the CI script's counting and
+the source copy recipe were shared, it passed 14 of 14 steps in 925 s, the
+flows in 164 and 223 s.
 
 Open on the derivative:
 
