@@ -88,3 +88,8 @@ max = 12
 [[goal]]
 figure = "bench_training_interval_frames"
 max = 8
+
+# Outline at 62% routed utilization of the derivative's cells and macros, about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 34700
