@@ -12,10 +12,15 @@ H16_STAMPS := $(H16_BUILD)/stamps
 H16_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch h16/rtl.patch h16/model.patch h16/bench.patch
 H16_SRC_KEY := $(call hash,$(H16_PATCHES) eco/copy_design.py $(ECO_COPIED),h16_src)
 
+# The released abstract that the layout settings name for the pin order. A path
+# in the settings is not hashed, so the floorplan's key takes the file here.
+H16_PIN_ABSTRACT := views/imc.lef
+
 # The derivative's make: its build folder, sources, constraints and settings
 H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
     FUNC_SDC=constraints/imc_h16_func.sdc SHIFT_SDC=constraints/imc_h16_shift.sdc \
-    FLOW_SDC=constraints/imc_h16_flow.sdc LAYOUT_SETTINGS=h16/layout.tcl CONFIG=imc_h16
+    FLOW_SDC=constraints/imc_h16_flow.sdc LAYOUT_SETTINGS=h16/layout.tcl CONFIG=imc_h16 \
+    FLOORPLAN_SOURCES="$(FLOORPLAN_SOURCES) $(H16_PIN_ABSTRACT)"
 
 .PHONY: h16-src
 h16-src: $(H16_STAMPS)/src.$(H16_SRC_KEY)

@@ -6,6 +6,8 @@ dict set layout_settings core_sites 4122
 dict set layout_settings core_rows 550
 # Stack each column's eight weight macros into one block at the core's middle
 dict set layout_settings weight_stack 1
+# Keep the pins in the order of the released abstract, spread over the longer edges
+dict set layout_settings released_pin_abstract views/imc.lef
 
 # Placement
 dict set layout_settings place_density 0.62
