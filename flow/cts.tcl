@@ -40,134 +40,89 @@ set tree_nets [concat $leaf_nets $gated_nets [list $register_root]]
 set tree_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 clock_tree_synthesis -buf_list $tree_cells -root_buf BUFx12_ASAP7_75t_SL -sink_clustering_size 24 -apply_ndr none
 
-# Trace a leaf net up through the tree's buffers to the net that it was built on
-proc tree_root {net} {
-    global tree_nets
-    while {[lsearch -exact $tree_nets $net] < 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+# A derivative gives each macro clock pin a branch of its own
+set macro_branches [setting macro_branches 0]
+if {$macro_branches} {
+    source $flow_dir/macro_clocks.tcl
+} else {
+    # Trace a leaf net up through the tree's buffers to the net that it was built on
+    proc tree_root {net} {
+        global tree_nets
+        while {[lsearch -exact $tree_nets $net] < 0} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                return $net
+            }
+            set net [[$driver findITerm A] getNet]
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return $net
-        }
-        set net [[$driver findITerm A] getNet]
+        return $net
     }
-    return $net
-}
 
-# Find the leaf net of the register nearest to each macro clock pin
-set leaves [dict create]
-foreach flop [$block getInsts] {
-    if {![string match SDF* [[$flop getMaster] getName]]} continue
-    set leaf [[$flop findITerm CLK] getNet]
-    dict lappend leaves [[tree_root $leaf] getName] [list {*}[$flop getLocation] $leaf]
-}
+    # Find the leaf net of the register nearest to each macro clock pin
+    set leaves [dict create]
+    foreach flop [$block getInsts] {
+        if {![string match SDF* [[$flop getMaster] getName]]} continue
+        set leaf [[$flop findITerm CLK] getNet]
+        dict lappend leaves [[tree_root $leaf] getName] [list {*}[$flop getLocation] $leaf]
+    }
 
-# Drive each macro clock pin from a buffer of its own at the pin, fed from the net
-# above that leaf. A leaf net that also carries the macro pins' load and wire
-# clocked the pending macros up to 130 ps after their registers at SS. The buffer
-# is strong because a macro clock pin carries about 25 fF, on which a BUFx8 came
-# 8 ps after the latest clk_pll register.
-set macro_buffer_cell [$db findMaster BUFx16f_ASAP7_75t_SL]
-# A derivative can feed the buffer from the leaf net whose buffer lies nearest,
-# and place it at that leaf buffer to drive the wire to the pin itself, because
-# with its weight macros stacked the net above a leaf can lie 60 to 90 um from
-# the pin. The tree builder leaves most clk_pll registers under the receiver's
-# net rather than their quadrant's, so every net of the trunk is searched.
-set macro_feed_at_leaf [setting macro_feed_at_leaf 0]
-set trunk_names [lmap trunk_net $trunk_nets {$trunk_net getName}]
-set macro_repeat_distance [setting macro_repeat_distance 40]
-proc leaf_location {leaf x y} {
-    foreach driver [$leaf getITerms] {
-        if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return [[$driver getInst] getLocation]
+    # Drive each macro clock pin from a buffer of its own at the pin, fed from the net
+    # above that leaf. A leaf net that also carries the macro pins' load and wire
+    # clocked the pending macros up to 130 ps after their registers at SS. The buffer
+    # is strong because a macro clock pin carries about 25 fF, on which a BUFx8 came
+    # 8 ps after the latest clk_pll register.
+    set macro_buffer_cell [$db findMaster BUFx16f_ASAP7_75t_SL]
+    set macro_index 0
+    foreach pair $macro_clocks {
+        lassign $pair iterm net
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
         }
-    }
-    return [list $x $y]
-}
-set macro_index 0
-foreach pair $macro_clocks {
-    lassign $pair iterm net
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        lassign [[$iterm getInst] getLocation] x y
-    }
-    set best $net
-    set distance -1
-    set registers {}
-    if {[dict exists $leaves [$net getName]]} {
-        set registers [dict get $leaves [$net getName]]
-    }
-    if {$macro_feed_at_leaf && [lsearch -exact $trunk_names [$net getName]] >= 0} {
-        set registers {}
-        foreach name $trunk_names {
-            if {[dict exists $leaves $name]} {
-                lappend registers {*}[dict get $leaves $name]
+        set best $net
+        set distance -1
+        if {[dict exists $leaves [$net getName]]} {
+            foreach register [dict get $leaves [$net getName]] {
+                lassign $register fx fy leaf
+                set gap [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$distance < 0 || $gap < $distance} {
+                    set best $leaf
+                    set distance $gap
+                }
             }
         }
-    }
-    if {[llength $registers] > 0} {
-        foreach register $registers {
-            lassign $register fx fy leaf
-            if {$macro_feed_at_leaf} {
-                lassign [leaf_location $leaf $fx $fy] fx fy
-            }
-            set gap [expr {abs($fx - $x) + abs($fy - $y)}]
-            if {$distance < 0 || $gap < $distance} {
-                set best $leaf
-                set distance $gap
-            }
+        if {$distance < 0} {
+            $iterm connect $net
+            continue
         }
-    }
-    if {$distance < 0} {
-        $iterm connect $net
-        continue
-    }
-    set feed $best
-    foreach driver [$best getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set leaf_buffer [$driver getInst]
-        if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
-            set feed [[$leaf_buffer findITerm A] getNet]
-        }
-    }
-    if {$feed eq $best} {
-        $iterm connect $best
-        continue
-    }
-    if {$macro_feed_at_leaf} {
         set feed $best
-    }
-    set name clkbuf_macro_$macro_index
-    incr macro_index
-    set buffer [odb::dbInst_create $block $macro_buffer_cell $name]
-    set macro_net [odb::dbNet_create $block ${name}_net]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $macro_net
-    $iterm connect $macro_net
-    if {$macro_feed_at_leaf} {
-        lassign [leaf_location $best $x $y] leaf_x leaf_y
-        # Repeat a long wire with a second buffer at the pin
-        if {$distance > $macro_repeat_distance * $dbu} {
-            set repeater [odb::dbInst_create $block $macro_buffer_cell ${name}_repeat]
-            set repeat_net [odb::dbNet_create $block ${name}_repeat_net]
-            $repeat_net setSigType CLOCK
-            [$buffer findITerm Y] disconnect
-            [$buffer findITerm Y] connect $repeat_net
-            [$repeater findITerm A] connect $repeat_net
-            [$repeater findITerm Y] connect $macro_net
-            $repeater setLocation [expr {int($x)}] [expr {int($y)}]
-            $repeater setPlacementStatus PLACED
+        foreach driver [$best getITerms] {
+            if {![$driver isOutputSignal]} continue
+            set leaf_buffer [$driver getInst]
+            if {[string match BUF* [[$leaf_buffer getMaster] getName]]} {
+                set feed [[$leaf_buffer findITerm A] getNet]
+            }
         }
-        set x $leaf_x
-        set y $leaf_y
+        if {$feed eq $best} {
+            $iterm connect $best
+            continue
+        }
+        set name clkbuf_macro_$macro_index
+        incr macro_index
+        set buffer [odb::dbInst_create $block $macro_buffer_cell $name]
+        set macro_net [odb::dbNet_create $block ${name}_net]
+        $macro_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $macro_net
+        $iterm connect $macro_net
+        $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+        $buffer setPlacementStatus PLACED
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
+    puts "clock tree: $macro_index macro clock pins on buffers of their own"
 }
-puts "clock tree: $macro_index macro clock pins on buffers of their own"
 
 # Time with the built tree: port delays from the mean arrival, scan_clk through the gates
 set ::clock_tree_built 1
@@ -181,6 +136,15 @@ source $flow_dir/clock_insertion.tcl
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Lift the clk_s port registers on a branch of their own, then set the macro
+# branches to their registers' arrival
+if {[setting port_register_arrival 0] > 0} {
+    source $flow_dir/port_branch.tcl
+}
+if {$macro_branches} {
+    balance_branches
+}
 
 # Repair setup, then hold at both corners, with margin for the macros' hold
 repair_timing -setup -repair_tns 100 {*}[setting cts_setup_options {}]

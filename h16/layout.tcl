@@ -13,9 +13,12 @@ dict set layout_settings released_pin_abstract views/imc.lef
 dict set layout_settings place_density 0.62
 
 # Clock tree
-# Mean register arrival ceilings at the slow corner, and the least means that
-# the constraints and the clock check assume, from the derivative's budget
-dict set layout_settings insertion_ceilings {clk_pll 357 aclk 365 clk_s 399}
+# Mean register arrival ceilings at the slow corner in the flow's estimate, and
+# the least means that the constraints and the clock check assume. aclk aims
+# 16 ps over its least mean, because its root delay steps are 24 ps and its
+# routed mean came 3 ps under the estimate. clk_s aims 3 ps under the 399 ps
+# ceiling of the specification, because its routed mean came 2 ps over it.
+dict set layout_settings insertion_ceilings {clk_pll 357 aclk 376 clk_s 396}
 dict set layout_settings least_mean {clk_pll 345 aclk 360 clk_s 392}
 # Finish the root delay with a strong buffer, whose short step lands the clk_pll
 # mean within a few picoseconds of its ceiling
@@ -27,7 +30,9 @@ dict set layout_settings gate_delay_at_input 1
 # Repair the few near misses after the tree cell by cell, because a repair of
 # all cells together swapped 28,000 cells to SLVT and took the share over 25%
 dict set layout_settings cts_setup_options {-few_cells}
-# Feed each macro clock buffer from the nearest leaf of its clock, and repeat
-# a wire longer than 40 um at the pin
-dict set layout_settings macro_feed_at_leaf 1
-dict set layout_settings macro_repeat_distance 40
+# Give each macro clock pin a branch of its own from the trunk or its gate
+dict set layout_settings macro_branches 1
+# Raise the clk_s port registers' mean to 401 ps in the flow's estimate, above
+# the 396 ps aimed at for all clk_s registers, because sign-off reads the routed
+# port registers about 9 ps earlier than the flow does
+dict set layout_settings port_register_arrival 401

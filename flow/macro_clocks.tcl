@@ -1,0 +1,194 @@
+# Macro clock branches
+
+# Each macro clock pin gets a branch of its own: a clk_pll pin from the nearest
+# quadrant driver of the trunk, a gated pin from its own gate's output. The
+# branch has a repeater at least every branch_segment um, and delay cells at its
+# head set its arrival to that of the registers which write or read the macro
+# through the pin. Hung below a leaf, a pin comes a stage after its registers,
+# and a pending macro 100 um from the nearest leaf of its gate came 90 ps after
+# the registers that read it.
+set branch_cell [$db findMaster BUFx16f_ASAP7_75t_SL]
+set branch_delay_cell [$db findMaster BUFx4f_ASAP7_75t_SL]
+set branch_segment [expr {[setting macro_branch_segment 80] * $dbu}]
+set branch_tolerance [setting macro_branch_tolerance 8]
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+
+# Move a point out of every macro, to the nearest side and 2 um beyond it
+proc clear_of_macros {x y} {
+    global macro_boxes dbu
+    set margin [expr {2 * $dbu}]
+    foreach box $macro_boxes {
+        lassign $box left bottom right top
+        if {$x <= $left - $margin || $x >= $right + $margin || $y <= $bottom - $margin || $y >= $top + $margin} continue
+        set sides [list [expr {$x - $left}] [list [expr {$left - $margin}] $y] \
+                       [expr {$right - $x}] [list [expr {$right + $margin}] $y] \
+                       [expr {$y - $bottom}] [list $x [expr {$bottom - $margin}]] \
+                       [expr {$top - $y}] [list $x [expr {$top + $margin}]]]
+        set nearest [lindex [lsort -real -stride 2 -index 0 $sides] 1]
+        lassign $nearest x y
+    }
+    return [list [expr {int($x)}] [expr {int($y)}]]
+}
+
+proc driver_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [[$iterm getInst] getLocation] }
+    }
+    error "macro clocks: net [$net getName] has no driver"
+}
+
+# Build the branches
+set trunk_names [lmap trunk_net $trunk_nets {$trunk_net getName}]
+set branch_heads {}
+set branch_index 0
+foreach pair $macro_clocks {
+    lassign $pair iterm net
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+
+    # Take a clk_pll pin from the nearest quadrant driver
+    set source $net
+    if {[lsearch -exact $trunk_names [$net getName]] >= 0} {
+        set distance -1
+        foreach quadrant $leaf_nets {
+            lassign [driver_location $quadrant] qx qy
+            set gap [expr {abs($qx - $x) + abs($qy - $y)}]
+            if {$distance < 0 || $gap < $distance} {
+                set source $quadrant
+                set distance $gap
+            }
+        }
+    }
+
+    # Lay repeaters along the way, across then up, from the source to the pin
+    lassign [driver_location $source] sx sy
+    set across [expr {abs($x - $sx)}]
+    set length [expr {$across + abs($y - $sy)}]
+    set segments [expr {int(ceil($length / double($branch_segment)))}]
+    set name clkbuf_macro_$branch_index
+    incr branch_index
+    set input $source
+    for {set stage 0} {$stage <= $segments} {incr stage} {
+        set along [expr {$segments == 0 ? $length : $length * $stage / double($segments)}]
+        if {$along <= $across} {
+            set bx [expr {$sx + ($x > $sx ? 1 : -1) * $along}]
+            set by $sy
+        } else {
+            set bx $x
+            set by [expr {$sy + ($y > $sy ? 1 : -1) * ($along - $across)}]
+        }
+        set buffer [odb::dbInst_create $block $branch_cell ${name}_$stage]
+        set output [odb::dbNet_create $block ${name}_${stage}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation {*}[clear_of_macros $bx $by]
+        $buffer setPlacementStatus PLACED
+        if {$stage == 0} {
+            lappend branch_heads [list $iterm [$buffer findITerm A]]
+        }
+        set input $output
+    }
+    $iterm connect $input
+}
+puts "clock tree: [llength $branch_heads] macro clock pins on branches of their own"
+
+# Arrival of a clock pin in its functional clock at the slow corner, midway
+# between early and late as sign-off takes it, in ps. The flow constraints also
+# carry the scan clocks, which reach every pin later.
+proc pin_arrival {pin} {
+    set clocks [lsearch -all -inline -not -glob [lmap clock [get_property $pin clocks] {get_name $clock}] scan_*]
+    if {[llength $clocks] != 1} {
+        error "macro clocks: [get_full_name $pin] is reached by functional clocks {$clocks}"
+    }
+    set clock [lindex $clocks 0]
+    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+        error "macro clocks: no arrival of $clock at [get_full_name $pin]"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+# Find the registers that write or read a macro through one clock pin
+proc branch_partners {iterm} {
+    set instance [[$iterm getInst] getName]
+    set clock_pin [get_pins $instance/[[$iterm getMTerm] getName]]
+    set clock_name [get_full_name $clock_pin]
+    set partners {}
+    foreach end [find_timing_paths -path_delay max -to [get_pins $instance/*] -group_path_count 100000 -endpoint_path_count 4] {
+        set capture [get_property $end endpoint_clock_pin]
+        if {$capture eq "" || [get_full_name $capture] ne $clock_name} continue
+        set start [get_full_name [get_property $end startpoint]]
+        set register [get_pins -quiet [string range $start 0 [expr {[string last / $start] - 1}]]/CLK]
+        if {$register ne ""} { lappend partners $register }
+    }
+    foreach end [find_timing_paths -path_delay max -from $clock_pin -group_path_count 100000 -endpoint_path_count 4] {
+        set capture [get_property $end endpoint_clock_pin]
+        if {$capture ne "" && [string match */CLK [get_full_name $capture]]} { lappend partners $capture }
+    }
+    return [list $clock_pin [lsort -unique $partners]]
+}
+
+# Set each branch to its partners' mean arrival with delay cells at its head,
+# a round at a time, all branches together
+proc balance_branches {} {
+    global branch_heads branch_delay_cell branch_tolerance block
+    set branches {}
+    foreach head $branch_heads {
+        lassign $head iterm input
+        lassign [branch_partners $iterm] clock_pin partners
+        if {[llength $partners] == 0} {
+            puts "clock tree: no register exchanges data with [get_full_name $clock_pin], left as built"
+            continue
+        }
+        set times [lmap partner $partners {pin_arrival $partner}]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend branches [list $clock_pin [llength $partners] $mean $input]
+    }
+    set cells 0
+    for {set round 0} {$round < 8} {incr round} {
+        estimate_parasitics -placement
+        set added 0
+        set next {}
+        foreach branch $branches {
+            lassign $branch clock_pin partners mean input
+            set arrival [pin_arrival $clock_pin]
+            if {$round == 7 || $arrival >= $mean - $branch_tolerance} {
+                puts [format "clock tree: %s at %.1f ps, its %d registers at %.1f ps on average" \
+                          [get_full_name $clock_pin] $arrival $partners $mean]
+                continue
+            }
+            # Put a delay cell between the branch's source net and its head
+            set head [$input getInst]
+            set source [$input getNet]
+            lassign [$head getLocation] x y
+            set name [$head getName]_delay_$round
+            set cell [odb::dbInst_create $block $branch_delay_cell $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            $input disconnect
+            [$cell findITerm A] connect $source
+            [$cell findITerm Y] connect $net
+            $input connect $net
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            lappend next [list $clock_pin $partners $mean [$cell findITerm A]]
+            incr added
+        }
+        if {$added == 0} break
+        incr cells $added
+        set branches $next
+    }
+    puts "clock tree: $cells delay cells at the heads of the macro branches"
+}
