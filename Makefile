@@ -212,26 +212,33 @@ own-cases: check-clocks-case check-utilization-case sim-reset-case sim-scan-case
 # from its mode's constraints without the input driving cells, which would count
 # into every arc. views/ keeps a copy of the abstract and the models, which
 # sign-off compares with these.
+# A derivative names its files by a stem of its own and gives each mode a
+# self-contained SDC.
 VIEWS := $(BUILD)/views
+VIEW_STEM ?= imc
 MODES := func:$(FUNC_SDC) shift:$(SHIFT_SDC)
+MODE_SDCS = $(foreach pair,$(MODES),$(word 2,$(subst :, ,$(pair))))
 views: $(VIEWS_STAGE)
 	mkdir -p $(VIEWS)/model_sdc $(LOGS)
 	for pair in $(MODES); do \
 	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
-	    grep -v set_driving_cell $$sdc > $(VIEWS)/model_sdc/imc_$$mode.sdc || exit 1; \
+	    grep -v set_driving_cell $$sdc > $(VIEWS)/model_sdc/$(VIEW_STEM)_$$mode.sdc || exit 1; \
 	    for corner in SS FF; do \
-	        MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc VIEW_SDC=$(VIEWS)/model_sdc/imc_$$mode.sdc $(FLOW_ENV) \
+	        MODE=$$mode CORNER=$$corner MODE_SDC=$$sdc VIEW_SDC=$(VIEWS)/model_sdc/$(VIEW_STEM)_$$mode.sdc \
+	            VIEW_STEM=$(VIEW_STEM) $(FLOW_ENV) \
 	            $(ROUTER) flow/views.tcl 2>&1 | tee $(LOGS)/views_$${mode}_$$corner.log || exit 1; \
-	        test -s $(VIEWS)/imc_$${mode}_$$corner.lib || exit 1; \
+	        test -s $(VIEWS)/$(VIEW_STEM)_$${mode}_$$corner.lib || exit 1; \
 	    done; \
 	done
-	cp $(FINAL).v $(FINAL).spef $(FINAL).gds $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS)/
+	cp $(FINAL).v $(FINAL).spef $(FINAL).gds $(MODE_SDCS) $(VIEWS)/
 	python3 scripts/view_sums.py $(VIEWS)/6_final.gds $(VIEWS)/6_final.spef $(VIEWS)/6_final.v | tee $(LOGS)/view_sums.log
 
 # Port timing through each model against the routed block, per mode and corner
+# A caller that has just written the views sets MODELS_STAGE empty.
 MODEL_CHECK := $(BUILD)/model_check
+MODELS_STAGE ?= views
 .PHONY: check-models check-models-case
-check-models: views
+check-models: $(MODELS_STAGE)
 	status=0; \
 	for pair in $(MODES); do \
 	    mode=$${pair%%:*}; sdc=$${pair#*:}; \
@@ -241,7 +248,7 @@ check-models: views
 	        CORNER=$$corner OUT=$$out NETLIST=$(FINAL).v SPEF=$(FINAL).spef SDC=$$sdc \
 	            $(CHECKER) -threads $(THREADS) scripts/model_block.tcl 2>&1 | tee $(LOGS)/model_block_$${mode}_$$corner.log \
 	            | grep --line-buffered -E '^block:' || { status=1; continue; }; \
-	        CORNER=$$corner OUT=$$out MODEL=$(VIEWS)/imc_$${mode}_$$corner.lib LEF=$(VIEWS)/imc.lef \
+	        CORNER=$$corner OUT=$$out MODEL=$(VIEWS)/$(VIEW_STEM)_$${mode}_$$corner.lib LEF=$(VIEWS)/$(VIEW_STEM).lef \
 	            $(CHECKER) -threads $(THREADS) scripts/model_top.tcl 2>&1 | tee $(LOGS)/model_top_$${mode}_$$corner.log \
 	            | grep --line-buffered -E '^model:' || { status=1; continue; }; \
 	        python3 scripts/compare_models.py $$mode $$corner $$out 2>&1 \
@@ -251,7 +258,7 @@ check-models: views
 
 # The same check on a func model with one setup arc 20 ps shorter, which it must refuse
 check-models-case: check-models
-	BUILD=$(BUILD) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_models/run.sh
+	BUILD=$(BUILD) VIEW_STEM=$(VIEW_STEM) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_models/run.sh
 
 # Refresh the generated tables of the integration notes from the committed
 # abstract and this build's clock and scan logs; RUN names the layout

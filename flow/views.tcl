@@ -5,6 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set views_dir $build_dir/views
 set corner $::env(CORNER)
 set mode $::env(MODE)
+set stem [expr {[info exists ::env(VIEW_STEM)] ? $::env(VIEW_STEM) : "imc"}]
 set_thread_count $::env(THREADS)
 
 # Read this corner alone, since a second corner loaded beside it leaks its
@@ -40,8 +41,8 @@ proc put_header {file header} {
 # Write the timing model of this mode and corner
 set conditions [dict get {SS "0.63 V, 100 C" FF "0.77 V, 0 C"} $corner]
 set constraints $::env(MODE_SDC)
-set model $views_dir/imc_${mode}_$corner.lib
-write_timing_model -library_name imc_${mode}_$corner $model
+set model $views_dir/${stem}_${mode}_$corner.lib
+write_timing_model -library_name ${stem}_${mode}_$corner $model
 set notes [dict get {
     func {
  * Clocks: every arc refers to clk_pll or aclk, and the insertion is in the
@@ -81,8 +82,11 @@ set notes [dict get {
  * insertion. Bound only the chip's wire up to these pins.
 }
 } $mode]
+# Name the cell where the files take a stem of their own
+set cell [[ord::get_db_block] getName]
+set of_cell [expr {$stem eq $cell ? "" : " of cell $cell"}]
 put_header $model "/*
- * imc timing model, mode $mode, corner $corner ($conditions)
+ * $stem timing model$of_cell, mode $mode, corner $corner ($conditions)
  *
  * Written by make views (flow/views.tcl) from the final layout and its
  * extracted parasitics, with the $corner libraries alone loaded and the
@@ -94,6 +98,6 @@ put_header $model "/*
 
 # Write the abstract once
 if {$mode eq "func" && $corner eq "SS"} {
-    write_abstract_lef $views_dir/imc.lef
-    put_header $views_dir/imc.lef "# imc abstract, written by make views (flow/views.tcl) from the final layout. Do not edit.\n"
+    write_abstract_lef $views_dir/$stem.lef
+    put_header $views_dir/$stem.lef "# $stem abstract$of_cell, written by make views (flow/views.tcl) from the final layout. Do not edit.\n"
 }

@@ -34,7 +34,8 @@ $(H16_STAMPS)/src.$(H16_SRC_KEY):
 
 # Layout stages and own checks of the derivative, each in the derivative's make
 H16_TARGETS := synth floorplan place cts route eco final gds picture check-route check-route-case check-clocks \
-               check-utilization check-floorplan sim-reset sim-scan equiv
+               check-utilization check-floorplan sim-reset sim-scan equiv \
+               check-clocks-case check-utilization-case check-floorplan-case sim-reset-case sim-scan-case
 .PHONY: $(addprefix h16-,$(H16_TARGETS))
 $(addprefix h16-,$(H16_TARGETS)): h16-src
 	$(H16_MAKE) $(patsubst h16-%,%,$@)
@@ -47,3 +48,107 @@ h16-check-pin-order:
 # The same check on the released layout with two pins swapped, which it must refuse
 h16-check-pin-order-case:
 	CASES=$(H16_BUILD)/cases tests/cases/pin_order/run.sh $(BUILD)/6_final.def
+
+# Self-contained constraints
+# Each mode's SDC is written again with every file that it sources inlined,
+# for the views and the model check. The sign-off helper stays sourced from
+# where it is installed, as in the released constraints, because it ends its
+# own reading with a return in some tools, which would end a merged file there.
+H16_SDC := $(H16_BUILD)/sdc
+H16_MODES := func:$(H16_SDC)/imc_h16_func.sdc shift:$(H16_SDC)/imc_h16_shift.sdc
+SDC_HELPER := /opt/signoff/sdc.tcl
+
+.PHONY: h16-sdc h16-check-sdc h16-check-sdc-case
+h16-sdc:
+	for mode in func shift; do \
+	    tclsh scripts/merge_sdc.tcl -keep $(SDC_HELPER) \
+	        -title "imc_h16 constraints, $$mode mode, written by make h16-sdc (scripts/merge_sdc.tcl) from" \
+	        -title "constraints/imc_h16_$$mode.sdc and the files that it sources. Do not edit." \
+	        constraints/imc_h16_$$mode.sdc $(H16_SDC)/imc_h16_$$mode.sdc || exit 1; \
+	done
+
+# Time the routed block under the sourced and the written SDC of each mode and
+# corner, two sessions side by side, and compare the worst endpoints and the
+# constraints that the timer holds. The layout stage is a variable, so that a
+# caller can check a layout that is already built.
+H16_FINAL := $(H16_BUILD)/6_final
+H16_LOGS := $(H16_BUILD)/logs
+H16_SDC_CHECK := $(H16_BUILD)/sdc_check
+H16_FINAL_STAGE ?= h16-final
+h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
+	mkdir -p $(H16_LOGS)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in SS FF; do \
+	        pids=; \
+	        for kind in sourced written; do \
+	            sdc=constraints/imc_h16_$$mode.sdc; \
+	            [ $$kind = sourced ] || sdc=$(H16_SDC)/imc_h16_$$mode.sdc; \
+	            out=$(H16_SDC_CHECK)/$${mode}_$${corner}_$$kind; \
+	            rm -rf $$out; \
+	            CORNER=$$corner OUT=$$out NETLIST=$(H16_FINAL).v SPEF=$(H16_FINAL).spef SDC=$$sdc \
+	                $(CHECKER) -threads $$(( ($(THREADS) + 1) / 2 )) scripts/sdc_timing.tcl \
+	                > $(H16_LOGS)/sdc_timing_$${mode}_$${corner}_$$kind.log 2>&1 & \
+	            pids="$$pids $$!"; \
+	        done; \
+	        for pid in $$pids; do wait $$pid || status=1; done; \
+	        grep -h '^sdc:' $(H16_LOGS)/sdc_timing_$${mode}_$${corner}_*.log; \
+	        python3 scripts/compare_sdc.py "$$mode $$corner" $(H16_SDC_CHECK)/$${mode}_$${corner}_sourced \
+	            $(H16_SDC_CHECK)/$${mode}_$${corner}_written 2>&1 | tee $(H16_LOGS)/compare_sdc_$${mode}_$$corner.log \
+	            || status=1; \
+	    done; \
+	done; exit $$status
+
+# The same comparison on a written func SDC whose cancellation outputs have a
+# maximum delay 1 ps longer, which it must refuse
+h16-check-sdc-case: h16-check-sdc
+	NETLIST=$(H16_FINAL).v SPEF=$(H16_FINAL).spef SOURCED=$(H16_SDC_CHECK)/func_SS_sourced CASES=$(H16_BUILD)/cases \
+	    CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_sdc/run.sh $(H16_SDC)/imc_h16_func.sdc
+
+# Hand-off views
+# The derivative's files are named by its configuration, imc_h16, so that none
+# can be taken for a release 1.1 file, while the cell in them stays imc, the top
+# module of its netlist and GDS. Each mode's timing model and the model check
+# read the self-contained SDC.
+H16_VIEW_STEM := imc_h16
+H16_VIEW_VARS := MODES="$(H16_MODES)" VIEW_STEM=$(H16_VIEW_STEM) VIEWS_STAGE= FINAL_STAGE= MODELS_STAGE=
+H16_VIEWS_STAGE ?= h16-gds
+.PHONY: h16-views h16-copy-views h16-check-models h16-check-models-case
+h16-views: $(H16_VIEWS_STAGE) h16-sdc
+	$(H16_MAKE) views $(H16_VIEW_VARS)
+
+# Copy the abstract and the models to views/h16, where sign-off compares them
+# with the built ones. The netlist, SPEF and GDS are never committed.
+H16_KEPT_VIEWS := views/h16
+H16_KEPT_FILES := $(H16_VIEW_STEM).lef $(foreach model,func_SS func_FF shift_SS shift_FF,$(H16_VIEW_STEM)_$(model).lib)
+h16-copy-views:
+	mkdir -p $(H16_KEPT_VIEWS)
+	cp $(addprefix $(H16_BUILD)/views/,$(H16_KEPT_FILES)) $(H16_KEPT_VIEWS)/
+	cd $(H16_KEPT_VIEWS) && sha256sum $(H16_KEPT_FILES)
+
+# Port timing through each model against the routed block. A caller that has
+# just written the views sets H16_MODELS_STAGE empty.
+H16_MODELS_STAGE ?= h16-views
+h16-check-models: $(H16_MODELS_STAGE)
+	$(H16_MAKE) check-models $(H16_VIEW_VARS)
+
+# The same check on a func model with one setup arc 20 ps shorter, which it must refuse
+h16-check-models-case: h16-check-models
+	BUILD=$(H16_BUILD) VIEW_STEM=$(H16_VIEW_STEM) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_models/run.sh
+
+# Rebuilt netlist, parasitics and GDS against the release 1.2 record, and the
+# record check's failing cases on them
+.PHONY: h16-release-check h16-release-check-case
+h16-release-check:
+	$(MAKE) release-check RELEASE=1_2 RELEASE_BUILD=$(H16_BUILD)
+
+h16-release-check-case:
+	$(MAKE) release-check-case RELEASE=1_2 RELEASE_BUILD=$(H16_BUILD) CASES=$(H16_BUILD)/cases
+
+# Own checks of the derivative's layout and views, and their failing cases
+.PHONY: h16-own-checks h16-own-cases
+h16-own-checks: h16-check-clocks h16-check-utilization h16-check-floorplan h16-check-route h16-sim-reset h16-sim-scan \
+                h16-check-pin-order h16-equiv h16-check-sdc h16-check-models
+h16-own-cases: h16-check-clocks-case h16-check-utilization-case h16-check-floorplan-case h16-check-route-case \
+               h16-sim-reset-case h16-sim-scan-case h16-check-pin-order-case h16-check-sdc-case h16-check-models-case \
+               h16-release-check-case

@@ -1,17 +1,18 @@
 #!/bin/bash
 # Model check on a func SS model whose s_axi_wdata[12] setup arc is 20 ps shorter: it must fail
 set -u
+stem=${VIEW_STEM:-imc}
 source_dir=$BUILD/model_check/func_SS
 folder=$BUILD/model_check/case
-model=$folder/imc_func_SS.lib
+model=$folder/${stem}_func_SS.lib
 rm -rf $folder
 mkdir -p $folder
 for file in top.sdc block.tsv bounds.txt; do
     cp $source_dir/$file $folder/ || exit 1
 done
 
-echo "case: taking 20 ps off the s_axi_wdata[12] setup arc of $BUILD/views/imc_func_SS.lib"
-python3 - $BUILD/views/imc_func_SS.lib $model <<'PYTHON' || exit 1
+echo "case: taking 20 ps off the s_axi_wdata[12] setup arc of $BUILD/views/${stem}_func_SS.lib"
+python3 - $BUILD/views/${stem}_func_SS.lib $model <<'PYTHON' || exit 1
 import re
 import sys
 text = open(sys.argv[1]).read()
@@ -36,7 +37,7 @@ open(sys.argv[2], "w").write(text[:start] + edited + text[end:])
 PYTHON
 
 echo "case: timing the top through $model"
-CORNER=SS OUT=$folder MODEL=$model LEF=$BUILD/views/imc.lef \
+CORNER=SS OUT=$folder MODEL=$model LEF=$BUILD/views/$stem.lef \
     $CHECKER -threads ${THREADS:-3} scripts/model_top.tcl 2>&1 | grep --line-buffered '^model:'
 python3 scripts/compare_models.py func SS $folder 2>&1 | grep -E '^models: (FAIL|pass)' | tail -4 | tee $folder/compare.log
 status=${PIPESTATUS[0]}
