@@ -165,7 +165,8 @@ check-clocks: $(FINAL_STAGE)
 	        | tee $(LOGS)/check_clocks_$$corner.log | grep --line-buffered -E '^(clocks|read):' || status=1; \
 	done; exit $$status
 
-# The same check with a clock source 200 ps late, which it must refuse
+# The same check with a late clock source, an early one and a late macro write
+# clock, each of which it must refuse
 check-clocks-case: $(FINAL_STAGE)
 	$(ROUTED_ENV) CASES=$(CASES) tests/cases/check_clocks/run.sh
 

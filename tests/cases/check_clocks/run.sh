@@ -1,5 +1,6 @@
 #!/bin/bash
-# Clock check on a late clk_pll source and on an early aclk source: each must fail
+# Clock check on a late clk_pll source, an early aclk source and a late macro
+# write clock: each must fail
 set -u
 log_dir=${CASES:?name the folder for the bad inputs in CASES}
 mkdir -p $log_dir
@@ -11,7 +12,7 @@ refuse() {
     echo "case: clock check at SS with $sdc"
     CORNER=SS SDC=$sdc openroad -no_splash -exit -threads ${THREADS:-8} \
         scripts/check_clocks.tcl 2>&1 | grep --line-buffered -E "^(clocks|read):" | tee $log
-    if [ ${PIPESTATUS[0]} -ne 0 ] && grep -q "FAIL $rule" $log; then
+    if [ ${PIPESTATUS[0]} -ne 0 ] && grep -qF "FAIL $rule" $log; then
         echo "case: pass, the check refused $sdc on $rule"
     else
         echo "case: FAIL, the check did not refuse $sdc on $rule"
@@ -21,4 +22,5 @@ refuse() {
 
 refuse tests/cases/check_clocks/late_source.sdc "insertion clk_pll"
 refuse tests/cases/check_clocks/early_source.sdc "mean aclk"
+refuse tests/cases/check_clocks/late_write_clock.sdc "macro skew g_lane[0].u_lane.u_copy.u_macro/wclk"
 exit $status
