@@ -195,3 +195,33 @@ A run that has not yet been made is marked open.
      - minor
      - The two designs' flow steps run side by side, and CI logs each step's time and the total.
      - CI on a clean clone of commit 840953f with an empty HOME: 14 of 14 steps in 1,328 s, the two flows side by side in 328 and 386 s; on commit 5849ad1 alone, 14 of 14 in 925 s
+   * - C1
+     - The clk_s target was set against the wrong mean. The first pass's 389.6 ps is sign-off's mean over all 1,216 clk_s registers, not over the port registers (390.6 ps in the same timing), and the own clock check, which judges the 399 ps ceiling, reads the clk_s tree 8 to 11 ps later than sign-off.
+     - serious
+     - The 123 clk_s registers on port paths get sibling leaf buffers of their own, weakened until their mean reaches 401 ps in the flow's estimate, and the flow aims all clk_s registers at 396 ps. The least mean of 392 ps that the constraints take is still judged by the own check, which leaves the modelled neighbors' edge 8.6 ps early in sign-off. That stays open in signoff/pending.
+     - sign-off of imc_h16 (port registers' mean 394.8 ps, all registers 384.5 ps at SS), own clock check (all registers 395.4 ps against the 399 ps ceiling), run record h16_closure
+   * - C2
+     - The clock check stores one arrival per cell, and the timer lists only the read clock of a two-clock macro as a register clock pin, so no write clock pin was measured and a write path was judged with the read pin's arrival.
+     - serious
+     - The check keys arrivals by pin, lists each macro master's clock pins, and measures every pin in the one clock that reaches it.
+     - clock check failing case with 80 ps on a copy macro's write clock (passed by the previous check, refused by the fixed one on release 1.1 and the derivative), run record clock_check_pins
+   * - C3
+     - 380 ps is the wrong bound for a macro pin, since a pin can meet its insertion limit and still come 70 ps after the registers that write it.
+     - serious
+     - The check holds every macro clock pin within 60 ps of the registers that write the macro through it and of those that capture its reads, at SS and FF, beside the insertion limit. On release 1.1 the worst macro pin is 26.6 ps from its partners at SS and 29.5 ps at FF.
+     - fixed clock check on release 1.1 (pass) and on the derivative's closed layout (pass, worst 26.6 ps at SS, 19.8 ps at FF)
+   * - C4
+     - A trunk branch cannot carry clk_half or clk_s, which exist only below their gates, and 39 of the 59 macro clock pins are on them.
+     - serious
+     - A gated macro pin is fed by a branch from its own gate's output and a clk_pll pin from the nearest trunk quadrant driver, each repeated every 80 um and set to its partners' mean by delay cells at its head. Moving the pending macros to their writers was weighed in the specification and not taken.
+     - fixed clock check on the derivative's closed layout (latest clk_pll pin 367.8 ps, every macro pin within 26.6 ps of its partners), run record h16_closure
+   * - C5
+     - The derivative's views would read a self-sourcing SDC, since its constraints source the released file under whose name the views recipe copies them.
+     - serious
+     - make h16-sdc writes one self-contained SDC per mode, with every project file inlined, and the views and the model check read those. make h16-check-sdc times the routed block under both and compares the worst endpoints.
+     - make h16-check-sdc on the first-pass layout (same worst endpoint and slack in all four mode and corner runs) and its failing case (an output delay 1 ps longer refused), make h16-views
+   * - D6
+     - Control mutant 96 (lane 12's sum_done set while rst_core is asserted) survives the derivative's bench.
+     - minor
+     - No port-visible sequence exists, so the survivor stays listed. Let X be the clk_pll edge that first samples rst_n high. The mutant's pulse gives resolve_done at X + 4 and act_valid at X + 5, and writes pending macro 3 at X + 6, at the slot of the last frame whose word 11 reached column 3 before the reset, if that frame was a training frame (tag_train and tag_slot have no reset). Frames close from X + 12 on, at least 12 clk_pll cycles apart. An update reads only the slot of a training frame g that closed after the reset. Frame g writes the whole word (lanes 12 to 15) at C + 30, where C is its close, and its update reads it at R + 6, with R at least 12 D cycles after C and D at least 8, so the word is rewritten at least 72 cycles before it is read. At the earliest (slot 1, D = 8, frames at full rate) frame 8 rewrites the slot at X + 138 and the update reads it at X + 210. The other registers that the pulse loads (hidden, act, deriv, out_weight, term, the chain sums) are loaded again by frame 0 before the output stage takes a sum, since the output entries fill only on lane 15's term_valid.
+     - sign-off mutants of imc_h16 (survivors 90, 96 and 102). The mutant applied by hand to a copy of the RTL ran beside the unchanged RTL in all twelve bench runs and in a scratch case with the earliest update after such a reset, with no output different in any cycle.

@@ -758,7 +758,7 @@ are its own:
    * - clk_s
      - 399
      - 392
-     - the lag to the neighbors' 450 ps edge stays at most 58 ps, and the registers stay within 60 ps of the clk_pll family
+     - the lag to the neighbors' 450 ps edge stays under 60 ps, and the registers stay within 60 ps of the clk_pll family
 
 The late spread of clk_pll grows from 15 to about 23 ps over the mean, so the
 ceiling drops by 5 ps to keep the latest register under 380 ps. The
@@ -768,10 +768,61 @@ which leaves at least 4 ps of the 60 ps limit. The functional and flow
 constraints of the derivative time the ports from these least means. The
 clk_s gates are delayed at their clock inputs, because the east gate's output
 net spans half the core and a weak last stage on it made its registers 58 ps
-later than the west gate's. Each macro clock buffer is fed from the nearest
-leaf of its clock and placed at that leaf, with a second buffer at the pin
-when the wire is longer than 40 um, because the macro pins of a stacked
-column and of the pending store lie 60 to 160 um from the net above a leaf.
+later than the west gate's.
+
+The flow aims the root and gate delays at its own estimate of the means, which
+differed from the routed layout by a few picoseconds on the trial layouts (run
+record h16_closure). Its aim for aclk is therefore 376 ps, since aclk's root
+steps are 24 ps and its routed mean came 3 ps under the estimate, and its aim
+for all clk_s registers is 396 ps, since their routed mean came 2 ps over it.
+The routed means are judged against the table above.
+
+Macro clock branches
+~~~~~~~~~~~~~~~~~~~~
+
+A macro clock pin must come within 60 ps of the registers that write or read
+the macro through it, at SS and FF, as well as within its clock's insertion
+limit. Hung below a leaf, a pin comes a whole stage after its registers, and a
+pin far from every leaf of its clock comes later still. On the first pass the
+copy and pending macros' clk_pll pins came at 386 to 397 ps, and the pending
+macros' clk_half pins 66 to 90 ps after their readers, since the nearest leaf
+of their gate (u_gate_half_east, whose 1,662 loads spread over the whole core)
+lay 100 um and more away.
+
+Two cures were weighed. Moving each pending macro to its writers, the four
+lanes of its column, would put it 40 to 150 um from its readers in the training
+engine, and would take the east pins' region, which lies between the pending
+macros. Feeding each pin from a branch of its own keeps the floorplan, so the
+derivative does that:
+
+- a clk_pll pin is fed from the nearest quadrant driver of the trunk, which
+  clocks nothing else below the leaf level;
+- a gated pin (clk_half, clk_s) is fed from its own gate's output, since the
+  divided clocks exist only below their gates;
+- the branch has a strong buffer (BUFx16f) at its head, one at least every
+  80 um along the way, and one at the pin;
+- delay cells (BUFx4f, about 15 ps at SS) at the head then bring the pin to
+  within 8 ps of the mean arrival of its data partners in the flow's estimate.
+
+The budget holds with room. The quadrant drivers' outputs reach about 270 ps
+at SS and the gates' outputs about 245 ps, against partners at 350 to 365 ps.
+The longest branch, 233 um from u_gate_half_east to the south-east pending
+macro, takes four stages of 25 to 30 ps. On the closed layout every macro pin came
+within 26.6 ps of its partners at SS and 19.8 ps at FF, and no clk_pll pin
+later than 367.8 ps (run record h16_closure).
+
+Port registers on clk_s
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample ports meet the neighbors' registers, which are clocked at 450 ps at
+SS, so this block's clk_s port registers must come within 60 ps of that edge,
+above 390 ps in sign-off. Sign-off reads the clk_s tree 8 to 11 ps earlier
+than the own clock check, while the mean of all clk_s registers, as the own
+check reads it, may not pass the 399 ps ceiling. The 123 clk_s registers on
+port paths therefore get sibling leaf buffers of their own, fed from the same
+nets as their leaf buffers and weakened a size at a time until their mean
+reaches 401 ps in the flow's estimate. The other clk_s registers stay where
+the gate delays put them.
 
 Power grid
 ~~~~~~~~~~

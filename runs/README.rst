@@ -188,6 +188,14 @@ placed cell and macro area.
      - 0 (final global route)
      - 0
      - 20,400
+   * - h16_closure, 16-lane derivative closed (flow of commit 5d917d4, sign-off slack)
+     - GDS, whole sign-off with --record, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +6.2
+     - 0 (final global route)
+     - 0
+     - 20,397
 
 RTL freeze
 ----------

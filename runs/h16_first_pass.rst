@@ -1,5 +1,5 @@
 16-lane derivative, first full pass
-==================================
+===================================
 
 .. image:: h16_first_pass.png
    :width: 500
@@ -182,9 +182,17 @@ Not met, and open
   registers of its clock gates sit in the core's middle. clk_half and clk_s
   insertion pass (441.6 and 432.2 ps against 450) on the pending and history
   macro pins.
+  These figures came from the check before it was keyed by pin. Measured by
+  pin on the same layout, the latest clk_pll pin is lane 9's copy read pin
+  (397.3 ps), all 20 clk_pll macro pins lie at 386 to 397 ps, and the skew
+  misses are the four pending macros' clk_half read pins, 65.6 to 89.6 ps
+  after their readers at SS (run record clock_check_pins).
 - Lag to the neighbors' clk_s edge: 60.4 ps at SS against below 60 ps. The
   clk_s port registers' mean (389.6 ps in sign-off) sits 8 ps under the mean
-  of all clk_s registers (397.8 ps) that the ceiling of 399 ps aims at.
+  of all clk_s registers (397.8 ps) that the ceiling of 399 ps aims at. The
+  389.6 ps is in fact sign-off's mean over all clk_s registers. The port
+  registers' mean in sign-off was 390.6 ps, and the 397.8 ps is the own
+  check's, which reads the tree about 8 ps later (run record h16_closure).
 - Pin order: the pins stand on the released edges, but the pin placer chose
   its own order along each edge (``make h16-check-pin-order`` fails on all
   four edges).

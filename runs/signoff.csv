@@ -31,16 +31,16 @@ imc_1_1,timed_endpoints,50904
 imc_1_1,wire_length_um,514930
 imc_h16,bench_output_interval_cycles,12
 imc_h16,bench_training_interval_frames,8
-imc_h16,cell_area_um2,15686.2
+imc_h16,cell_area_um2,15683.7
 imc_h16,core_area_um2,33054.3
 imc_h16,die_area_um2,34676.1
 imc_h16,excepted_endpoints,168
 imc_h16,exceptions,12
-imc_h16,hold_slack_ns,0.002736
+imc_h16,hold_slack_ns,0.006167
 imc_h16,max_delays_ns,10.6782
 imc_h16,period_ns,0.678168
-imc_h16,power_mw,198.017
-imc_h16,setup_slack_ns,-0.004717
+imc_h16,power_mw,199.145
+imc_h16,setup_slack_ns,0.010536
 imc_h16,synth_cells,98087
 imc_h16,timed_endpoints,62088
-imc_h16,wire_length_um,710177
+imc_h16,wire_length_um,703577

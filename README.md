@@ -90,7 +90,7 @@ compares them with the ones just built, and the model check finds no port
 kinder through a model than in the block (runs/model_check.rst). The
 integration notes (doc/integration.rst) cover the pins, supplies, clocks,
 budgets, sequences, scan chains, power and macros. The design review
-(doc/design_review.rst) holds R1 to R30, and D1 to D5 for the 16-lane derivative, each with the run that covers it. The
+(doc/design_review.rst) holds R1 to R30, and C1 to C5 and D1 to D6 for the 16-lane derivative, each with the run that covers it. The
 RTL is frozen at commit 5650fb4 (see runs/README.rst).
 
 Release 1.1 closes the refused weight read. The interface document states its
@@ -152,66 +152,66 @@ Known weaknesses:
 
 `imc_h16` is the same block at H = 16 with 39 macros, built beside the
 released design from a patched copy of the release 1.1 sources (h16/, make
-`h16-src`) and signed off with signoff/imc_h16.toml. It has had its first
-full pass, and its closure is still to come. Its specification is the section
-The 16-lane derivative of doc/spec.rst, its register map the section of the
-same name in doc/interface.rst, and its record runs/h16_first_pass.rst.
+`h16-src`) and signed off with signoff/imc_h16.toml. It is closed in its locked
+outline. Its specification is the section The 16-lane derivative of
+doc/spec.rst, its register map the section of the same name in
+doc/interface.rst, and its records runs/h16_first_pass.rst and
+runs/h16_closure.rst.
 
-<img src="runs/h16_first_pass.png" width="400" alt="Routed imc_h16">
+<img src="runs/h16_closure.png" width="400" alt="Routed imc_h16 after closure">
 
-Figures of the first pass, on the layout of the flow of commit 7018c90, from
-the whole `signoff run signoff/imc_h16.toml --record` (SIGNOFF FAIL on one
-listed endpoint, 27 checks passed) and the own checks:
+Figures of the closed layout, built by `make h16-gds` from the flow of commit
+5d917d4, from the whole `signoff run signoff/imc_h16.toml --record` on it
+(SIGNOFF PASS, 29 checks) and the own checks on the same layout:
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, training rate | 12 cycles, 8 frames | 12, 8 | sign-off bench |
-| Synthesized cells, placed instances | within 224,000 cells | 98,087, 112,081 | sign-off size, placement |
-| Die | no goal yet | 226.91 x 152.82 um, 34,676 um2 | sign-off goals |
-| Utilization (routed) | 62% | 62.3% | own check and sign-off |
-| SLVT share | at most 25% | 21.5% | own check |
-| Setup, both modes | 0 ps | -4.7 ps (est., one scan input at func SS, listed) | sign-off slack |
-| Hold, both modes | 0 ps | +2.7 ps (est., shift FF) | sign-off slack |
-| Insertion clk_pll / aclk at SS | 380 ps | 397.3 (pending macro pin) / 361.2 ps | own clock check |
-| Insertion clk_half / clk_s at SS | 450 ps | 441.6 / 432.2 ps | own clock check |
-| Skew within a domain | 60 ps | 88.7 ps (clk_half at SS, pending macro 3) | own clock check |
-| Skew between clk_pll, clk_half, clk_s | 60 ps | 51.7 ps | own clock check |
-| Lag to the neighbors' clk_s edge at SS | below 60 ps | 60.4 ps | sign-off clock means |
-| Static IR drop | 3% | 2.03% | sign-off ir |
+| Synthesized cells, placed instances | within 224,000 cells | 98,087, 111,025 | sign-off size, placement |
+| Die (outline goal) | at most 34,700 um2 | 34,676 um2 (226.91 x 152.82 um) | sign-off goals |
+| Utilization (routed) | 61.5 to 62.5% | 62.3% | own check and sign-off |
+| SLVT share | at most 25% | 19.6% | own check |
+| Setup, both modes | 0 ps | +10.5 ps (est., func SS) | sign-off slack |
+| Hold, both modes | 0 ps | +6.2 ps (est., FF) | sign-off slack |
+| Insertion clk_pll / aclk at SS | 380 ps | 367.8 / 369.1 ps | own clock check |
+| Insertion clk_half / clk_s at SS | 450 ps | 389.1 / 414.9 ps | own clock check |
+| Macro pin to its data partners, SS / FF | 60 ps | 26.6 / 19.8 ps | own clock check |
+| Skew within a domain, SS and FF | 60 ps | 15.8 ps (clk_s at SS) | own clock check |
+| Skew between clk_pll, clk_half, clk_s | 60 ps | 58.2 ps (SS) | own clock check |
+| Means at SS, clk_pll / aclk / clk_s | at least 345 / 360 / 392 ps, clk_s at most 399 | 356.2 / 368.2 / 395.4 ps | own clock check |
+| clk_s port registers' mean at SS | above 390 ps | 394.8 ps (lag 55.2 ps) | sign-off clock timing |
+| Static IR drop | 3% | 2.74% (VSS) | sign-off ir |
+| Power on the workload | | 199.1 mW (est.) | sign-off power |
 | DRC, LVS, router violations | clean | pass, pass, 0 | sign-off |
 | Equivalence to the patched RTL | proved | pass | sign-off equiv, rtl |
 | Coverage, lines and branches | 90% | 100%, 98.9% | sign-off coverage |
 | Mutants, all and control | 85%, 70% | 100%, 85% | sign-off mutants |
-| Whole sign-off | one run alone | 51 min, 20.9 GB peak in use | runs/h16_first_pass.rst |
+| Pin order against the release | same on every edge | same | own check |
+| Whole sign-off | | 51 min, its processes 21.1 GB | runs/h16_closure.rst |
 
-CI builds the derivative's flow through detailed routing beside the released
-one, with its route check and equivalence. `.ci/run` on a clean clone of
-commit 840953f with an empty HOME passed 14 of 14 steps in 1,328 s (22
-minutes), the two flows side by side in 328 and 386 s, while `make signoff`
-ran beside it. Run alone on commit 5849ad1, after the CI script's counting and
-the source copy recipe were shared, it passed 14 of 14 steps in 925 s, the
-flows in 164 and 223 s.
+Every own check passed on that layout (clock at SS and FF, utilization,
+floorplan, route, reset and scan simulations, pin order), and each one's
+failing case was refused on the derivative's inputs. The closure record has
+the cause and fix of each first-pass miss.
+
+The derivative's hand-off views (the abstract and the func and shift models at
+SS and FF, from self-contained SDCs that make writes) are kept in views/h16,
+and sign-off compares them with the built ones. Its release is still to come.
 
 Open on the derivative:
 
-- One setup endpoint at func SS, -4.7 ps from scan_in[0], listed in
-  signoff/pending as imc_h16:slack:setup/func/SS. The flow constraints time
-  the scan inputs against scan_clk alone, so no flow stage saw their 339 ps
-  functional budget.
-- The clock pins of pending macro 3 lie 100 um or more from the nearest leaf
-  of their clocks: clk_pll insertion 397.3 ps against 380, skew 87.9 and
-  88.7 ps within clk_pll and clk_half at SS (64.3 and 65.8 ps at FF).
-- The clk_s port registers sit at 389.6 ps at SS in sign-off, so the lag to
-  the neighbors' 450 ps edge is 60.4 ps, just over the limit.
-- The pins stand on the released edges but not in the released order
-  (`make h16-check-pin-order` fails on every edge).
+- The constraints place the neighbors' clk_s edge at sign-off's mean of all
+  clk_s registers times 450/392. That mean is 384.5 ps at SS, under the
+  392 ps least mean, which only the own check judges (395.4 ps), so the edge
+  stands at 441.4 ps, 8.6 ps before the neighbors' 450 ps. It is listed in
+  signoff/pending as imc_h16.least-mean-clk_s.
+- The worst pair between domains keeps 1.8 ps of its 60 ps limit, and the
+  drop on VSS 0.26 points of its 3% limit, at the north-east trunk driver
+  beside the heads of the clk_pll macro branches.
 - A control mutant new to the derivative survives (lane 12's sum_done reset
-  value inverted). Its one pulse after reset writes the pending store, and
-  the slot's own frame rewrites it before an update reads it, so no port
-  shows it.
-- The own clock, lag and pin order misses are not sign-off items, so
-  they stand here and in the run record rather than in signoff/pending. The
-  die goal joins the locked limits after this pass.
+  value inverted). No port shows it (design review D6).
+- The whole sign-off ran beside the own clock check on another layout, so its
+  memory figure is that of its own processes.
 
 ## Using it
 
@@ -235,7 +235,9 @@ the tools that tools/README.rst lists with the step that each runs.
 | `make eco-timing`, `make eco-lef`, `make eco-frozen-case` | the touched paths before and after, the abstract against 1.0's, the ECO's failing cases |
 | `make release-check RELEASE=1_0` (or `1_1` with `RELEASE_BUILD`) | compares a rebuilt release's netlist, parasitics and GDS with its release record |
 | `make h16-src`, `make h16-gds` | the derivative's patched copy under build/imc_h16/src, and its flow to GDS |
-| `make h16-check-clocks`, `h16-check-utilization`, `h16-check-floorplan`, `h16-check-route`, `h16-sim-reset`, `h16-sim-scan`, `h16-check-pin-order` | the own checks on the derivative's layout |
+| `make h16-check-clocks`, `h16-check-utilization`, `h16-check-floorplan`, `h16-check-route`, `h16-sim-reset`, `h16-sim-scan`, `h16-check-pin-order` | the own checks on the derivative's layout; each has a `-case` target, its failing case on the derivative's inputs, and `h16-own-checks` and `h16-own-cases` run them all |
+| `make h16-sdc`, `h16-check-sdc` | the derivative's self-contained SDC per mode, and the routed block timed under it and under the sourced SDC |
+| `make h16-views`, `h16-copy-views`, `h16-check-models` | the derivative's hand-off views, their copy to views/h16, and the model check on them |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
