@@ -241,6 +241,11 @@ Not met, and open
   transmit and observation inputs and at the cancellation outputs' hold. The
   fix is to judge the least mean on sign-off's figure, which needs the
   derivative's constraints and a new layout. It is listed in signoff/pending.
+  The kindness hides no miss. Timed by the own timer on sign-off's SS
+  parasitics (mean 384.5 ps there too), the transmit and observation inputs
+  keep 806 and 982 ps of setup and the cancellation outputs 140 ps of hold.
+  With the least mean set to 384 ps, which puts the edge at 450.6 ps, they
+  keep 797, 973 and 131 ps.
 - The whole sign-off did not run alone, as said above.
 - The worst pair between domains keeps 1.8 ps of its limit at SS.
 - The fixed clock check searches the four worst paths of each endpoint for
