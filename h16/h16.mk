@@ -152,3 +152,15 @@ h16-own-checks: h16-check-clocks h16-check-utilization h16-check-floorplan h16-c
 h16-own-cases: h16-check-clocks-case h16-check-utilization-case h16-check-floorplan-case h16-check-route-case \
                h16-sim-reset-case h16-sim-scan-case h16-check-pin-order-case h16-check-sdc-case h16-check-models-case \
                h16-release-check-case
+
+# Refresh the derivative's generated tables of the integration notes from its
+# committed abstract, the own checks and constraint timing of this build, and
+# its whole sign-off; RUN names the layout
+.PHONY: h16-integration-tables
+h16-integration-tables:
+	python3 scripts/integration_tables.py --doc doc/integration.rst --section h16 --lef $(H16_KEPT_VIEWS)/$(H16_VIEW_STEM).lef \
+	    --released-lef views/1_1/imc.lef --clocks $(H16_LOGS)/check_clocks_SS.log $(H16_LOGS)/check_clocks_FF.log \
+	    --chains $(H16_LOGS)/scan_chains.log \
+	    --lags $(H16_LOGS)/sdc_timing_func_SS_written.log $(H16_LOGS)/sdc_timing_func_FF_written.log \
+	    --power build/signoff/imc_h16/report.json imc_h16 \
+	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"

@@ -207,3 +207,19 @@ The block side reads the flow's SPEF, not the sign-off's own extraction, so
 its slacks differ from sign-off's by a few ps. Only port setup and hold are
 compared: the models' pulse width, period, transition and capacitance limits,
 pin capacitances and power are not. The typical corner has no model.
+
+16-lane derivative
+------------------
+
+The derivative's models are written from its self-contained SDC of each mode
+(``make h16-sdc``), which times the routed block as the sourced constraints do
+in all four mode and corner runs (``make h16-check-sdc``). ``make
+h16-check-models`` passed on the layout of the flow of commit 5d917d4 in all
+four runs. The port nearest to a kinder model is s_axi_wdata[16] at func SS,
+0.42 ps kinder for setup, within the 1 ps tolerance. The sample ports are
+14 to 62 ps tighter through the func models, the largest at the observation
+inputs' hold at SS. The failing case, run on the derivative's func SS model,
+was refused::
+
+   models: FAIL s_axi_wdata[12] setup slack 127.48 ps through the model against 107.11 ps in the block
+   case: pass, the check refused the shorter setup arc

@@ -2,6 +2,7 @@
 """Generated tables of the integration notes"""
 
 import argparse
+import json
 import os
 import re
 import sys
@@ -13,11 +14,18 @@ parser.add_argument("--lef", required=True, help="abstract of the block")
 parser.add_argument("--clocks", nargs=2, required=True, metavar=("SS_LOG", "FF_LOG"), help="clock check logs")
 parser.add_argument("--chains", required=True, help="scan chain trace log")
 parser.add_argument("--run", required=True, help="the run that made the logs, as the tables name it")
+parser.add_argument("--section", default="", help="word that a derivative's markers carry, such as h16")
+parser.add_argument("--lags", nargs=2, metavar=("SS_LOG", "FF_LOG"), help="func constraint timing logs with the lags")
+parser.add_argument("--power", nargs=2, metavar=("REPORT", "NAME"),
+                    help="sign-off report of a whole run, with power and drop, and the configuration that it must name")
+parser.add_argument("--released-lef", metavar="LEF", help="abstract of the release whose ports are compared")
 arguments = parser.parse_args()
 
-command = "make integration-tables"
+command = "make %sintegration-tables" % (arguments.section + "-" if arguments.section else "")
 
-for path in [arguments.doc, arguments.lef, arguments.chains] + arguments.clocks:
+inputs = [arguments.doc, arguments.lef, arguments.chains] + arguments.clocks + (arguments.lags or [])
+inputs += [path for path in (arguments.power and arguments.power[0], arguments.released_lef) if path]
+for path in inputs:
     if not os.path.isfile(path):
         sys.exit("tables: FAIL no file %s" % path)
 
@@ -44,45 +52,52 @@ def bus(names):
     return ", ".join("%s[%d]" % (base, bit) for bit in reversed(bits))
 
 
-# Read the abstract's outline and pins
-print("tables: reading %s" % arguments.lef, flush=True)
-lef = open(arguments.lef).read()
-size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
-if not size:
-    fail("%s has no SIZE" % arguments.lef)
-width, height = float(size.group(1)), float(size.group(2))
-pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", lef, re.S | re.M)
-if not pins:
-    fail("%s has no PIN" % arguments.lef)
+def read_abstract(path):
+    """Outline, signal pins with their side and place, and supply straps of an abstract"""
+    print("tables: reading %s" % path, flush=True)
+    lef = open(path).read()
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", lef, re.M)
+    if not size:
+        fail("%s has no SIZE" % path)
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = re.findall(r"^  PIN (\S+)\n(.*?)^  END \1\n", lef, re.S | re.M)
+    if not pins:
+        fail("%s has no PIN" % path)
 
-signals = []
-supplies = OrderedDict()
-for name, body in pins:
-    direction = re.search(r"DIRECTION (\w+) ;", body).group(1).lower()
-    use = re.search(r"USE (\w+) ;", body)
-    use = use.group(1) if use else "SIGNAL"
-    shapes = []
-    for layer, rects in re.findall(r"LAYER (\w+) ;\n((?:\s+RECT[^;]*;\n)+)", body):
-        for rect in re.findall(r"RECT\s+([-\d.\s]+);", rects):
-            shapes.append((layer, [float(value) for value in rect.split()]))
-    if not shapes:
-        fail("pin %s has no shape" % name)
-    if use in ("POWER", "GROUND"):
-        supplies[name] = (use.lower(), shapes)
-        continue
-    layer, (x1, y1, x2, y2) = shapes[0]
-    if x1 <= 0.001:
-        side, place = "west", (y1 + y2) / 2
-    elif x2 >= width - 0.001:
-        side, place = "east", (y1 + y2) / 2
-    elif y1 <= 0.001:
-        side, place = "south", (x1 + x2) / 2
-    elif y2 >= height - 0.001:
-        side, place = "north", (x1 + x2) / 2
-    else:
-        fail("pin %s is not on an edge" % name)
-    signals.append((name, direction, side, layer, place))
-print("tables: %d signal pins, %d supply pins, outline %.3f by %.3f um" % (len(signals), len(supplies), width, height))
+    signals = []
+    supplies = OrderedDict()
+    for name, body in pins:
+        direction = re.search(r"DIRECTION (\w+) ;", body).group(1).lower()
+        use = re.search(r"USE (\w+) ;", body)
+        use = use.group(1) if use else "SIGNAL"
+        shapes = []
+        for layer, rects in re.findall(r"LAYER (\w+) ;\n((?:\s+RECT[^;]*;\n)+)", body):
+            for rect in re.findall(r"RECT\s+([-\d.\s]+);", rects):
+                shapes.append((layer, [float(value) for value in rect.split()]))
+        if not shapes:
+            fail("pin %s has no shape" % name)
+        if use in ("POWER", "GROUND"):
+            supplies[name] = (use.lower(), shapes)
+            continue
+        layer, (x1, y1, x2, y2) = shapes[0]
+        if x1 <= 0.001:
+            side, place = "west", (y1 + y2) / 2
+        elif x2 >= width - 0.001:
+            side, place = "east", (y1 + y2) / 2
+        elif y1 <= 0.001:
+            side, place = "south", (x1 + x2) / 2
+        elif y2 >= height - 0.001:
+            side, place = "north", (x1 + x2) / 2
+        else:
+            fail("pin %s is not on an edge" % name)
+        signals.append((name, direction, side, layer, place))
+    print("tables: %d signal pins, %d supply pins, outline %.3f by %.3f um"
+          % (len(signals), len(supplies), width, height))
+    return width, height, signals, supplies
+
+
+# Read the abstract's outline and pins
+width, height, signals, supplies = read_abstract(arguments.lef)
 
 # Signal pins by side, a row for each bus or single pin
 pin_rows = []
@@ -137,6 +152,7 @@ supply_block = [
 # Clock insertion at each corner
 clocks = ("clk_pll", "clk_half", "clk_s", "aclk")
 measured = {}
+least_means = {}
 for corner, log in zip(("SS", "FF"), arguments.clocks):
     print("tables: reading %s" % log, flush=True)
     text = open(log).read()
@@ -145,11 +161,14 @@ for corner, log in zip(("SS", "FF"), arguments.clocks):
     for clock in clocks:
         insertion = re.search(r"^clocks: %s (?:pass )?insertion %s: ([\d.]+) ps at most, ([\d.]+) ps least" % (corner, clock),
                               text, re.M)
-        mean = re.search(r"^clocks: %s (?:pass )?mean %s: ([\d.]+) ps over (\d+) registers" % (corner, clock), text, re.M)
+        mean = re.search(r"^clocks: %s (?:pass )?mean %s: ([\d.]+) ps over (\d+) registers(?:, least (\d+) ps)?"
+                         % (corner, clock), text, re.M)
         if not insertion or not mean:
             fail("%s has no insertion or mean of %s" % (log, clock))
         measured[(corner, clock)] = (float(insertion.group(2)), float(mean.group(1)), float(insertion.group(1)),
                                      int(mean.group(2)))
+        if mean.group(3):
+            least_means[clock] = int(mean.group(3))
 clock_rows = []
 for clock in clocks:
     row = ["``%s``" % clock]
@@ -190,9 +209,111 @@ chain_block = [
     "",
 ] + table(["Chain", "Registers", "Length", "Inverting", "scan_in x (um)", "scan_out x (um)"], chain_rows)
 
+blocks = [("pins", pin_block), ("supplies", supply_block), ("clocks", clock_block), ("chains", chain_block)]
+
+# Least mean arrivals and lags to the neighbors' edges, as the func constraints read them
+if arguments.lags:
+    lags = {}
+    for corner, log in zip(("SS", "FF"), arguments.lags):
+        print("tables: reading %s" % log, flush=True)
+        text = open(log).read()
+        if not re.search(r"^sdc: wrote ", text, re.M) or re.search(r"^sdc: FAIL", text, re.M):
+            fail("%s is not a finished timing session" % log)
+        for clock, lag in re.findall(r"^sdc: %s lag (\w+) ([-\d.]+) ps$" % corner, text, re.M):
+            lags[(corner, clock)] = float(lag)
+    lag_rows = []
+    for ports, clock in (("alignment strobe", "clk_pll"), ("transmit, observation, cancellation", "clk_s"),
+                         ("AXI4-Lite", "aclk")):
+        if clock not in least_means:
+            fail("the clock check at SS gives no least mean of %s" % clock)
+        if ("SS", clock) not in lags or ("FF", clock) not in lags:
+            fail("the timing sessions give no lag of %s at SS and FF" % clock)
+        lag_rows.append([ports, clock, str(least_means[clock]), "%.1f" % lags[("SS", clock)], "%.1f" % lags[("FF", clock)]])
+    blocks.append(("lags", [
+        ".. Generated by scripts/integration_tables.py from the clock check and the func constraint timing of the %s."
+        " Do not edit; run %s." % (arguments.run, command),
+        "",
+        "Read on the %s:" % arguments.run,
+        "",
+    ] + table(["Ports", "Clock", "Least mean at SS (ps)", "Lag at SS (ps)", "Lag at FF (ps)"], lag_rows)))
+
+# Power and static drop of the sign-off workload, which rest on the macros' typical views
+if arguments.power:
+    report_file, configuration = arguments.power
+    print("tables: reading %s" % report_file, flush=True)
+    try:
+        report = json.load(open(report_file))
+        figures = report["figures"]
+        checks = report["checks"]
+    except (ValueError, KeyError, TypeError) as error:
+        fail("%s is not a sign-off report: %s" % (report_file, error))
+    if report.get("name") != configuration:
+        fail("%s is a report of %s, not of %s" % (report_file, report.get("name"), configuration))
+    for check in ("power", "ir"):
+        status = checks.get(check, {}).get("status")
+        if status != "pass":
+            fail("%s has the %s check %s" % (report_file, check, status or "not run"))
+    for figure in ("power_mw", "macro_power_mw"):
+        if not isinstance(figures.get(figure), (int, float)):
+            fail("%s has no figure %s" % (report_file, figure))
+    drop_rows = []
+    for item in checks["ir"].get("items", []):
+        net = re.match(r"drop/(\S+)$", item.get("name", ""))
+        if not net:
+            continue
+        drop = re.match(r"([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV", item.get("text", ""))
+        if not drop:
+            fail("%s has an unparsed drop item: %s" % (report_file, item.get("text")))
+        drop_rows.append(["Static drop on %s" % net.group(1),
+                          "%.2f%%, %.1f mV (estimate)" % (float(drop.group(1)), float(drop.group(2)))])
+    if not drop_rows:
+        fail("%s has no drop item" % report_file)
+    blocks.append(("power", [
+        ".. Generated by scripts/integration_tables.py from the sign-off report of the %s (%s, %s)."
+        " Do not edit; run %s." % (arguments.run, configuration, report.get("verdict", "no verdict"), command),
+        "",
+    ] + table(["Figure", "Value"], [
+        ["Power on the sign-off workload", "%.1f mW (estimate)" % figures["power_mw"]],
+        ["Of which in the macros", "%.1f mW (estimate)" % figures["macro_power_mw"]],
+    ] + drop_rows)))
+
+# Ports against a release's abstract
+if arguments.released_lef:
+    released_width, released_height, released_signals, released_supplies = read_abstract(arguments.released_lef)
+    ours = {pin[0]: pin[1] for pin in signals}
+    theirs = {pin[0]: pin[1] for pin in released_signals}
+    notes = []
+    for label, names in (("only in %s" % arguments.released_lef, sorted(set(theirs) - set(ours))),
+                         ("only in %s" % arguments.lef, sorted(set(ours) - set(theirs))),
+                         ("of another direction", sorted(name for name in set(ours) & set(theirs)
+                                                         if ours[name] != theirs[name]))):
+        if names:
+            notes.append("Pins %s: %s." % (label, ", ".join("``%s``" % name for name in names)))
+    if not notes:
+        notes.append("Both abstracts have the same %d signal pins, each with the same direction." % len(ours))
+
+    def side_text(pins, side):
+        places = [pin[4] for pin in pins if pin[2] == side]
+        return "%d pins, %.2f to %.2f" % (len(places), min(places), max(places)) if places else "none"
+
+    port_rows = [["Outline (um)", "%.3f by %.3f" % (released_width, released_height), "%.3f by %.3f" % (width, height)]]
+    for side in ("west", "north", "east", "south"):
+        port_rows.append(["%s edge, positions (um)" % side.capitalize(), side_text(released_signals, side),
+                          side_text(signals, side)])
+    port_rows.append(["Supply straps", ", ".join("%s %d" % (name, len(shapes)) for name, (use, shapes)
+                                                 in released_supplies.items()),
+                      ", ".join("%s %d" % (name, len(shapes)) for name, (use, shapes) in supplies.items())])
+    blocks.append(("ports", [
+        ".. Generated by scripts/integration_tables.py from %s and %s. Do not edit; run %s."
+        % (arguments.released_lef, arguments.lef, command),
+        "",
+    ] + notes + [""] + table(["Item", "``%s``" % arguments.released_lef, "``%s``" % arguments.lef], port_rows)))
+
 # Put each block between its markers
 doc = open(arguments.doc).read()
-for name, block in (("pins", pin_block), ("supplies", supply_block), ("clocks", clock_block), ("chains", chain_block)):
+prefix = arguments.section + " " if arguments.section else ""
+for name, block in blocks:
+    name = prefix + name
     pattern = re.compile(r"(^\.\. begin generated %s\n).*?(^\.\. end generated %s\n)" % (name, name), re.S | re.M)
     if not pattern.search(doc):
         fail("%s has no markers for the %s table" % (arguments.doc, name))
