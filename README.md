@@ -20,12 +20,16 @@ every own check, the model check and their failing cases passing for both.
 `signoff run signoff/imc_1_1.toml --release` on that build gave SIGNOFF PASS
 (runs/release_1_1.rst).
 
-`make signoff` now also compares each rebuilt release with its record (netlist,
-SPEF, and GDS without its dates). From a clean checkout of commit 840953f,
-whose flow scripts also serve the 16-lane derivative, the rebuilt 1.0 and 1.1
-equalled their release records in all three files, both gave SIGNOFF PASS
-again (1.0: 30 checks, 1.1: 31), and every own check, model check and failing
-case of both passed (exit status 0, 1 h 46 min with CI running beside it).
+`make signoff` also compares each rebuilt release with its record (netlist,
+SPEF, and GDS without its dates). From a clean checkout of commit 96794a2,
+whose flow scripts also build the closed 16-lane derivative, the rebuilt 1.0
+and 1.1 equalled their release records in all three files, both gave SIGNOFF
+PASS again (1.0: 30 checks, 1.1: 31), and every own check, model check and
+failing case of both passed, the clock check keyed by pin among them (exit
+status 0, 1 h 58 min, with CI and the derivative's own checks running beside
+it). The commits after it change records, documents and the tool notes, and
+make the model check's block side and the derivative's SDC check share one
+script, whose outputs on the derivative came out byte-equal.
 
 Release 1.0 is commit 04cdd3a (runs/release_1_0.rst). Its views stay in
 views/, and the 1.1 views are in views/1_1. The 1.1 abstract has the outline,
@@ -198,6 +202,11 @@ The derivative's hand-off views (the abstract and the func and shift models at
 SS and FF, from self-contained SDCs that make writes) are kept in views/h16,
 and sign-off compares them with the built ones. Its release is still to come.
 
+CI builds the derivative's flow through detailed routing beside the released
+one, with its route check and equivalence. `.ci/run` on a clean clone of
+commit 1b72794 with an empty HOME passed 14 of 14 steps in 1,245 s, the two
+flows side by side in 189 and 360 s, while `make signoff` ran beside it.
+
 Open on the derivative:
 
 - The constraints place the neighbors' clk_s edge at sign-off's mean of all
@@ -237,7 +246,7 @@ the tools that tools/README.rst lists with the step that each runs.
 | `make h16-src`, `make h16-gds` | the derivative's patched copy under build/imc_h16/src, and its flow to GDS |
 | `make h16-check-clocks`, `h16-check-utilization`, `h16-check-floorplan`, `h16-check-route`, `h16-sim-reset`, `h16-sim-scan`, `h16-check-pin-order` | the own checks on the derivative's layout; each has a `-case` target, its failing case on the derivative's inputs, and `h16-own-checks` and `h16-own-cases` run them all |
 | `make h16-sdc`, `h16-check-sdc` | the derivative's self-contained SDC per mode, and the routed block timed under it and under the sourced SDC |
-| `make h16-views`, `h16-copy-views`, `h16-check-models` | the derivative's hand-off views, their copy to views/h16, and the model check on them |
+| `make h16-views`, `h16-copy-views`, `h16-check-models`, `h16-integration-tables` | the derivative's hand-off views, their copy to views/h16, the model check on them, and the derivative's tables of the integration notes |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
