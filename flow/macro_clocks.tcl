@@ -102,24 +102,6 @@ foreach pair $macro_clocks {
 }
 puts "clock tree: [llength $branch_heads] macro clock pins on branches of their own"
 
-# Arrival of a clock pin in its functional clock at the slow corner, midway
-# between early and late as sign-off takes it, in ps. The flow constraints also
-# carry the scan clocks, which reach every pin later.
-proc pin_arrival {pin} {
-    set clocks [lsearch -all -inline -not -glob [lmap clock [get_property $pin clocks] {get_name $clock}] scan_*]
-    if {[llength $clocks] != 1} {
-        error "macro clocks: [get_full_name $pin] is reached by functional clocks {$clocks}"
-    }
-    set clock [lindex $clocks 0]
-    with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        error "macro clocks: no arrival of $clock at [get_full_name $pin]"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
 # Find the registers that write or read a macro through one clock pin
 proc branch_partners {iterm} {
     set instance [[$iterm getInst] getName]
