@@ -271,12 +271,13 @@ integration-tables:
 
 # Sign-off from a clean build: the layout to GDS and the hand-off views, the
 # sign-off command once, then the own checks, the model check and their failing
-# cases, first for release 1.0 and then for the ECO of release 1.1 on its
-# layout. Every part runs, and any failure fails. Each rebuilt release is first
-# compared with its release record, and the ECO is not applied to a rebuilt 1.0
-# that differs from its own, since the 1.1 frozen check would compare with it.
+# cases, first for release 1.0, then for the ECO of release 1.1 on its layout,
+# and last for the 16-lane derivative of release 1.2 from its own sources. Every
+# part runs, and any failure fails. Each rebuilt release is first compared with
+# its release record, and the ECO is not applied to a rebuilt 1.0 that differs
+# from its own, since the 1.1 frozen check would compare with it.
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(H16_BUILD)
 	$(MAKE) views
 	mkdir -p build/signoff
 	status=0; released=1; \
@@ -293,6 +294,11 @@ signoff:
 	    grep -q '^SIGNOFF PASS' build/signoff/imc_1_1.log || status=1; \
 	    $(MAKE) -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case || status=1; \
 	fi; \
+	$(MAKE) h16-views || status=1; \
+	$(MAKE) h16-release-check || status=1; \
+	signoff run signoff/imc_h16.toml --out build/signoff/imc_h16 -j $(THREADS) 2>&1 | tee build/signoff/imc_h16.log || status=1; \
+	grep -q '^SIGNOFF PASS' build/signoff/imc_h16.log || status=1; \
+	$(MAKE) -k h16-own-checks h16-own-cases H16_MODELS_STAGE= || status=1; \
 	exit $$status
 
 # Rebuilt netlist, parasitics and GDS against a release record. The GDS is
