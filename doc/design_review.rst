@@ -198,7 +198,7 @@ A run that has not yet been made is marked open.
    * - C1
      - The clk_s target was set against the wrong mean. The first pass's 389.6 ps is sign-off's mean over all 1,216 clk_s registers, not over the port registers (390.6 ps in the same timing), and the own clock check, which judges the 399 ps ceiling, reads the clk_s tree 8 to 11 ps later than sign-off.
      - serious
-     - The 123 clk_s registers on port paths get sibling leaf buffers of their own, weakened until their mean reaches 401 ps in the flow's estimate, and the flow aims all clk_s registers at 396 ps. The least mean of 392 ps that the constraints take is still judged by the own check, which leaves the modelled neighbors' edge 8.6 ps early in sign-off. That stays open in signoff/pending.
+     - The 123 clk_s registers on port paths get sibling leaf buffers of their own, weakened until their mean reaches 401 ps in the flow's estimate, and the flow aims all clk_s registers at 396 ps. The least mean that the constraints take is finding C6.
      - sign-off of imc_h16 (port registers' mean 394.8 ps, all registers 384.5 ps at SS), own clock check (all registers 395.4 ps against the 399 ps ceiling), run record h16_closure
    * - C2
      - The clock check stores one arrival per cell, and the timer lists only the read clock of a two-clock macro as a register clock pin, so no write clock pin was measured and a write path was judged with the read pin's arrival.
@@ -220,6 +220,11 @@ A run that has not yet been made is marked open.
      - serious
      - make h16-sdc writes one self-contained SDC per mode, with every project file inlined, and the views and the model check read those. make h16-check-sdc times the routed block under both and compares the worst endpoints.
      - make h16-check-sdc on the first-pass layout (same worst endpoint and slack in all four mode and corner runs) and its failing case (an output delay 1 ps longer refused), make h16-views
+   * - C6
+     - The functional constraints model the neighbors' clk_s edge at the mean arrival times 450/392, with the mean in sign-off's reading (midway between the earliest and latest derated arrival) and 392 ps judged in the clock check's reading (latest rising arrival without derates), which comes 11 to 12 ps later on the derivative's clk_s tree, because its earliest arrivals come 24.5 ps before its latest on average. The edge stood 8.6 to 9.4 ps before 450 ps, so the transmit and observation inputs and the cancellation outputs' hold were timed that much too kindly. The released constraints share the method and place their edges up to 6.9 ps early.
+     - serious
+     - The derivative's functional constraints take the least means of clk_s and aclk in their own reading, 383 and 359 ps (aclk's edge had stood 0.04 ps early), and make h16-check-sdc holds each neighbors' edge, the mean in that reading plus the lag, at or after its insertion limit at SS. The flow's constraints keep 392 ps, since changing them changed the layout from the clock tree on. The releases' constraints stay as released, with the weakness listed.
+     - make h16-check-sdc on the closed layout and its failing case (392 ps refused), sign-off of release 1.2, run record release_1_2
    * - D6
      - Control mutant 96 (lane 12's sum_done set while rst_core is asserted) survives the derivative's bench.
      - minor

@@ -640,7 +640,18 @@ this block's mean arrival by the lag
 where limit is the neighbors' insertion (380 ps for clk_pll and aclk, 450 ps
 for clk_s), least is the least mean arrival at SS from the table above, and
 mean is this block's mean arrival at the corner being timed. The neighbors'
-trees are assumed to scale with the corner as this one does. An input is
+trees are assumed to scale with the corner as this one does.
+
+The constraints read the mean as the sign-off helper's ``mean_clock_arrival``
+does: at each register, midway between the earliest and the latest derated
+arrival. The clock check reads the latest rising arrival without derates. The
+two readings differ: on the released layout sign-off's lags put the clk_s mean
+at 391.9 ps, the clk_pll mean at 349.3 ps and the aclk mean at 358.2 ps, under
+the least means of the table, which the clock check judges in its own reading.
+The released constraints therefore place the neighbors' edges up to 6.9 ps
+(clk_s), 6.1 ps (clk_pll) and 1.9 ps (aclk) before the insertion limits at SS.
+This stays a known weakness of releases 1.0 and 1.1. The derivative takes its
+least means in the constraints' own reading (section The 16-lane derivative). An input is
 launched that much later, so its maximum delay grows by the lag. An output must
 hold that much longer, so its minimum delay is minus the lag. A neighbor edge
 that came earlier than this block's mean would need the other two checks, but
@@ -764,11 +775,32 @@ The late spread of clk_pll grows from 15 to about 23 ps over the mean, so the
 ceiling drops by 5 ps to keep the latest register under 380 ps. The
 cross-domain budget is the difference of the clk_s and clk_pll means, 40 to
 44 ps, with the pairs that exchange data spreading by up to 12 ps around it,
-which leaves at least 4 ps of the 60 ps limit. The functional and flow
-constraints of the derivative time the ports from these least means. The
-clk_s gates are delayed at their clock inputs, because the east gate's output
-net spans half the core and a weak last stage on it made its registers 58 ps
-later than the west gate's.
+which leaves at least 4 ps of the 60 ps limit. The clock check judges these
+least means in its own reading, the latest rising arrival without derates.
+The clk_s gates are delayed at their clock inputs, because the east gate's
+output net spans half the core and a weak last stage on it made its registers
+58 ps later than the west gate's.
+
+The functional constraints of the derivative, which sign-off, the views and
+the model check read, time the ports from least means in their own reading
+(section Timing budgets): 345 ps for clk_pll, 359 ps for aclk and 383 ps for
+clk_s. On the derivative's clk_s tree the earliest arrival at a register comes
+on average 24.5 ps before the latest without derates, so the constraints read
+the clk_s mean 11 to 12 ps under the clock check. On the closed layout (run
+record h16_closure) it is 383.8 ps in the own constraint timing and 384.5 ps
+in sign-off's clock means, against 395.4 ps in the clock check, and the clock
+check's 392 ps would have put the neighbors' clk_s edge 8.6 to 9.4 ps before
+450 ps. With 383 ps it stands at or after 450 ps while the constraints' mean
+is 383 ps or more. aclk's mean in the constraints' reading is 8 ps under the
+clock check's (359.96 against 368.2 ps), which put its neighbors' edge 0.04 ps
+before 380 ps with 360 ps, so aclk takes 359 ps. The constraint timing of the
+routed block (``make h16-check-sdc``) holds each neighbors' edge, the mean in
+the constraints' reading plus its lag, at or after its insertion limit at SS.
+The flow's constraints keep 392 and 360 ps, with which the closed layout was
+made, so the flow times the clk_s ports against an edge about 9 ps earlier,
+and the AXI ports against one 1 ps earlier, than sign-off does. A trial build with 383 ps in them gave a different layout
+from the clock tree stage on, so they change with the derivative's next
+layout, not under a signed-off one.
 
 The flow aims the root and gate delays at its own estimate of the means, which
 differed from the routed layout by a few picoseconds on the trial layouts (run
@@ -816,8 +848,8 @@ Port registers on clk_s
 
 The sample ports meet the neighbors' registers, which are clocked at 450 ps at
 SS, so this block's clk_s port registers must come within 60 ps of that edge,
-above 390 ps in sign-off. Sign-off reads the clk_s tree 8 to 11 ps earlier
-than the own clock check, while the mean of all clk_s registers, as the own
+above 390 ps in sign-off. Sign-off reads the clk_s tree 8 to 12 ps earlier
+than the own clock check (section The 16-lane derivative gives the cause), while the mean of all clk_s registers, as the own
 check reads it, may not pass the 399 ps ceiling. The 123 clk_s registers on
 port paths therefore get sibling leaf buffers of their own, fed from the same
 nets as their leaf buffers and weakened a size at a time until their mean

@@ -246,6 +246,9 @@ Not met, and open
   keep 806 and 982 ps of setup and the cancellation outputs 140 ps of hold.
   With the least mean set to 384 ps, which puts the edge at 450.6 ps, they
   keep 797, 973 and 131 ps.
+  Closed since on the same layout: the functional constraints now take a
+  least mean of 383 ps in their own reading, and the constraint timing holds
+  the edge at or after 450 ps (design review C6, run record release_1_2).
 - The whole sign-off did not run alone, as said above.
 - The worst pair between domains keeps 1.8 ps of its limit at SS.
 - The fixed clock check searches the four worst paths of each endpoint for

@@ -30,9 +30,29 @@ close $record
 write_sdc -no_timestamp -digits 4 $out_dir/constraints.sdc
 puts "sdc: wrote $out_dir/timing.tsv and $out_dir/constraints.sdc"
 
-# Print the lags to the neighbors' edges, where the constraints set them
-foreach {name clocks} {strobe_lag clk_pll sample_lag clk_s register_lag aclk} {
-    if {[info exists ::$name]} {
-        puts "sdc: $corner lag $clocks [format %.2f [set ::$name]] ps"
+# Print the lags to the neighbors' edges, where the constraints set them. At
+# SS the neighbors' registers are clocked at the insertion limits of the
+# requirements, to which their trees are balanced, so the modelled edge, this
+# block's mean arrival as the constraints read it plus the lag, may not stand
+# before its limit. At FF the edge scales with the tree and has no rule.
+set edge_limit {clk_pll 380 clk_s 450 aclk 380}
+set status 0
+foreach {name clock} {strobe_lag clk_pll sample_lag clk_s register_lag aclk} {
+    if {![info exists ::$name]} continue
+    set lag [set ::$name]
+    puts "sdc: $corner lag $clock [format %.2f $lag] ps"
+    if {$corner ne "SS"} continue
+    set mean [mean_clock_arrival $clock]
+    if {$mean <= 0} {
+        puts "sdc: FAIL SS no mean arrival of $clock"
+        set status 1
+        continue
     }
+    set edge [expr {$mean + $lag}]
+    set limit [dict get $edge_limit $clock]
+    set verdict [expr {$edge >= $limit ? "pass" : "FAIL"}]
+    puts [format "sdc: %s SS neighbors' %s edge %.2f ps, mean %.2f ps plus lag %.2f ps, limit %d ps" \
+              $verdict $clock $edge $mean $lag $limit]
+    if {$verdict eq "FAIL"} { set status 1 }
 }
+exit $status
