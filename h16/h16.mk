@@ -162,5 +162,6 @@ h16-integration-tables:
 	    --released-lef views/1_1/imc.lef --clocks $(H16_LOGS)/check_clocks_SS.log $(H16_LOGS)/check_clocks_FF.log \
 	    --chains $(H16_LOGS)/scan_chains.log \
 	    --lags $(H16_LOGS)/sdc_timing_func_SS_written.log $(H16_LOGS)/sdc_timing_func_FF_written.log \
+	    --sdc $(H16_SDC)/imc_h16_func.sdc \
 	    --power build/signoff/imc_h16/report.json imc_h16 \
 	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
