@@ -218,8 +218,18 @@ h16-check-models`` passed on the layout of the flow of commit 5d917d4 in all
 four runs. The port nearest to a kinder model is s_axi_wdata[16] at func SS,
 0.42 ps kinder for setup, within the 1 ps tolerance. The sample ports are
 14 to 62 ps tighter through the func models, the largest at the observation
-inputs' hold at SS. The failing case, run on the derivative's func SS model,
-was refused::
+inputs' hold at SS.
 
-   models: FAIL s_axi_wdata[12] setup slack 127.48 ps through the model against 107.11 ps in the block
+The check was run again on the same layout under the constraints of commit
+5855cd1, whose func SDC takes the derivative's least means in the constraints'
+own reading (clk_s 383 ps, aclk 359 ps). The models written from it are
+byte-equal to those in views/h16, since a model's arcs do not hold the port
+delays. All four runs passed with the same nearest port and the same
+0.42 ps, and the sample ports stay 14.4 to 62.2 ps tighter through the func
+models. The failing case, run on the derivative's func SS model, was refused::
+
+   models: FAIL s_axi_wdata[12] setup slack 126.42 ps through the model against 106.05 ps in the block
    case: pass, the check refused the shorter setup arc
+
+Both slacks are 1.06 ps less than under the earlier constraints (127.48 and
+107.11 ps), since the aclk lag is now 21.06 ps rather than 20.00 ps.
