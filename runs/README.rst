@@ -196,6 +196,14 @@ placed cell and macro area.
      - 0 (final global route)
      - 0
      - 20,397
+   * - release_1_2, the derivative's layout of the flow of commit 5d917d4 (sign-off slack)
+     - GDS, the release run and make signoff, SIGNOFF PASS
+     - +10.5
+     - 0
+     - +6.2
+     - 0 (final global route)
+     - 0
+     - 20,397
 
 RTL freeze
 ----------

@@ -4,7 +4,50 @@ Release 1.2
 Release 1.2 is the 16-lane derivative ``imc_h16``: the release 1.1 design with
 H = 16, in the outline and flow of run record h16_closure. Its sources are the
 patched copy that ``make h16-src`` writes, and its layout is the one of the
-flow of commit 5d917d4, which later commits rebuild byte-equal.
+flow of commit 5d917d4, which later commits rebuild byte-equal. Release 1.2 is commit 150466e: ``make signoff`` from a clean checkout of
+it gave SIGNOFF PASS for 1.0, 1.1 and ``imc_h16`` with every own check, model
+check and failing case passing (section make signoff below).
+
+Release run
+-----------
+
+``signoff run signoff/imc_h16.toml --release -j 8`` ran on commit 5855cd1,
+from a clone beside the locked limits, on a copy of the derivative's build
+whose netlist, SPEF and dates-free GDS equal the sums below and whose views
+equal views/h16. It gave::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  slack        36 of 36 items passed, 375 s
+   PASS  clocks       19 of 19 items passed, 1019 s
+   PASS  sdc          22 of 22 items passed, 1019 s
+   PASS  ir           2 of 2 items passed, 1287 s
+   PASS  drc          3 of 3 items passed, 1350 s
+   PASS  mutants      2 of 2 items passed, 1497 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_output_interval_cycles=12 bench_training_interval_frames=8 synth_cells=98087 die_area_um2=34676 core_area_um2=33054 cell_area_um2=15684 wire_length_um=7.0358e+05 power_mw=199.15 period_ns=0.67817 setup_slack_ns=0.010536 hold_slack_ns=0.006167 timed_endpoints=62088 exceptions=12 excepted_endpoints=168 max_delays_ns=10.678
+   SIGNOFF PASS imc_h16: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its report marks it as a release run (``"release": true``) with no check
+unrun. Its figures are those of the closure run (run record h16_closure) to
+the last digit printed: setup +10.5 ps at func SS, hold +6.2 ps at FF, die
+34,676 um2, 199.15 mW. The port skew check's worst figures at SS are 22.3 ps
+on clk_s (of 135.6 ps allowed), 6.5 ps on clk_half (of 67.8 ps), 4.9 ps on
+clk_pll (of 33.9 ps) and 0.8 ps on aclk, and 133.4 ps on scan_clk in the shift
+mode (of 500 ps). It took 25 minutes with 8 jobs. Its own processes held at
+most 23.6 GB together and the machine 27.4 GB (sampled every 10 s). It was not
+alone: the derivative's SDC check and model check ran beside it on the same
+layout.
+
+Commit 5855cd1 is the one that took the derivative's least means in the
+constraints' own reading (design review C6). Its func SDC puts the neighbors'
+edges at SS at 382.3 ps (clk_pll), 450.9 ps (clk_s) and 381.0 ps (aclk)
+against 380, 450 and 380 ps, where the earlier constraints had put the clk_s
+edge at 440.6 ps in the own timing and the aclk edge at 379.96 ps. The layout
+does not read it: a build from RTL with the clk_s change in the func SDC gave
+the sums below again, and ``make h16-views`` on the layout wrote models
+byte-equal to views/h16.
 
 Sums
 ----
@@ -58,5 +101,43 @@ These sums were taken on two separate writes of the layout, each a whole
 build from RTL to GDS in its own build folder with 8 threads, on commit
 6c79599. Both gave the same netlist, SPEF and dates-zeroed GDS; the two GDS
 files differ as whole files (SHA-256 f975365c… and 9afab4d9…), only in their
-dates. ``make release-check RELEASE=1_2`` was seen to refuse a changed file
-(section Release check).
+dates. A third build, with the clk_s change of commit 5855cd1 in the func SDC,
+gave the same three sums.
+
+Release check
+-------------
+
+``make release-check RELEASE=1_2 RELEASE_BUILD=build/imc_h16`` (``make
+h16-release-check``) compares a rebuilt derivative with the two tables above.
+Its failing cases (``make h16-release-check-case``) on the second build were::
+
+   case: pass, the check refused the resized delay buffer
+   case: pass, the check refused the moved vertex
+   case: pass, the check accepted the changed dates
+   case: pass, the check refused the cut stream
+   case: pass, the check refused the record without a GDS row
+
+make signoff
+------------
+
+``/usr/bin/time -v make signoff THREADS=8`` ran alone from a clean clone of
+commit 150466e beside the locked limits, with an empty build folder, from
+09:15 to 12:16 UTC, and exited 0 after 3 h 0 min 42 s. The machine's memory in
+use peaked at 24.9 GB and the make process tree at 24.6 GB together (sampled
+every 5 s); the largest single process held 14.4 GB. In order, it gave::
+
+   release: pass, build/imc equals runs/release_1_0.rst in 3 of 3 files
+   SIGNOFF PASS imc: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: pass, build/imc_1_1 equals runs/release_1_1.rst in 3 of 3 files
+   SIGNOFF PASS imc_1_1: 31 passed; not applicable: antenna, levels, faults
+   release: pass, build/imc_h16 equals runs/release_1_2.rst in 3 of 3 files
+   SIGNOFF PASS imc_h16: 30 passed; not applicable: frozen, antenna, levels, faults
+
+and between them the own checks of each layout (clock check at SS and FF,
+utilization, reset and scan simulations, the ECO's placement, routing and
+timing checks, the 1.1 abstract against 1.0's, and on the derivative the pin
+order check on all four edges), the model checks, the derivative's SDC check
+(neighbors' edges at SS 382.31, 450.95 and 381.01 ps against 380, 450 and
+380 ps) and 39 failing cases, each refused as it must be (``case: pass``), the
+release check's on all three releases among them. No line ``case: FAIL``
+stands in its log.
