@@ -40,6 +40,15 @@ most 23.6 GB together and the machine 27.4 GB (sampled every 10 s). It was not
 alone: the derivative's SDC check and model check ran beside it on the same
 layout.
 
+A second release run, ``signoff run signoff/imc_h16.toml --release --out
+build/signoff/imc_h16_release -j 8``, ran on the layout that make signoff had
+just built from commit 150466e (section make signoff below), from 14:32 to
+14:58 UTC. It gave SIGNOFF PASS imc_h16 with 30 checks passed, the same
+figures line to the last digit, a report marked ``"release": true`` with no
+check unrun, and exit 0 after 25 min 40 s. Memory in use peaked at 26.0 GB
+(its own processes 23.9 GB). It was not alone: CI ran beside it on another
+clone, so the machine held up to 22 threads on 15 cores.
+
 Commit 5855cd1 is the one that took the derivative's least means in the
 constraints' own reading (design review C6). Its func SDC puts the neighbors'
 edges at SS at 382.3 ps (clk_pll), 450.9 ps (clk_s) and 381.0 ps (aclk)
@@ -141,3 +150,10 @@ order check on all four edges), the model checks, the derivative's SDC check
 380 ps) and 39 failing cases, each refused as it must be (``case: pass``), the
 release check's on all three releases among them. No line ``case: FAIL``
 stands in its log.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 150466e with an empty HOME, beside the
+second release run above, passed 14 of 14 steps in 1,095 s (18 min 16 s in
+all, exit 0).

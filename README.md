@@ -17,7 +17,8 @@ checks), and passed every own check, model check and failing case; it ran
 alone and exited 0 after 3 h 1 min, with at most 24.9 GB in use
 (runs/release_1_2.rst, section make signoff). `signoff run
 signoff/imc_h16.toml --release` gave SIGNOFF PASS on the same layout (30
-checks, commit 5855cd1, whose constraints and layout equal those of 150466e).
+checks) on the layout that this make signoff built, and CI passed 14 of 14
+steps on commit 150466e.
 
 **Release 1.1 is commit 9d97777, signed off with nothing open.** Its layout is
 the release 1.0 layout with one functional ECO, 39 cells that make a refused
@@ -194,11 +195,8 @@ the self-contained SDCs that make writes) are kept in views/h16, and sign-off
 compares them with the built ones.
 
 CI builds the derivative's flow through detailed routing beside the released
-one, with its route check and equivalence. The last CI record is `.ci/run` on a clean clone of commit 1b72794 with an
-empty HOME: 14 of 14 steps passed in 1,245 s. It has not been recorded on
-commit 150466e, whose later commits moved one clock tree procedure (the layouts
-came out byte-equal), changed the derivative's functional constraints, checks
-and make signoff, and added records.
+one, with its route check and equivalence. `.ci/run` on a clean clone of commit 150466e with an empty HOME passed 14
+of 14 steps in 1,095 s (runs/release_1_2.rst, section CI).
 
 ## Using it
 
