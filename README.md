@@ -16,9 +16,8 @@ to their release records, gave SIGNOFF PASS for all three (30, 31 and 30
 checks), and passed every own check, model check and failing case; it ran
 alone and exited 0 after 3 h 1 min, with at most 24.9 GB in use
 (runs/release_1_2.rst, section make signoff). `signoff run
-signoff/imc_h16.toml --release` gave SIGNOFF PASS on the same layout (30
-checks) on the layout that this make signoff built, and CI passed 14 of 14
-steps on commit 150466e.
+signoff/imc_h16.toml --release` gave SIGNOFF PASS (30 checks) on the layout
+that this make signoff built, and CI passed 14 of 14 steps on commit 150466e.
 
 **Release 1.1 is commit 9d97777, signed off with nothing open.** Its layout is
 the release 1.0 layout with one functional ECO, 39 cells that make a refused
