@@ -4,9 +4,10 @@ Release 1.2
 Release 1.2 is the 16-lane derivative ``imc_h16``: the release 1.1 design with
 H = 16, in the outline and flow of run record h16_closure. Its sources are the
 patched copy that ``make h16-src`` writes, and its layout is the one of the
-flow of commit 5d917d4, which later commits rebuild byte-equal. Release 1.2 is commit 150466e: ``make signoff`` from a clean checkout of
-it gave SIGNOFF PASS for 1.0, 1.1 and ``imc_h16`` with every own check, model
-check and failing case passing (section make signoff below).
+flow of commit 5d917d4, which later commits rebuild byte-equal. Release 1.2
+is commit 150466e: ``make signoff`` from a clean checkout of it gave SIGNOFF
+PASS for 1.0, 1.1 and ``imc_h16`` with every own check, model check and
+failing case passing (section make signoff below).
 
 Release run
 -----------
@@ -145,11 +146,14 @@ every 5 s); the largest single process held 14.4 GB. In order, it gave::
 and between them the own checks of each layout (clock check at SS and FF,
 utilization, reset and scan simulations, the ECO's placement, routing and
 timing checks, the 1.1 abstract against 1.0's, and on the derivative the pin
-order check on all four edges), the model checks, the derivative's SDC check
-(neighbors' edges at SS 382.31, 450.95 and 381.01 ps against 380, 450 and
-380 ps) and 39 failing cases, each refused as it must be (``case: pass``), the
-release check's on all three releases among them. No line ``case: FAIL``
-stands in its log.
+order check on all four edges), the model checks of all three in both modes
+at SS and FF, the derivative's SDC check (neighbors' edges at SS 382.31,
+450.95 and 381.01 ps against 380, 450 and 380 ps) and the failing cases. Of
+those, 39 print ``case: pass``: the changed GDS dates accepted and every other
+case refused, the release check's five cases on 1.0 and on the derivative
+among them (the 1.1 recipe runs none). The route check's, the ECO's frozen and
+abstract cases print no such line; make ran them with ``-k`` and exited 0. No
+line ``case: FAIL`` stands in its log.
 
 CI
 --
