@@ -37,3 +37,6 @@ EQUIV = tools/equiv.sh
 # Simulator options of the bench: its top, and a random start of one instance
 SIM_TOP = --top
 SIM_RANDOM = --two-state=random:$(1) --two-state-scope $(2)
+
+# Simulator threads of one run
+SIM_THREADS = --threads $(1) --build-threads $(1)
