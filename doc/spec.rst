@@ -866,3 +866,392 @@ power is 53.6 mW (32 weight macros at 1.5 mW, 7 others at 0.8 mW) in 1.26
 times the core area, and its logic scales with the core, so its density and
 its drop were expected near the released 1.97%. The first pass measured
 2.03% on VDD and 1.97% on VSS (run record h16_first_pass).
+
+Power recovery of the 16-lane block
+-----------------------------------
+
+Release 1.3 is the 16-lane block of release 1.2 with its idle macro ports
+clock-gated. Every macro clock pin except the copy read pins gets a clock gate
+of its own at the head of its branch, fed from the clk_pll trunk. The gate
+passes exactly the edges at which the 1.2 macro saw the port's enable
+asserted, so the function, pins and outline stay those of release 1.2, while
+the pin and its branch stop between accesses. The power goal is 170 mW on the
+sign-off workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Macro pin
+     - Pins
+     - Clock in 1.2
+     - Gate in 1.3 passes the edges with
+   * - copy read
+     - fakeregfile_32x46 rclk
+     - 16
+     - clk_pll
+     - (ungated)
+   * - copy write
+     - fakeregfile_32x46 wclk
+     - 16
+     - the lane's training clock
+     - wen_in
+   * - master
+     - fakeram_32x46 clk
+     - 16
+     - the lane's training clock
+     - ce_in
+   * - pending write
+     - fakeregfile_64x64 wclk
+     - 4
+     - clk_pll
+     - wen_in
+   * - pending read
+     - fakeregfile_64x64 rclk
+     - 4
+     - clk_half
+     - ren_in
+   * - history
+     - fakeram7_256x32 clk
+     - 3
+     - clk_s
+     - ce_in
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 draws 199.1 mW on the sign-off workload (sign-off of the 1.2
+release layout, make signoff of commit 150466e). The macros' Liberty charges
+1.345 pJ on every rise and every fall of a clock pin, whether the port is
+enabled or not, and 128.9 uW of leakage per macro. Sign-off adds the fixed
+figures of the limits (1.5 mW per weight macro, 0.8 mW per other macro, 53.6 mW
+in all) to every run, and these do not depend on activity. The power run
+charges the Liberty's 0.013 pJ per data pin toggle on the scalar pins alone,
+so the data pins cost little.
+
+The table gives each port group's share of the 199.1 mW (sign-off of the 1.2
+release layout, make signoff of commit 150466e). A clock pin's power is the
+Liberty's energy at the pin's transition rate in the power run's activity.
+The data pins take the rest of the macro's internal power and its output
+switching. The leakage and the fixed figure of a two-port macro are shared
+evenly between its two ports. The branch cells are the 197 repeaters and delay
+cells between each pin and its quadrant driver or gate, since every macro
+clock pin has a branch of its own.
+
+.. list-table:: Power of the port groups in release 1.2 (mW)
+   :header-rows: 1
+
+   * - Port group
+     - Clock pins
+     - Data pins
+     - Leakage
+     - Fixed figure
+     - Branch cells
+     - Total
+   * - copy read
+     - 63.48
+     - 0.15
+     - 1.03
+     - 12.00
+     - 1.09
+     - 77.76
+   * - copy write
+     - 9.61
+     - 0.01
+     - 1.03
+     - 12.00
+     - 0.13
+     - 22.78
+   * - master
+     - 9.61
+     - 0.04
+     - 2.06
+     - 24.00
+     - 0.13
+     - 35.84
+   * - pending write
+     - 15.87
+     - 0.00
+     - 0.26
+     - 1.60
+     - 0.28
+     - 18.01
+   * - pending read
+     - 7.94
+     - 0.00
+     - 0.26
+     - 1.60
+     - 0.20
+     - 10.00
+   * - history
+     - 2.98
+     - 0.01
+     - 0.39
+     - 2.40
+     - 0.05
+     - 5.82
+   * - rest of the block
+     -
+     -
+     -
+     -
+     -
+     - 28.94
+   * - block
+     - 109.47
+     - 0.21
+     - 5.03
+     - 53.60
+     - 1.89
+     - 199.1
+
+The macros' clock pins therefore draw 109.5 mW, of which 46.0 mW is on the
+ports that release 1.3 gates. The fixed figures and the leakage stay whatever
+the gates do.
+
+Accesses on the workload
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The accesses are counted on the workload that sign-off's power uses: the
+testbench's workload run with its own cases, seed 1 and clk_pll at 0.678168 ns,
+which lasts 21,667.5 ns. The counting run is that workload on the 1.2 RTL with
+a counter bound to every macro clock pin, outside the testbench. Each counter
+counts the pin's rising edges and those at which the port's enable is high.
+Its edge counts equal those of the sign-off activity on every pin, and the
+enables' duty in that activity gives the same access counts.
+
+.. list-table:: Accesses per pin on the sign-off workload (counting run)
+   :header-rows: 1
+
+   * - Port group
+     - Enable
+     - Clock edges
+     - Edges with the enable high
+     - Share
+     - Accesses per second
+   * - copy read
+     - ren_in
+     - 31,958
+     - 4,800
+     - 15.0%
+     - 221.5 M
+   * - copy write
+     - wen_in
+     - 4,836
+     - 600
+     - 12.4%
+     - 27.7 M
+   * - master
+     - ce_in
+     - 4,836
+     - 1,326
+     - 27.4%
+     - 61.2 M
+   * - pending write
+     - wen_in
+     - 31,958
+     - 49
+     - 0.15%
+     - 2.26 M
+   * - pending read
+     - ren_in
+     - 15,979
+     - 47
+     - 0.29%
+     - 2.17 M
+   * - history
+     - ce_in
+     - 7,989
+     - 592
+     - 7.4%
+     - 27.3 M
+
+Expected power after gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind its gate a pin rises and falls once per access, so its clock power
+scales to the accessed edges. The dynamic power of its branch cells scales to
+the pin's duty, which is the share in the table above. The leakage, the data
+pins and the fixed figures stay. Each gate with its enable register is priced
+at 5.33 uW, the median power of a clock gate (3.43 uW) and of a register
+(1.90 uW) on clk_pll in the 1.2 layout (sign-off of the 1.2 release layout,
+make signoff of commit 150466e).
+
+.. list-table:: Expected power after gating (mW), from the 1.2 sign-off and the counting run
+   :header-rows: 1
+
+   * - Port group
+     - Release 1.2
+     - Clock pins
+     - Branch cells
+     - Gates and enable registers
+     - Expected
+     - Saving
+   * - copy read
+     - 77.76
+     - 63.48
+     - 1.09
+     -
+     - 77.76
+     - 0.00
+   * - copy write
+     - 22.78
+     - 1.19
+     - 0.02
+     - 0.09
+     - 14.34
+     - 8.44
+   * - master
+     - 35.84
+     - 2.63
+     - 0.04
+     - 0.09
+     - 28.86
+     - 6.98
+   * - pending write
+     - 18.01
+     - 0.02
+     - 0.00
+     - 0.02
+     - 1.91
+     - 16.11
+   * - pending read
+     - 10.00
+     - 0.02
+     - 0.00
+     - 0.02
+     - 1.91
+     - 8.09
+   * - history
+     - 5.82
+     - 0.22
+     - 0.00
+     - 0.02
+     - 3.03
+     - 2.78
+   * - rest of the block
+     - 28.94
+     -
+     -
+     -
+     - 28.94
+     - 0.00
+   * - block
+     - 199.1
+     -
+     -
+     -
+     - 156.7
+     - 42.4
+
+The block is expected to draw 156.7 mW on the sign-off workload, with the 5.0 mW
+of macro leakage counted, which leaves 13.3 mW of margin to the 170 mW goal.
+With every gated port stopped it would draw 152.6 mW, so the accesses
+themselves cost 4.1 mW. The estimate leaves out the enable logic ahead of the
+registers, the change in the rest of the layout (the branches' delay cells are
+set again for the gates' own delay), and glitches, which the power run does
+not count.
+
+You derive these figures with scripts/power_groups.py from the 1.2 sign-off's
+per-instance power, routed netlist and activity, the macros' Liberty, the
+limits and the counting run's log. Once release 1.3 is signed off, you give
+the script its per-instance power, routed netlist and activity as well
+(--measured, --measured-netlist, --measured-activity), and it prints the
+measured figure of every group and part beside the expected one, with the
+difference. The script stops with a message, and exits non-zero, on any line
+that it cannot read, on a missing input, on an instance that the netlist and
+the power file do not share, and on a macro or branch cell that belongs to no
+group.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 gives each gated macro clock pin a clock gate of its own, an ICG
+behind the clock-gate wrapper, whose clock is clk_pll at the trunk and whose
+output drives that one pin. Every copy read port stays on clk_pll, ungated,
+since it reads a word in every clk_pll cycle of traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Gates
+     - Gate (per macro)
+     - Clock that it passes
+     - Enable register loads
+   * - pending write
+     - 4
+     - g_macro[k].u_gate_pending_write
+     - clk_pll
+     - ``wen_next[k]``, the next state of ``act_valid & tag_train``
+   * - pending read
+     - 4
+     - g_macro[k].u_gate_half_pending_read
+     - clk_half
+     - ``half_enable_next & ren[k]``
+   * - history
+     - 3
+     - g_band[b].u_gate_s_history
+     - clk_s
+     - ``s_enable_next & (write | read)``
+   * - master
+     - 16
+     - g_lane[i].u_lane.u_gate_train_master
+     - lane training clock
+     - ``train_enable_next & master_ce``
+   * - copy write
+     - 16
+     - g_lane[i].u_lane.u_gate_train_copy
+     - lane training clock
+     - ``train_enable_next & copy_wen``
+
+Each gate's enable register is a clk_pll flop loaded on the edge before the
+edge that it decides, as the gate latches its enable while clk_pll is low. The
+gates on clk_half and clk_s carry the names that the constraints' generated
+clock query finds, so each gated pin keeps its clock's definition. The pending
+write gate's name matches neither, so it passes clk_pll. Every gate's test
+enable is scan_en, so scan shift clocks the macros as before, and the enable
+registers are on the chains like every other flop.
+
+A gate passes exactly the edges at which the 1.2 macro port was enabled.
+Number the clk_pll edges t. In 1.2 the port sees an edge at t when its clock
+rises at t, and it samples its enable E(t), the value held just before t. In
+1.3 the pin rises at t when the enable register holds 1 after t - 1.
+
+- A port on a divided clock (pending read, history, master, copy write). Its
+  clock rises at t exactly when the phase counter's next-edge enable of that
+  clock (``half_enable_next``, ``s_enable_next`` or ``train_enable_next``)
+  was 1 at t - 1, since the clock's own gate registers that same term. The
+  port's enable is formed only from registers on that divided clock or on
+  clk_half, which change only at clk_half edges. Two edges of a divided clock
+  are at least two clk_pll cycles apart, also after a strobe, so t - 1 is not
+  one of them, and the enable seen at t - 1 equals E(t).
+- The pending write port, on clk_pll. Its clock rises at every edge, and
+  ``wen`` after t - 1 is a function of ``act_valid`` and ``tag_train`` after
+  t - 1. ``wen_next`` is the same function of their next states
+  (``~rst_core & resolve_done`` and the word-11 load of ``tag_train``), so the
+  register loads E(t) at t - 1.
+
+The argument holds for every source of an access, because each gate's term is
+the port's own enable and not a decode of the training sequence:
+
+- The restore pass writes each copy word from the master word that it read
+  (24 copy writes, 13 master reads), through ``cmd_copy_write`` and
+  ``cmd_master_read``.
+- A weight access from the register block reads or writes the master of one
+  lane through ``cmd_access`` and ``cmd_lane``, which form ``master_ce``.
+- A reset in any cycle of an update opens the training clocks through
+  ``reset_stage``, which ``train_enable_next`` holds. A master or copy port
+  whose command registers still hold a command at the first reset edge gets
+  that edge, as it did in 1.2, and none after, since the reset clears the
+  commands.
+
+The only edges dropped are those at which the port's enable was low. On them
+the 1.2 macros kept their contents, and the master and copy macros their read
+outputs. The history macro's model gives an unknown read word after an idle
+edge, where 1.3 keeps the last word. Its read word is captured only on the
+clk_s edge after a read, so neither is ever used.
+
+The enable registers have no reset, like the phase counter's own enables.
+Before the first strobe and reset the divided clocks are unknown in both
+releases, and the macros hold no defined word.
