@@ -320,3 +320,7 @@ include eco/eco.mk
 
 # The 16-lane derivative
 include h16/h16.mk
+
+# Release 1.3, the 16-lane block with gated macro clocks
+include h16_1_3/h16_1_3.mk
+include h16_1_3/gate_check.mk

@@ -116,9 +116,13 @@ delay_root aclk $register_mux [dict get $insertion_ceilings aclk]
 
 # Delay clk_s at its gates, a buffer at each gate a step, up to its ceiling
 proc delay_gates {clock pattern ceiling} {
-    global block db dbu gate_delay_cell
+    global block db dbu gate_delay_cell gate_clocks
     set master [$db findMaster $gate_delay_cell]
     set gates [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $pattern]
+    # A gate of one macro clock pin gets its delay in its branch, behind the gate
+    foreach clock_pin $gate_clocks {
+        set gates [lsearch -all -inline -not -exact $gates [[$clock_pin getInst] getName]]
+    }
     set outputs [lmap name $gates {[$block findInst $name] findITerm GCLK}]
     # A derivative can delay the gates at their clock inputs, where each stage
     # drives one pin, since a gate's output net can span a wide part of the core.

@@ -17,6 +17,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Take the clock pins of the gates that serve one macro clock pin each off the
+# trunk, so that the tree builder neither builds a tree below such a gate nor
+# puts it behind tree buffers. The macro branches feed them from a twin of
+# their quadrant driver.
+set gate_clocks {}
+if {[setting macro_gates 0]} {
+    foreach gate [macro_clock_gates] {
+        set clock_pin [$gate findITerm CLK]
+        $clock_pin disconnect
+        lappend gate_clocks $clock_pin
+    }
+    puts "clock tree: [llength $gate_clocks] macro clock gates set aside"
+}
+
 # Take the macros' clock pins off their nets, so that the tree builder puts them
 # on the register trees and not on a macro tree of their own
 set macro_clocks {}

@@ -44,6 +44,41 @@ proc driver_location {net} {
     error "macro clocks: net [$net getName] has no driver"
 }
 
+# Find the net of the quadrant driver nearest to a point
+proc nearest_quadrant {x y} {
+    global leaf_nets
+    set distance -1
+    foreach quadrant $leaf_nets {
+        lassign [driver_location $quadrant] qx qy
+        set gap [expr {abs($qx - $x) + abs($qy - $y)}]
+        if {$distance < 0 || $gap < $distance} {
+            set nearest $quadrant
+            set distance $gap
+        }
+    }
+    return $nearest
+}
+
+# Feed the macro clock gates of each quadrant from a twin of its driver, on the
+# driver's own input net and at its place, so that each gate's clock comes at
+# the quadrant driver's level. Hung on the quadrant net itself once the tree
+# was built, the gates' clock pins (2.2 fF each, up to 12 a quadrant) made the
+# registers below three of the drivers 4 to 14 ps later at SS than those of the
+# fourth, whose registers the tree builder had hung on a copy of its driver.
+set quadrant_gates [dict create]
+foreach clock_pin $gate_clocks {
+    lassign [[$clock_pin getInst] getLocation] x y
+    dict lappend quadrant_gates [nearest_quadrant $x $y] $clock_pin
+}
+dict for {quadrant pins} $quadrant_gates {
+    foreach iterm [$quadrant getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    lassign [$driver getLocation] x y
+    set net [trunk_buffer [$driver getName]_gates [[$driver findITerm A] getNet] $x $y $pins [$driver getMaster]]
+    puts "clock tree: [llength $pins] macro clock gates on [$net getName], beside [$driver getName]"
+}
+
 # Build the branches
 set trunk_names [lmap trunk_net $trunk_nets {$trunk_net getName}]
 set branch_heads {}
@@ -58,15 +93,7 @@ foreach pair $macro_clocks {
     # Take a clk_pll pin from the nearest quadrant driver
     set source $net
     if {[lsearch -exact $trunk_names [$net getName]] >= 0} {
-        set distance -1
-        foreach quadrant $leaf_nets {
-            lassign [driver_location $quadrant] qx qy
-            set gap [expr {abs($qx - $x) + abs($qy - $y)}]
-            if {$distance < 0 || $gap < $distance} {
-                set source $quadrant
-                set distance $gap
-            }
-        }
+        set source [nearest_quadrant $x $y]
     }
 
     # Lay repeaters along the way, across then up, from the source to the pin

@@ -6,9 +6,23 @@ load_stage 2_floorplan
 # Swap every flop for its scan twin
 source $flow_dir/scan_swap.tcl
 
-# Place globally, then stitch the chains by place
+# Fix the macro clock gates and their enable registers at the trunk
+set macro_gate_cells {}
+if {[setting macro_gates 0]} {
+    source $flow_dir/macro_gates.tcl
+}
+
+# Place globally
 set density [setting place_density 0.62]
 global_placement -timing_driven -routability_driven -density $density
+
+# Free the gates and registers again, so that repair can size them and the
+# legalizer make room for its buffers
+foreach inst $macro_gate_cells {
+    $inst setPlacementStatus PLACED
+}
+
+# Stitch the chains by place
 source $flow_dir/scan_stitch.tcl
 
 # Buffer every switching port, the new scan ports included

@@ -48,6 +48,22 @@ foreach flavor {L R SL} {
 # Bar cells without a scan twin and the thin sizes
 set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Find the clock gates whose output drives one macro clock pin and nothing else
+proc macro_clock_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL"} continue
+        set loads [lsearch -all -inline -not -exact [$net getITerms] $output]
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
 # Load the design of the previous stage
 proc load_stage {name} {
     global build_dir flow_sdc

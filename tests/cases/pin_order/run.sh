@@ -15,7 +15,7 @@ import re, sys
 text = open(sys.argv[1]).read()
 places = {}
 for name in ("clk_pll", "rst_n"):
-    found = re.search(r"\n    - %s \+ NET.*?\+ PLACED \( (-?\d+ -?\d+) \)" % name, text, re.S)
+    found = re.search(r"\n    - %s \+ NET.*?\+ (?:PLACED|FIXED) \( (-?\d+ -?\d+) \)" % name, text, re.S)
     places[name] = found
 a, b = places["clk_pll"], places["rst_n"]
 first, second = sorted((a, b), key=lambda m: m.start(1))
