@@ -6,7 +6,8 @@ counts against the floorplan, timing budgets across boundaries and corners,
 clock and power plans, and the design's own hazards. A second review of the
 plan, after the first sign-off, added R16 to R21. R25 came from the synthesis
 warnings after release 1.0, and the review of the plan for its ECO, release
-1.1, added R26 to R30. Each finding below has a
+1.1, added R26 to R30. The review of the power recovery plan for release 1.3
+added P1 to P5. Each finding below has a
 failing case, and the fix now stands in the specification or the interface
 document. The last column names the testbench run or flow run that covers it.
 A run that has not yet been made is marked open.
@@ -230,3 +231,33 @@ A run that has not yet been made is marked open.
      - minor
      - No port-visible sequence exists, so the survivor stays listed. Let X be the clk_pll edge that first samples rst_n high. The mutant's pulse gives resolve_done at X + 4 and act_valid at X + 5, and writes pending macro 3 at X + 6, at the slot of the last frame whose word 11 reached column 3 before the reset, if that frame was a training frame (tag_train and tag_slot have no reset). Frames close from X + 12 on, at least 12 clk_pll cycles apart. An update reads only the slot of a training frame g that closed after the reset. Frame g writes the whole word (lanes 12 to 15) at C + 30, where C is its close, and its update reads it at R + 6, with R at least 12 D cycles after C and D at least 8, so the word is rewritten at least 72 cycles before it is read. At the earliest (slot 1, D = 8, frames at full rate) frame 8 rewrites the slot at X + 138 and the update reads it at X + 210. The other registers that the pulse loads (hidden, act, deriv, out_weight, term, the chain sums) are loaded again by frame 0 before the output stage takes a sum, since the output entries fill only on lane 15's term_valid.
      - sign-off mutants of imc_h16 (survivors 90, 96 and 102). The mutant applied by hand to a copy of the RTL ran beside the unchanged RTL in all twelve bench runs and in a scratch case with the earliest update after such a reset, with no output different in any cycle.
+   * - P1
+     - The 1.3 flow changes would go into files that the 1.2 build reads: the 383 and 359 ps least means in constraints/imc_h16_flow.sdc, and gate and enable placement in the shared tree and branch scripts, so 1.2 would no longer rebuild to its release sums.
+     - serious
+     - 1.3 has its own flow SDC (constraints/imc_h16_1_3_flow.sdc, sourcing the derivative's and setting the lags again) and its own settings (h16_1_3/layout.tcl). Every change to a shared flow script is behind the setting macro_gates, which only 1.3's settings turn on.
+     - 1.0, 1.1 and 1.2 rebuilt from the working tree with the changed scripts, each equal to its release record in netlist, SPEF and dates-free GDS (run record power_1_3)
+   * - P2
+     - make signoff would sign off only the newest release, although 1.3 changes shared own checks and a matching sum shows only that a layout is unchanged.
+     - serious
+     - make signoff keeps the whole sign-off, own checks, model checks and failing cases of every release, 1.3 included.
+     - open: the clean-checkout make signoff with all four releases has not been run
+   * - P3
+     - The power floor left out the macros' leakage (128.9 uW each, 5.0 mW for the 39).
+     - minor
+     - The specification derives each port group's power from the 1.2 release sign-off's per-instance power, leakage included (section Power recovery of the 16-lane block), and expects 156.7 mW.
+     - sign-off of imc_h16_1_3: 157.0 mW, 0.3 mW over the derivation, every group within 0.1 mW (make h16_1_3-power, run record power_1_3)
+   * - P4
+     - The 1.3 LEF cannot equal 1.2's, since its obstructions follow the placement.
+     - minor
+     - The 1.3 abstract is compared with 1.2's in outline and pins only, as the ECO's abstract comparison does.
+     - open: the 1.3 views have not been written. Sign-off's frozen check holds pins, pin order and outline against the 1.2 final DEF (0 changes)
+   * - P5
+     - The history gate's enable register at the trunk reads beat_valid and beat_band, clk_s transmit port registers at about 400 ps, a new clk_s to clk_pll pair of the kind that was already the worst (58.2 of 60 ps).
+     - minor
+     - Every enable register is a register of the clock check like any other, so its pairs are held within 60 ps. The 1.3 settings aim clk_pll 4 ps higher than 1.2's.
+     - own clock check of imc_h16_1_3 at SS and FF: worst clk_s to clk_pll pair 47.1 ps at SS, 32.8 ps at FF (beat_valid to a history enable register), clk_pll to clk_s 49.0 ps (run record power_1_3)
+   * - M1
+     - Mutants 14 (lane 6's master gate enable inverted), 92 (lane 6's copy write gate enable inverted) and 98 (pending macro 3's read gate enable inverted) survive the locked bench in 1.3's sign-off. An inverted enable drops each due edge and passes the clk_pll edge before it, at which the port already sees the command of the next clk_half edge, so every access of that port moves one clk_pll cycle earlier and the idle edges come back.
+     - minor
+     - The survivors stay listed while the bench is locked. By reasoning, under mutant 14 the master's read word reaches read_q one clk_half edge early, so a restore pass writes word w + 1 into bank 1's copy of word w of lane 6. Whether that bank is read before an update rewrites it, and so whether the mutant shows at the ports, is not yet worked out, nor is the argument for 92 and 98. The gate check refuses an enable of the wrong cycle (its failing cases), but it is no mutant test.
+     - sign-off mutants of imc_h16_1_3 (survivors 14, 90, 92, 97, 98, 104; 90, 97 and 104 are 1.2's 90, 96 and 102), signoff/pending

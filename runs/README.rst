@@ -204,6 +204,14 @@ placed cell and macro area.
      - 0 (final global route)
      - 0
      - 20,397
+   * - power_1_3, the 16-lane block with gated macro clocks (sign-off slack)
+     - GDS, whole sign-off with --record, SIGNOFF PASS at 157.0 mW
+     - +6.1
+     - 0
+     - +0.6
+     - 3 tracks on 3 gcell edges (last global route report of the route log)
+     - 0
+     - 20,448
 
 RTL freeze
 ----------

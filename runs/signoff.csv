@@ -44,3 +44,18 @@ imc_h16,setup_slack_ns,0.010536
 imc_h16,synth_cells,98087
 imc_h16,timed_endpoints,62088
 imc_h16,wire_length_um,703577
+imc_h16_1_3,bench_output_interval_cycles,12
+imc_h16_1_3,bench_training_interval_frames,8
+imc_h16_1_3,cell_area_um2,15555
+imc_h16_1_3,core_area_um2,33054.3
+imc_h16_1_3,die_area_um2,34676.1
+imc_h16_1_3,excepted_endpoints,168
+imc_h16_1_3,exceptions,12
+imc_h16_1_3,hold_slack_ns,0.000606
+imc_h16_1_3,max_delays_ns,10.6782
+imc_h16_1_3,period_ns,0.678168
+imc_h16_1_3,power_mw,157.011
+imc_h16_1_3,setup_slack_ns,0.006124
+imc_h16_1_3,synth_cells,97037
+imc_h16_1_3,timed_endpoints,62346
+imc_h16_1_3,wire_length_um,714230

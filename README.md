@@ -28,6 +28,15 @@ derivative of it, their RTL, model and bench changes are patches in eco/ and
 h16/ that make applies to copies, and the working tree's rtl/, model/, tb/ and
 flow/ are those of 1.0 (the flow scripts also build the derivative).
 
+**Release 1.3, the 16-lane block with its idle macro ports clock-gated, is
+under work and not released.** `imc_h16_1_3` is release 1.2 with 43 macro
+clock gates, the same function, ports, pins and outline. Its first layout gave
+SIGNOFF PASS (29 checks) at 157.0 mW against the 170 mW goal and the derived
+156.7 mW, with setup +6.1 ps and hold +0.6 ps, and every own check and failing
+case passed on it (runs/power_1_3.rst). Its views, self-contained SDC, model
+check, release run and sums, and make signoff with all four releases are still
+to come.
+
 ## Targets and results
 
 Each figure names its run. For release 1.1 the runs are those on its layout
@@ -114,7 +123,8 @@ port registers on clk_s, pins in the released order, self-contained SDC per
 mode, views, model check and integration notes (runs/h16_first_pass.rst,
 runs/h16_closure.rst, runs/release_1_2.rst).
 
-signoff/pending is empty. On the 1.0 layout the flow's own ECO stage (make
+signoff/pending lists the three mutants of 1.3's gate enables that survive the
+locked bench (design review M1). On the 1.0 layout the flow's own ECO stage (make
 eco) found nothing to repair, so it changed no cell or wire; its repair was
 shown on a test case with tightened clocks.
 
@@ -225,6 +235,10 @@ the tools that tools/README.rst lists with the step that each runs.
 | `make h16-check-models`, `h16-check-models-case` | each derivative model timed in a one-block top against the routed block, and its failing case (a setup arc 20 ps shorter) |
 | `make h16-release-check` (`make release-check RELEASE=1_2 RELEASE_BUILD=build/imc_h16`), `h16-release-check-case` | the rebuilt derivative's netlist, SPEF and dates-free GDS against runs/release_1_2.rst, and the failing cases of that comparison |
 | `make h16-integration-tables` | regenerates the derivative's tables of the integration notes |
+| `make h16_1_3-src`, `make h16_1_3-gds` | the copy of release 1.3 under build/imc_h16_1_3/src (1.2's copy with h16_1_3/rtl.patch), and its flow to GDS with its own flow SDC and settings |
+| `make h16_1_3-check-clocks` and the other `h16_1_3-` own checks, each with its `-case` | the own checks on the 1.3 layout, pin order against the 1.2 final DEF |
+| `make h16_1_3-gate-check`, `h16_1_3-gate-check-case` | every bench run with a checker that each macro clock pin rises exactly at the edges where the 1.2 port was enabled, in both simulators, and its failing cases |
+| `make h16_1_3-power-derivation`, `h16_1_3-power` | the access counts on the sign-off workload, the power per port group derived from the 1.2 release sign-off, and the 1.3 sign-off's power beside it |
 
 Make `build/` a link to a folder outside the checkout if you want results to
 survive a fresh clone. The whole sign-off takes about 30 minutes and up to
@@ -248,4 +262,5 @@ at most 24.9 GB (make signoff of commit 150466e).
 | views/ | hand-off abstract and timing models of 1.0, written by `make views`, of 1.1 in views/1_1 and of 1.2 (the derivative) in views/h16 |
 | eco/ | the release 1.1 patches, the ECO layout stages and their make include |
 | h16/ | the 16-lane derivative's patches, layout settings and make include |
+| h16_1_3/ | release 1.3's RTL patch, layout settings, gate check and make include |
 | runs/ | run table and records |
