@@ -254,7 +254,7 @@ A run that has not yet been made is marked open.
    * - P5
      - The history gate's enable register at the trunk reads beat_valid and beat_band, clk_s transmit port registers at about 400 ps, a new clk_s to clk_pll pair of the kind that was already the worst (58.2 of 60 ps).
      - minor
-     - Every enable register is a register of the clock check like any other, so its pairs are held within 60 ps. The 1.3 settings aim clk_pll 4 ps higher than 1.2's.
+     - Every enable register is a register of the clock check like any other, so its pairs are held within 60 ps. The 1.3 settings aim clk_pll 5 ps higher than 1.2's.
      - own clock check of imc_h16_1_3 at SS and FF: worst clk_s to clk_pll pair 47.1 ps at SS, 32.8 ps at FF (beat_valid to a history enable register), clk_pll to clk_s 49.0 ps (run record power_1_3)
    * - M1
      - Mutants 14 (lane 6's master gate enable inverted), 92 (lane 6's copy write gate enable inverted) and 98 (pending macro 3's read gate enable inverted) survive the locked bench in 1.3's sign-off. An inverted enable drops each due edge and passes the clk_pll edge before it, at which the port already sees the command of the next clk_half edge, so every access of that port moves one clk_pll cycle earlier and the idle edges come back.
