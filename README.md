@@ -35,7 +35,8 @@ SIGNOFF PASS (29 checks) at 157.0 mW against the 170 mW goal and the derived
 156.7 mW, with setup +6.1 ps and hold +0.6 ps, and every own check and failing
 case passed on it (runs/power_1_3.rst). Its views, self-contained SDC, model
 check, release run and sums, and make signoff with all four releases are still
-to come.
+to come, and CI does not build 1.3 yet. `.ci/run` on a clean clone of commit
+b59bf6f with an empty HOME passed 14 of 14 steps in 1,307 s.
 
 ## Targets and results
 
