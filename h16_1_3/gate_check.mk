@@ -5,9 +5,9 @@
 # makes it come from the release 1.3 make, and the runs' plusargs name the
 # derivative's cases, hence h16-src.
 
-H16_1_3_SRC ?= $(or $(H13_SRC),build/imc_h16_1_3/src)
+H16_1_3_SRC ?= $(H13_SRC)
 H16_1_3_SRC_STAGE ?= h16_1_3-src
-GATE_CHECK_BUILD ?= $(or $(H13_BUILD),build/imc_h16_1_3)/gate_check
+GATE_CHECK_BUILD ?= $(H13_BUILD)/gate_check
 GATE_CHECK_TOP := imc_gate_check
 GATE_CHECK_CASES := late_history pending_from_wen master_open
 

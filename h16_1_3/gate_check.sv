@@ -132,6 +132,13 @@ module imc_gate_check;
   localparam int BANDS = 3;
   localparam int GROUPS = 6;
   localparam int PORTS = 3 * H + 2 * COLS + BANDS;
+
+  // First port of each group in the counters, copy read at 0
+  localparam int PENDING_WRITE = H;
+  localparam int PENDING_READ = PENDING_WRITE + COLS;
+  localparam int HISTORY = PENDING_READ + COLS;
+  localparam int MASTER = HISTORY + BANDS;
+  localparam int COPY_WRITE = MASTER + H;
   localparam string GROUP_NAMES [GROUPS] = '{"copy read", "pending write", "pending read", "history", "master", "copy write"};
 
   imc_tb bench ();
@@ -175,11 +182,11 @@ module imc_gate_check;
       .pin             (bench.dut.g_lane[i].u_lane.u_master.u_macro.clk),
       .enable          (bench.dut.g_lane[i].u_lane.u_master.u_macro.ce_in),
       .armed           (armed),
-      .reference_edges (reference_edges[H + 2 * COLS + BANDS + i]),
-      .enabled_edges   (enabled_edges[H + 2 * COLS + BANDS + i]),
-      .passed_edges    (passed_edges[H + 2 * COLS + BANDS + i]),
-      .unknown_edges   (unknown_edges[H + 2 * COLS + BANDS + i]),
-      .mismatches      (mismatches[H + 2 * COLS + BANDS + i])
+      .reference_edges (reference_edges[MASTER + i]),
+      .enabled_edges   (enabled_edges[MASTER + i]),
+      .passed_edges    (passed_edges[MASTER + i]),
+      .unknown_edges   (unknown_edges[MASTER + i]),
+      .mismatches      (mismatches[MASTER + i])
     );
 
     imc_gate_port_check #(.GROUP("copy write"), .SCOPE("g_lane"), .INDEX(i), .PIN(".u_lane.u_copy wclk")) u_copy_write (
@@ -188,11 +195,11 @@ module imc_gate_check;
       .pin             (bench.dut.g_lane[i].u_lane.u_copy.u_macro.wclk),
       .enable          (bench.dut.g_lane[i].u_lane.u_copy.u_macro.wen_in),
       .armed           (armed),
-      .reference_edges (reference_edges[2 * H + 2 * COLS + BANDS + i]),
-      .enabled_edges   (enabled_edges[2 * H + 2 * COLS + BANDS + i]),
-      .passed_edges    (passed_edges[2 * H + 2 * COLS + BANDS + i]),
-      .unknown_edges   (unknown_edges[2 * H + 2 * COLS + BANDS + i]),
-      .mismatches      (mismatches[2 * H + 2 * COLS + BANDS + i])
+      .reference_edges (reference_edges[COPY_WRITE + i]),
+      .enabled_edges   (enabled_edges[COPY_WRITE + i]),
+      .passed_edges    (passed_edges[COPY_WRITE + i]),
+      .unknown_edges   (unknown_edges[COPY_WRITE + i]),
+      .mismatches      (mismatches[COPY_WRITE + i])
     );
   end
 
@@ -204,11 +211,11 @@ module imc_gate_check;
       .pin             (bench.dut.u_training.u_pending.g_macro[k].u_store.u_macro.wclk),
       .enable          (bench.dut.u_training.u_pending.g_macro[k].u_store.u_macro.wen_in),
       .armed           (armed),
-      .reference_edges (reference_edges[H + k]),
-      .enabled_edges   (enabled_edges[H + k]),
-      .passed_edges    (passed_edges[H + k]),
-      .unknown_edges   (unknown_edges[H + k]),
-      .mismatches      (mismatches[H + k])
+      .reference_edges (reference_edges[PENDING_WRITE + k]),
+      .enabled_edges   (enabled_edges[PENDING_WRITE + k]),
+      .passed_edges    (passed_edges[PENDING_WRITE + k]),
+      .unknown_edges   (unknown_edges[PENDING_WRITE + k]),
+      .mismatches      (mismatches[PENDING_WRITE + k])
     );
 
     imc_gate_port_check #(.GROUP("pending read"), .SCOPE("u_training.u_pending.g_macro"), .INDEX(k), .PIN(".u_store rclk")) u_read (
@@ -217,11 +224,11 @@ module imc_gate_check;
       .pin             (bench.dut.u_training.u_pending.g_macro[k].u_store.u_macro.rclk),
       .enable          (bench.dut.u_training.u_pending.g_macro[k].u_store.u_macro.ren_in),
       .armed           (armed),
-      .reference_edges (reference_edges[H + COLS + k]),
-      .enabled_edges   (enabled_edges[H + COLS + k]),
-      .passed_edges    (passed_edges[H + COLS + k]),
-      .unknown_edges   (unknown_edges[H + COLS + k]),
-      .mismatches      (mismatches[H + COLS + k])
+      .reference_edges (reference_edges[PENDING_READ + k]),
+      .enabled_edges   (enabled_edges[PENDING_READ + k]),
+      .passed_edges    (passed_edges[PENDING_READ + k]),
+      .unknown_edges   (unknown_edges[PENDING_READ + k]),
+      .mismatches      (mismatches[PENDING_READ + k])
     );
   end
 
@@ -233,21 +240,21 @@ module imc_gate_check;
       .pin             (bench.dut.u_frontend.g_band[b].u_history.u_ram.clk),
       .enable          (bench.dut.u_frontend.g_band[b].u_history.u_ram.ce_in),
       .armed           (armed),
-      .reference_edges (reference_edges[H + 2 * COLS + b]),
-      .enabled_edges   (enabled_edges[H + 2 * COLS + b]),
-      .passed_edges    (passed_edges[H + 2 * COLS + b]),
-      .unknown_edges   (unknown_edges[H + 2 * COLS + b]),
-      .mismatches      (mismatches[H + 2 * COLS + b])
+      .reference_edges (reference_edges[HISTORY + b]),
+      .enabled_edges   (enabled_edges[HISTORY + b]),
+      .passed_edges    (passed_edges[HISTORY + b]),
+      .unknown_edges   (unknown_edges[HISTORY + b]),
+      .mismatches      (mismatches[HISTORY + b])
     );
   end
 
   // Report each group, then the result
   function automatic int group_of(input int port);
-    if (port < H) return 0;
-    if (port < H + COLS) return 1;
-    if (port < H + 2 * COLS) return 2;
-    if (port < H + 2 * COLS + BANDS) return 3;
-    if (port < 2 * H + 2 * COLS + BANDS) return 4;
+    if (port < PENDING_WRITE) return 0;
+    if (port < PENDING_READ) return 1;
+    if (port < HISTORY) return 2;
+    if (port < MASTER) return 3;
+    if (port < COPY_WRITE) return 4;
     return 5;
   endfunction
 
