@@ -107,17 +107,23 @@ eco-views: eco-gds eco-synth
 	$(MAKE) views $(ECO_CHECK_VARS)
 
 # The 1.1 abstract against the 1.0 one, and the same comparison with one pin
-# shape moved, which it must refuse
+# shape moved, which it must refuse. Release 1.3 calls both with its own
+# abstracts and folders.
+LEF_BEFORE ?= views/imc.lef
+LEF_AFTER ?= views/1_1/imc.lef
+LEF_LOGS ?= $(ECO_LOGS)
+LEF_CASES ?= $(ECO_BUILD)/cases
 .PHONY: eco-lef eco-lef-case
 eco-lef:
-	python3 eco/compare_lef.py views/imc.lef views/1_1/imc.lef 2>&1 | tee $(ECO_LOGS)/compare_lef.log
+	mkdir -p $(LEF_LOGS)
+	python3 eco/compare_lef.py $(LEF_BEFORE) $(LEF_AFTER) 2>&1 | tee $(LEF_LOGS)/compare_lef.log
 
 eco-lef-case:
-	mkdir -p $(ECO_BUILD)/cases
+	mkdir -p $(LEF_CASES)
 	awk '/^  PIN / && !done { pin = 1 } pin && /RECT/ && !done { $$2 = $$2 + 0.1; done = 1; $$0 = "        " $$0 } { print }' \
-	    views/1_1/imc.lef > $(ECO_BUILD)/cases/moved_pin.lef
-	! python3 eco/compare_lef.py views/imc.lef $(ECO_BUILD)/cases/moved_pin.lef
-	@echo "eco-lef-case: the moved pin shape was refused"
+	    $(LEF_AFTER) > $(LEF_CASES)/moved_pin.lef
+	! python3 eco/compare_lef.py $(LEF_BEFORE) $(LEF_CASES)/moved_pin.lef
+	@echo "eco-lef-case: the moved pin shape of $(LEF_AFTER) was refused"
 
 eco-own-checks: eco-views
 	$(MAKE) -k own-checks own-cases check-models check-models-case $(ECO_CHECK_VARS)

@@ -54,17 +54,22 @@ h16-check-pin-order-case:
 # for the views and the model check. The sign-off helper stays sourced from
 # where it is installed, as in the released constraints, because it ends its
 # own reading with a return in some tools, which would end a merged file there.
+# A later release of the block calls these targets with its own build folder,
+# name and file stem, and with its own layout make (H16_LAYOUT_MAKE).
+H16_NAME ?= h16
+H16_STEM ?= imc_h16
+H16_LAYOUT_MAKE ?= $(H16_MAKE)
 H16_SDC := $(H16_BUILD)/sdc
-H16_MODES := func:$(H16_SDC)/imc_h16_func.sdc shift:$(H16_SDC)/imc_h16_shift.sdc
+H16_MODES := func:$(H16_SDC)/$(H16_STEM)_func.sdc shift:$(H16_SDC)/$(H16_STEM)_shift.sdc
 SDC_HELPER := /opt/signoff/sdc.tcl
 
 .PHONY: h16-sdc h16-check-sdc h16-check-sdc-case
 h16-sdc:
 	for mode in func shift; do \
 	    tclsh scripts/merge_sdc.tcl -keep $(SDC_HELPER) \
-	        -title "imc_h16 constraints, $$mode mode, written by make h16-sdc (scripts/merge_sdc.tcl) from" \
+	        -title "$(H16_STEM) constraints, $$mode mode, written by make $(H16_NAME)-sdc (scripts/merge_sdc.tcl) from" \
 	        -title "constraints/imc_h16_$$mode.sdc and the files that it sources. Do not edit." \
-	        constraints/imc_h16_$$mode.sdc $(H16_SDC)/imc_h16_$$mode.sdc || exit 1; \
+	        constraints/imc_h16_$$mode.sdc $(H16_SDC)/$(H16_STEM)_$$mode.sdc || exit 1; \
 	done
 
 # Time the routed block under the sourced and the written SDC of each mode and
@@ -83,7 +88,7 @@ h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
 	        pids=; \
 	        for kind in sourced written; do \
 	            sdc=constraints/imc_h16_$$mode.sdc; \
-	            [ $$kind = sourced ] || sdc=$(H16_SDC)/imc_h16_$$mode.sdc; \
+	            [ $$kind = sourced ] || sdc=$(H16_SDC)/$(H16_STEM)_$$mode.sdc; \
 	            out=$(H16_SDC_CHECK)/$${mode}_$${corner}_$$kind; \
 	            rm -rf $$out; \
 	            CORNER=$$corner OUT=$$out NETLIST=$(H16_FINAL).v SPEF=$(H16_FINAL).spef SDC=$$sdc \
@@ -103,23 +108,23 @@ h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
 # maximum delay 1 ps longer, which it must refuse
 h16-check-sdc-case: h16-check-sdc
 	NETLIST=$(H16_FINAL).v SPEF=$(H16_FINAL).spef SOURCED=$(H16_SDC_CHECK)/func_SS_sourced CASES=$(H16_BUILD)/cases \
-	    CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_sdc/run.sh $(H16_SDC)/imc_h16_func.sdc
+	    CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_sdc/run.sh $(H16_SDC)/$(H16_STEM)_func.sdc
 
 # Hand-off views
 # The derivative's files are named by its configuration, imc_h16, so that none
 # can be taken for a release 1.1 file, while the cell in them stays imc, the top
 # module of its netlist and GDS. Each mode's timing model and the model check
 # read the self-contained SDC.
-H16_VIEW_STEM := imc_h16
+H16_VIEW_STEM := $(H16_STEM)
 H16_VIEW_VARS := MODES="$(H16_MODES)" VIEW_STEM=$(H16_VIEW_STEM) VIEWS_STAGE= FINAL_STAGE= MODELS_STAGE=
 H16_VIEWS_STAGE ?= h16-gds
 .PHONY: h16-views h16-copy-views h16-check-models h16-check-models-case
 h16-views: $(H16_VIEWS_STAGE) h16-sdc
-	$(H16_MAKE) views $(H16_VIEW_VARS)
+	$(H16_LAYOUT_MAKE) views $(H16_VIEW_VARS)
 
 # Copy the abstract and the models to views/h16, where sign-off compares them
 # with the built ones. The netlist, SPEF and GDS are never committed.
-H16_KEPT_VIEWS := views/h16
+H16_KEPT_VIEWS ?= views/h16
 H16_KEPT_FILES := $(H16_VIEW_STEM).lef $(foreach model,func_SS func_FF shift_SS shift_FF,$(H16_VIEW_STEM)_$(model).lib)
 h16-copy-views:
 	mkdir -p $(H16_KEPT_VIEWS)
@@ -130,7 +135,7 @@ h16-copy-views:
 # just written the views sets H16_MODELS_STAGE empty.
 H16_MODELS_STAGE ?= h16-views
 h16-check-models: $(H16_MODELS_STAGE)
-	$(H16_MAKE) check-models $(H16_VIEW_VARS)
+	$(H16_LAYOUT_MAKE) check-models $(H16_VIEW_VARS)
 
 # The same check on a func model with one setup arc 20 ps shorter, which it must refuse
 h16-check-models-case: h16-check-models

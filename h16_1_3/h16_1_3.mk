@@ -69,3 +69,80 @@ h16_1_3-power-derivation: h16_1_3-access-counts
 h16_1_3-power: h16_1_3-access-counts
 	$(POWER_GROUPS) --measured $(H13_SIGNOFF)/power/instances.tsv --measured-netlist $(H13_BUILD)/6_final.v \
 	    --measured-activity $(H13_SIGNOFF)/activity/activity.tcl | tee $(H13_POWER)/measured.txt
+
+# Release steps: self-contained constraints, hand-off views, model check and
+# release record
+# They are 1.2's targets, called with 1.3's build folder, file stem, kept views
+# and layout make. The func and shift constraints are 1.2's, and the written
+# SDC of each mode is named by 1.3's stem.
+H13_STEM := imc_h16_1_3
+H13_KEPT_VIEWS := views/h16_1_3
+H13_AS_H16 = H16_BUILD=$(H13_BUILD) H16_NAME=h16_1_3 H16_STEM=$(H13_STEM) H16_KEPT_VIEWS=$(H13_KEPT_VIEWS) \
+    'H16_LAYOUT_MAKE=$$(H13_MAKE)'
+H13_FINAL_STAGE ?= h16_1_3-final
+H13_VIEWS_STAGE ?= h16_1_3-gds
+H13_MODELS_STAGE ?= h16_1_3-views
+
+.PHONY: h16_1_3-sdc h16_1_3-check-sdc h16_1_3-check-sdc-case
+h16_1_3-sdc:
+	$(MAKE) h16-sdc $(H13_AS_H16)
+
+h16_1_3-check-sdc: $(H13_FINAL_STAGE)
+	$(MAKE) h16-check-sdc $(H13_AS_H16) H16_FINAL_STAGE=
+
+h16_1_3-check-sdc-case: h16_1_3-check-sdc
+	$(MAKE) h16-check-sdc-case $(H13_AS_H16) H16_FINAL_STAGE=
+
+.PHONY: h16_1_3-views h16_1_3-copy-views h16_1_3-check-models h16_1_3-check-models-case
+h16_1_3-views: $(H13_VIEWS_STAGE)
+	$(MAKE) h16-views $(H13_AS_H16) H16_VIEWS_STAGE=
+
+h16_1_3-copy-views:
+	$(MAKE) h16-copy-views $(H13_AS_H16)
+
+h16_1_3-check-models: $(H13_MODELS_STAGE)
+	$(MAKE) h16-check-models $(H13_AS_H16) H16_MODELS_STAGE=
+
+h16_1_3-check-models-case: h16_1_3-check-models
+	$(MAKE) h16-check-models-case $(H13_AS_H16) H16_MODELS_STAGE=
+
+# Rebuilt netlist, parasitics and GDS against the release 1.3 record, and the
+# record check's failing cases on them
+.PHONY: h16_1_3-release-check h16_1_3-release-check-case
+h16_1_3-release-check:
+	$(MAKE) release-check RELEASE=1_3 RELEASE_BUILD=$(H13_BUILD)
+
+h16_1_3-release-check-case:
+	$(MAKE) release-check-case RELEASE=1_3 RELEASE_BUILD=$(H13_BUILD) CASES=$(H13_BUILD)/cases
+
+# Own checks of 1.3's layout and views, and their failing cases
+.PHONY: h16_1_3-own-checks h16_1_3-own-cases
+h16_1_3-own-checks: h16_1_3-check-clocks h16_1_3-check-utilization h16_1_3-check-floorplan h16_1_3-check-route \
+                    h16_1_3-sim-reset h16_1_3-sim-scan h16_1_3-check-pin-order h16_1_3-equiv h16_1_3-check-sdc \
+                    h16_1_3-check-models h16_1_3-gate-check
+h16_1_3-own-cases: h16_1_3-check-clocks-case h16_1_3-check-utilization-case h16_1_3-check-floorplan-case \
+                   h16_1_3-check-route-case h16_1_3-sim-reset-case h16_1_3-sim-scan-case h16_1_3-check-pin-order-case \
+                   h16_1_3-check-sdc-case h16_1_3-check-models-case h16_1_3-gate-check-case h16_1_3-release-check-case
+
+# The 1.3 abstract against 1.2's in outline, pins and pin shapes, as the 1.1
+# ECO's abstract comparison holds them, and the same comparison with one pin
+# shape moved, which it must refuse. Obstructions may differ.
+H13_LEF_VARS := LEF_BEFORE=$(H16_KEPT_VIEWS)/$(H16_VIEW_STEM).lef LEF_AFTER=$(H13_KEPT_VIEWS)/$(H13_STEM).lef \
+    LEF_LOGS=$(H13_BUILD)/logs LEF_CASES=$(H13_BUILD)/cases
+.PHONY: h16_1_3-lef h16_1_3-lef-case
+h16_1_3-lef:
+	$(MAKE) eco-lef $(H13_LEF_VARS)
+
+h16_1_3-lef-case:
+	$(MAKE) eco-lef-case $(H13_LEF_VARS)
+
+# Refresh 1.3's generated tables of the integration notes from its committed
+# abstract against 1.2's, the clock check of this build, its whole sign-off
+# and its measured port group power; RUN names the layout
+.PHONY: h16_1_3-integration-tables
+h16_1_3-integration-tables:
+	python3 scripts/integration_tables.py --doc doc/integration.rst --section h16_1_3 --tables clocks,power,groups,ports \
+	    --lef $(H13_KEPT_VIEWS)/$(H13_STEM).lef --released-lef $(H16_KEPT_VIEWS)/$(H16_VIEW_STEM).lef --same-places \
+	    --clocks $(H13_BUILD)/logs/check_clocks_SS.log $(H13_BUILD)/logs/check_clocks_FF.log \
+	    --power $(H13_SIGNOFF)/report.json imc_h16_1_3 --groups $(H13_POWER)/measured.txt \
+	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"

@@ -99,3 +99,24 @@ reason = "the response is loaded before the acknowledge rises and held until the
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "every transfer is a full 32-bit word, so the byte offset within the word is not decoded"
+
+# Release 1.3 views, kept in views/h16_1_3 and written again by make h16_1_3-views
+[[rebuilt]]
+committed = "views/h16_1_3/imc_h16_1_3.lef"
+built = "build/imc_h16_1_3/views/imc_h16_1_3.lef"
+
+[[rebuilt]]
+committed = "views/h16_1_3/imc_h16_1_3_func_SS.lib"
+built = "build/imc_h16_1_3/views/imc_h16_1_3_func_SS.lib"
+
+[[rebuilt]]
+committed = "views/h16_1_3/imc_h16_1_3_func_FF.lib"
+built = "build/imc_h16_1_3/views/imc_h16_1_3_func_FF.lib"
+
+[[rebuilt]]
+committed = "views/h16_1_3/imc_h16_1_3_shift_SS.lib"
+built = "build/imc_h16_1_3/views/imc_h16_1_3_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/h16_1_3/imc_h16_1_3_shift_FF.lib"
+built = "build/imc_h16_1_3/views/imc_h16_1_3_shift_FF.lib"
