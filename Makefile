@@ -269,37 +269,12 @@ integration-tables:
 	    --clocks $(LOGS)/check_clocks_SS.log $(LOGS)/check_clocks_FF.log --chains $(LOGS)/scan_chains.log \
 	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
 
-# Sign-off from a clean build: the layout to GDS and the hand-off views, the
-# sign-off command once, then the own checks, the model check and their failing
-# cases, first for release 1.0, then for the ECO of release 1.1 on its layout,
-# and last for the 16-lane derivative of release 1.2 from its own sources. Every
-# part runs, and any failure fails. Each rebuilt release is first compared with
-# its release record, and the ECO is not applied to a rebuilt 1.0 that differs
-# from its own, since the 1.1 frozen check would compare with it.
+# Sign-off from a clean build of every release, 1.0, 1.1, 1.2 and 1.3: each
+# layout to GDS and its views, its release record, the sign-off command once,
+# and the own checks, the model check and their failing cases
+# (scripts/make_signoff.sh)
 signoff:
-	rm -rf $(BUILD) $(ECO_BUILD) $(H16_BUILD)
-	$(MAKE) views
-	mkdir -p build/signoff
-	status=0; released=1; \
-	$(MAKE) release-check RELEASE=1_0 RELEASE_BUILD=$(BUILD) || { status=1; released=0; }; \
-	signoff run signoff/imc.toml --out build/signoff/imc -j $(THREADS) 2>&1 | tee build/signoff/imc.log || status=1; \
-	grep -q '^SIGNOFF PASS' build/signoff/imc.log || status=1; \
-	$(MAKE) -k own-checks own-cases check-models check-models-case release-check-case || status=1; \
-	if [ $$released -eq 0 ]; then \
-	    echo "signoff: FAIL, the rebuilt 1.0 differs from its release record, so the 1.1 ECO is not applied to it"; \
-	else \
-	    $(MAKE) eco-views || status=1; \
-	    $(MAKE) release-check RELEASE=1_1 RELEASE_BUILD=$(ECO_BUILD) || status=1; \
-	    signoff run signoff/imc_1_1.toml --out build/signoff/imc_1_1 -j $(THREADS) 2>&1 | tee build/signoff/imc_1_1.log || status=1; \
-	    grep -q '^SIGNOFF PASS' build/signoff/imc_1_1.log || status=1; \
-	    $(MAKE) -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case || status=1; \
-	fi; \
-	$(MAKE) h16-views || status=1; \
-	$(MAKE) h16-release-check || status=1; \
-	signoff run signoff/imc_h16.toml --out build/signoff/imc_h16 -j $(THREADS) 2>&1 | tee build/signoff/imc_h16.log || status=1; \
-	grep -q '^SIGNOFF PASS' build/signoff/imc_h16.log || status=1; \
-	$(MAKE) -k h16-own-checks h16-own-cases H16_MODELS_STAGE= || status=1; \
-	exit $$status
+	THREADS=$(THREADS) scripts/make_signoff.sh
 
 # Rebuilt netlist, parasitics and GDS against a release record. The GDS is
 # compared without the dates of its library and structure records, which hold
