@@ -94,9 +94,17 @@ h16_function() {
 }
 step h16_function h16_function
 
-# Flow at full size of both designs, side by side on the cores, as far as it goes
+# Release 1.3, the design under work: the patched copy's lock, design description and bench
+h16_1_3_function() {
+    make h16_1_3-src && CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_function --only lock,design,bench
+}
+step h16_1_3_function h16_1_3_function
+
+# Flow at full size of the released design and of the design under work, side
+# by side on the cores, through detailed routing. The design under work runs on
+# the 8 threads of its release build, so that CI lays out what sign-off judged.
 FLOW_THREADS=${FLOW_THREADS:-7}
-side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_flow make h16-route THREADS="$FLOW_THREADS"
+side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_1_3_flow make h16_1_3-route THREADS=8
 
 # Early sign-off of constraints and taps on the placed design
 step early signoff_only early --early build/imc/3_place.def
@@ -109,13 +117,13 @@ step floorplan_case make check-floorplan-case
 step route_result make check-route
 step route_case make check-route-case
 
-# The derivative's router violations and slack, under its own name
-step h16_route_result make h16-check-route
-step h16_route_case make h16-check-route-case
+# Release 1.3's router violations and slack, under its own name
+step h16_1_3_route_result make h16_1_3-check-route
+step h16_1_3_route_case make h16_1_3-check-route-case
 
 # Final netlist of each flow against its RTL
 step equiv make equiv THREADS="$THREADS"
-step h16_equiv make h16-equiv THREADS="$THREADS"
+step h16_1_3_equiv make h16_1_3-equiv THREADS="$THREADS"
 
 echo "ci: total $SECONDS s"
 
