@@ -146,3 +146,17 @@ h16_1_3-integration-tables:
 	    --clocks $(H13_BUILD)/logs/check_clocks_SS.log $(H13_BUILD)/logs/check_clocks_FF.log \
 	    --power $(H13_SIGNOFF)/report.json imc_h16_1_3 --groups $(H13_POWER)/measured.txt \
 	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
+
+# Lag of the clk_s port registers to the neighbors' 450 ps edge, from the
+# whole sign-off's sink latencies at func SS, within 60 ps; and the same with
+# the sink rows cut off, which it must refuse
+H13_SINKS := $(H13_SIGNOFF)/timing/func/SS/sta.tsv
+.PHONY: h16_1_3-port-lag h16_1_3-port-lag-case
+h16_1_3-port-lag:
+	python3 scripts/port_lag.py $(H13_BUILD)/6_final.v $(H13_SINKS) | tee $(H13_BUILD)/logs/port_lag.log
+
+h16_1_3-port-lag-case:
+	mkdir -p $(H13_BUILD)/cases/port_lag
+	grep -v '^sink	clk_s	' $(H13_SINKS) > $(H13_BUILD)/cases/port_lag/sta.tsv
+	! python3 scripts/port_lag.py $(H13_BUILD)/6_final.v $(H13_BUILD)/cases/port_lag/sta.tsv
+	@echo "case: pass, the port lag check refused the timing without clk_s sinks"

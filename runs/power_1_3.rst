@@ -110,6 +110,10 @@ Margins before and after
      - 384.5 ps
      - 387.3 ps
      - sign-off clocks
+   * - lag of the clk_s port registers to the 450 ps edge, SS
+     - 55.2 ps (of 60)
+     - 55.0 ps
+     - make h16_1_3-port-lag on sign-off's sinks
    * - VDD / VSS drop
      - 2.24 / 2.74%
      - 1.86 / 1.93%
@@ -119,10 +123,13 @@ Margins before and after
      - 61.9%
      - own utilization check
 
-The lag of the clk_s port registers to the neighbors' 450 ps edge (55.2 ps in
-1.2) was not measured on this layout: sign-off gives only the mean of all
-clk_s registers, which rose 2.8 ps, and the port registers' mean was not taken
-from its timing.
+The lag of the clk_s port registers to the neighbors' 450 ps edge is 55.0 ps
+on this layout against 55.2 ps in 1.2 (``make h16_1_3-port-lag``,
+scripts/port_lag.py): the mean of sign-off's func SS sink latencies over the
+124 registers that the port branch put on sibling leaf buffers is 395.0 ps
+(394.8 ps over 1.2's 123 in the 1.2 release sign-off, the same reading as run
+record h16_closure). Its case, the timing with the clk_s sink rows cut, is
+refused.
 
 Cause and fix of the clock misses
 ---------------------------------

@@ -82,7 +82,8 @@ make h16_1_3-views || status=1
 make h16_1_3-release-check || status=1
 whole_signoff imc_h16_1_3 || status=1
 end_checks
-make -k h16_1_3-own-checks h16_1_3-own-cases h16_1_3-lef h16_1_3-lef-case H13_MODELS_STAGE= THREADS="$THREADS" \
+make -k h16_1_3-own-checks h16_1_3-own-cases h16_1_3-lef h16_1_3-lef-case h16_1_3-port-lag h16_1_3-port-lag-case \
+    H13_MODELS_STAGE= THREADS="$THREADS" \
     || status=1
 
 echo "signoff: make signoff ends with exit status $status"
