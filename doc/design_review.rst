@@ -250,7 +250,7 @@ A run that has not yet been made is marked open.
      - The 1.3 LEF cannot equal 1.2's, since its obstructions follow the placement.
      - minor
      - The 1.3 abstract is compared with 1.2's in outline and pins only, as the ECO's abstract comparison does.
-     - open: the 1.3 views have not been written. Sign-off's frozen check holds pins, pin order and outline against the 1.2 final DEF (0 changes)
+     - make h16_1_3-lef on the committed abstracts: outline, pins and pin shapes equal to 1.2's, and its moved-pin case refused; sign-off's rebuilt check (5 of 5) and frozen check (0 changes against the 1.2 final DEF) of imc_h16_1_3 (run record release_1_3)
    * - P5
      - The history gate's enable register at the trunk reads beat_valid and beat_band, clk_s transmit port registers at about 400 ps, a new clk_s to clk_pll pair of the kind that was already the worst (58.2 of 60 ps).
      - minor

@@ -360,7 +360,10 @@ past the end of an array gives X in simulation and any value in the netlist, so
 each such read is either fixed or unreachable. Release 1.1 adds an assertion on
 each unreachable index, and the named testbench runs evaluate it. The
 testbench turns these assertions on once ``rst_n`` has held the core in reset,
-because a state from before the first reset is never judged.
+because a state from before the first reset is never judged. In release 1.0's
+testbench they are on from the start, and an assertion of the output stage can
+fire before the first reset from a random start (seeds 9, 12, 18 and 19 of the
+power_up and reset_min runs, which the testbench does not use).
 
 .. list-table::
    :header-rows: 1
