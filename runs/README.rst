@@ -212,6 +212,14 @@ placed cell and macro area.
      - 3 tracks on 3 gcell edges (last global route report of the route log)
      - 0
      - 20,448
+   * - release_1_3, the 1.3 layout of the flow of commit b1d3de1 (sign-off slack)
+     - GDS, views, the release run, SIGNOFF PASS at 157.0 mW
+     - +6.1
+     - 0
+     - +0.6
+     - 3 tracks on 3 gcell edges (as power_1_3)
+     - 0
+     - 20,448
 
 RTL freeze
 ----------

@@ -7,6 +7,76 @@ block), in the 1.2 floorplan, outline and pins, with the layout of run record
 power_1_3. Its sources are the copy that ``make h16_1_3-src`` writes, and its
 layout is the one of the flow of commit b1d3de1.
 
+Release run
+-----------
+
+``signoff run signoff/imc_h16_1_3.toml --release --out
+build/signoff/imc_h16_1_3_release -j 8`` ran on commit d385b29 from 21:59 to
+22:35 UTC, on the layout of the sums below with the views of views/h16_1_3.
+It gave::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       3 of 3 items passed, 349 s
+   PASS  slack        36 of 36 items passed, 495 s
+   PASS  power        4 of 4 items passed, 899 s
+   PASS  clocks       19 of 19 items passed, 1427 s
+   PASS  sdc          22 of 22 items passed, 1428 s
+   PASS  ir           2 of 2 items passed, 1437 s
+   PASS  drc          3 of 3 items passed, 1861 s
+   PASS  mutants      2 of 2 items passed, 2022 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_output_interval_cycles=12 bench_training_interval_frames=8 synth_cells=97037 die_area_um2=34676 core_area_um2=33054 cell_area_um2=15555 wire_length_um=7.1423e+05 power_mw=157.01 period_ns=0.67817 setup_slack_ns=0.006124 hold_slack_ns=0.000606 timed_endpoints=62346 exceptions=12 excepted_endpoints=168 max_delays_ns=10.678
+   SIGNOFF PASS imc_h16_1_3: 31 passed; not applicable: antenna, levels, faults
+
+Its report marks it as a release run (``"release": true``) with no check
+failed or unrun. Its figures equal those of the first whole sign-off (run
+record power_1_3) to the last digit printed: 157.01 mW, setup +6.1 ps at func
+SS, hold +0.6 ps at FF. It took 36 min 16 s with 8 jobs, its largest process
+held 13.6 GB, its process tree at most 26.3 GB and the machine 28.5 GB
+(sampled every 5 s). It was not alone: the 1.3 model check and its failing
+case ran beside it on the same layout with 8 and 4 threads.
+
+Constraints, views and model check
+----------------------------------
+
+``make h16_1_3-sdc`` writes each mode's SDC with the files that it sources
+inlined, from release 1.2's func and shift constraints, which 1.3 keeps. On the
+layout, ``make h16_1_3-check-sdc`` timed the routed block under the written
+and the sourced SDC of each mode at SS and FF, and all four runs gave the same
+worst setup and hold endpoint and slack and the same constraints in the timer
+(func SS: setup +1.38 ps at lane 8's ``term[21]``, hold +17.07 ps, 793 lines).
+The neighbors' edges at SS stand at 388.67 ps (clk_pll), 452.78 ps (clk_s) and
+388.33 ps (aclk), at or after 380, 450 and 380 ps::
+
+   sdc: pass SS neighbors' clk_pll edge 388.67 ps, mean 352.88 ps plus lag 35.80 ps, limit 380 ps
+   sdc: pass SS neighbors' clk_s edge 452.78 ps, mean 385.36 ps plus lag 67.41 ps, limit 450 ps
+   sdc: pass SS neighbors' aclk edge 388.33 ps, mean 366.87 ps plus lag 21.46 ps, limit 380 ps
+
+The clk_pll and aclk edges stand 8.7 and 8.3 ps after their limits (2.3 and
+1.0 ps in 1.2), because 1.3's means in the constraints' reading are 5.8 and
+6.9 ps later than 1.2's, while the constraints keep 1.2's least means (345 and
+359 ps). A later edge lengthens each input's maximum delay and each output's
+hold, so the ports are timed more strictly than against the limits.
+
+``make h16_1_3-views`` wrote the abstract and the four models, each mode and
+corner in a session of its own, and ``make h16_1_3-copy-views`` put them in
+views/h16_1_3. ``make h16_1_3-lef`` compares the abstract with 1.2's as the
+ECO's abstract comparison does::
+
+   compare_lef: pass, the outline, pins and pin shapes are equal
+
+Only obstructions differ, since they follow the placement. ``make
+h16_1_3-check-models`` passed in both modes at SS and FF, with no port kinder
+through a model than in the block by more than 0.66 ps (scan_in[1] hold, func
+SS)::
+
+   models: pass func SS, no port is kinder through the model by more than 1.0 ps
+   models: pass func FF, no port is kinder through the model by more than 1.0 ps
+   models: pass shift SS, no port is kinder through the model by more than 1.0 ps
+   models: pass shift FF, no port is kinder through the model by more than 1.0 ps
+
 Sums
 ----
 
@@ -53,3 +123,15 @@ of its BGNLIB and BGNSTR records set to zero (scripts/release_sums.py).
    * - 6_final.gds
      - 132,482,168
      - f2f14daf4c6b1190555edcfc75ac98836c23112d30902abe8e81860b60a71f4e
+
+Release check
+-------------
+
+Its failing cases (``make h16_1_3-release-check-case``) on the layout of the
+sums were::
+
+   case: pass, the check refused the resized delay buffer
+   case: pass, the check refused the moved vertex
+   case: pass, the check accepted the changed dates
+   case: pass, the check refused the cut stream
+   case: pass, the check refused the record without a GDS row
