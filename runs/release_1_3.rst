@@ -135,3 +135,36 @@ sums were::
    case: pass, the check accepted the changed dates
    case: pass, the check refused the cut stream
    case: pass, the check refused the record without a GDS row
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit ad14b45 with an empty HOME passed 15 of
+15 steps in 1,286 s (21 min 26 s in all, exit 0), from 22:37 to 22:58 UTC. The
+release run above had ended, and the 1.3 model check's and SDC check's cases
+ran beside it on 4 threads. It builds release 1.3 through detailed routing on
+8 threads beside the released flow on 7, and its routed DEF came out equal to
+the one of the sums' build (SHA-256 09c0011f…). Its steps took:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - function (lock, design, bench, coverage and mutants of 1.0)
+     - 211
+   * - eco_function, h16_function, h16_1_3_function (lock, design and bench of each copy)
+     - 32, 38, 42
+   * - flow (1.0 to detailed routing) beside h16_1_3_flow (1.3 from synthesis to detailed routing)
+     - 199 beside 434
+   * - early (early sign-off of 1.0's placement)
+     - 203
+   * - floorplan, floorplan_case
+     - 68, 61
+   * - route_result, route_case, h16_1_3_route_result, h16_1_3_route_case
+     - 0, 1, 1, 1
+   * - equiv, h16_1_3_equiv
+     - 57, 137
+
+1.3's route check read 0 router violations, setup +1.3 ps and hold +1.7 ps
+after routing, and its equivalence passed.
