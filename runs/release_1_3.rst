@@ -141,7 +141,7 @@ CI
 
 ``.ci/run`` on a clean clone of commit ad14b45 with an empty HOME passed 15 of
 15 steps in 1,286 s (21 min 26 s in all, exit 0), from 22:37 to 22:58 UTC. The
-release run above had ended, and the 1.3 model check's and SDC check's cases
+release run above had ended, and the 1.3 model check's case and a rerun of its SDC check
 ran beside it on 4 threads. It builds release 1.3 through detailed routing on
 8 threads beside the released flow on 7, and its routed DEF came out equal to
 the one of the sums' build (SHA-256 09c0011f…). Its steps took:
