@@ -240,7 +240,7 @@ A run that has not yet been made is marked open.
      - make signoff would sign off only the newest release, although 1.3 changes shared own checks and a matching sum shows only that a layout is unchanged.
      - serious
      - make signoff keeps the whole sign-off, own checks, model checks and failing cases of every release, 1.3 included.
-     - open: the clean-checkout make signoff with all four releases has not been run
+     - make signoff from a clean clone of commit ad14b45: 1.0, 1.1, 1.2 and 1.3 equal to their release records, SIGNOFF PASS for all four (30, 31, 30 and 31 checks), every own check, model check and failing case passing, exit 0 after 4 h 9 min (run record release_1_3)
    * - P3
      - The power floor left out the macros' leakage (128.9 uW each, 5.0 mW for the 39).
      - minor

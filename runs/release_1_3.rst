@@ -136,6 +136,46 @@ sums were::
    case: pass, the check refused the cut stream
    case: pass, the check refused the record without a GDS row
 
+make signoff
+------------
+
+``/usr/bin/time -v make signoff THREADS=8`` ran alone from a clean clone of
+commit ad14b45 beside the locked limits, with an empty build folder, from
+22:58 to 03:07 UTC, and exited 0 after 4 h 8 min 56 s. The machine's memory in
+use peaked at 32.5 GB and the make process tree at 32.2 GB together (sampled
+every 5 s); the largest single process held 15.4 GB. For its first minute an
+SDC check of the 1.3 layout in the working copy ran beside it on 4 threads, and
+was then stopped. In order, it gave::
+
+   release: pass, build/imc equals runs/release_1_0.rst in 3 of 3 files
+   SIGNOFF PASS imc: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: pass, build/imc_1_1 equals runs/release_1_1.rst in 3 of 3 files
+   SIGNOFF PASS imc_1_1: 31 passed; not applicable: antenna, levels, faults
+   release: pass, build/imc_h16 equals runs/release_1_2.rst in 3 of 3 files
+   SIGNOFF PASS imc_h16: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: pass, build/imc_h16_1_3 equals runs/release_1_3.rst in 3 of 3 files
+   SIGNOFF PASS imc_h16_1_3: 31 passed; not applicable: antenna, levels, faults
+
+The 1.3 build in it, from RTL in the clean clone, is the second build of the
+sums above, and its sign-off gave the figures of the release run to the last
+digit printed (157.01 mW, setup +6.1 ps, hold +0.6 ps). The own checks, model
+checks and failing cases of each release ran in the background beside the next
+release's build and sign-off, and 1.3's after its sign-off
+(scripts/make_signoff.sh). Each set ended with exit status 0: the clock check at
+SS and FF, utilization, reset and scan simulations and the model check of every
+layout, the ECO's placement, routing and timing checks and the 1.1 abstract
+against 1.0's, the pin order, SDC check and model check of 1.2 and 1.3, and on
+1.3 the floorplan and route checks, the gate check in both simulators, its
+abstract against 1.2's and the clk_s port lag (55.0 ps). Of the failing cases,
+57 print ``case: pass``: the changed GDS dates accepted and every other case
+refused, the release check's five cases on 1.0, 1.2 and 1.3 among them. The
+route check's, the ECO's frozen and abstract cases and the gate check's cases
+print their own lines; make ran them with ``-k`` and exited 0. No line
+``case: FAIL`` stands in its log.
+
+1.3's SDC and model checks ran twice in it, since each failing case's target
+calls the check again in a make of its own; the results were the same.
+
 CI
 --
 
