@@ -183,6 +183,13 @@ The frozen check found 0 changes to pins, pin order and outline against the
 1.2 final DEF. Mutants 14, 92 and 98 (a gate enable inverted) survive the
 locked bench and are listed in signoff/pending (design review M1).
 
-Not run yet: the 1.3 views and their comparison with 1.2's abstract, the
-self-contained SDC and its check, the model check, the release run and sums,
-and make signoff with all four releases.
+A second ``signoff run signoff/imc_h16_1_3.toml --record -j 8`` ran alone on
+the same layout, with the views of views/h16_1_3, from 03:12 to 03:38 UTC
+after the make signoff of commit ad14b45. It gave SIGNOFF PASS imc_h16_1_3
+with 30 checks (rebuilt now applies) and the same figures line to the last
+digit, and exited 0 after 26 min 16 s. Its largest process held 14.3 GB, its
+process tree at most 26.7 GB and the machine 28.1 GB (sampled every 5 s).
+These are the sign-off's own time and memory, since nothing else ran.
+
+The views, SDC check, model check, release run, sums and make signoff with all
+four releases are in run record release_1_3.

@@ -88,7 +88,6 @@ holds every finding, with the run that closes it or what stays open.
 
 Open:
 
-- No whole sign-off of 1.3 has run alone: each ran beside checks or a rebuild, so its time and memory are not its own (run record release_1_3).
 - Mutants 14, 92 and 98 of 1.3 (a gate enable inverted) survive the locked bench (signoff/pending, design review M1).
 - 1.3's hold margin is +0.6 ps and its setup margin +6.1 ps, and its repair after the clock tree changes from run to run (run record power_1_3).
 - The 1.0 and 1.1 constraints put the neighbors' edges up to 6.9 ps before the insertion limits (design review C6).
@@ -109,7 +108,8 @@ You need the installed `signoff` command, which is the project's sign-off,
 and the tools that tools/ lists, with the step that each runs. Make
 `build/` a link to a folder outside the checkout if results should survive a
 fresh clone. A whole sign-off takes about 30 minutes and up to 36 GB, so run
-one at a time.
+one at a time (1.3's, alone: 26 min 16 s, at most 28.1 GB in use, run record
+power_1_3).
 
 | Command | What it does |
 |---|---|
