@@ -299,3 +299,4 @@ include h16/h16.mk
 # Release 1.3, the 16-lane block with gated macro clocks
 include h16_1_3/h16_1_3.mk
 include h16_1_3/gate_check.mk
+include h16_1_3/mutant_compare.mk

@@ -260,4 +260,4 @@ A run that has not yet been made is marked open.
      - Mutants 14 (lane 6's master gate enable inverted), 92 (lane 6's copy write gate enable inverted) and 98 (pending macro 3's read gate enable inverted) survive the locked bench in 1.3's sign-off. An inverted enable drops each due edge and passes every other clk_pll edge, so each access of that port comes one clk_pll cycle early, at H + 1 instead of at the next clk_half edge H' after the command registered at H, with the same order, address and data, and the idle edges come back.
      - minor
      - No port-visible sequence exists for any of the three, so the survivors stay listed while the bench is locked. Mutant 14: the master words are those of 1.2 written one cycle early, and only read_q takes each read word one training edge early. Update, commit and register reads are at least two steps apart, so word12_q, write_q, the parity and reg_rdata are unchanged. In a restore pass, bank 0 and both word 12 registers are right, and bank 1's copy of word w (0 to 11) holds word w + 1. The reset clears active_bank, so bank 1 is read only after a swap, which comes at step 39 of an update or commit, after steps 9 to 33 have rewritten all of bank 1 from the same read_q values as in 1.2. A reset before the swap restores again with bank 0 active. Mutant 92: updates and commits write the inactive bank, and a frame takes its bank at word 0. A pass's first copy write comes at least 20 clk_pll cycles after the swap before it, so only the restore pass can meet a read. It writes bank 0 word w at Hr + 4w + 6, where Hr is the first clk_half edge that samples rst_core low, and frames after a reset read one word per clk_pll from about Hr + 17 on, at least 12 cycles apart, so only frames 0 to 2 can read a word on its write edge. Those frames neither emit nor train (frame_emit needs frame 3, frame_train frame 8, and the reset clears wrapped), and frame 3 loads lane 6's hidden, act and term again. The Hr + 17 bound is derived to within a cycle or two, and frame 3 keeps about 13 cycles. Mutant 98: ren is pending_read_low, so the macro reads slot update_frame[7:3] one clk_pll cycle early and then holds it, and lanes 12 to 15 take the word only at steps 6 and 31. The word differs only if macro 3 is written at that slot in that cycle. Only a training frame g writes it, at C + 30, at least 72 cycles before the read (D6), and frame g + 256, which shares the slot, cannot have closed, since loop_delay is at most 240. A reset cuts the update and clears act_valid.
-     - sign-off mutants of imc_h16_1_3 (survivors 14, 90, 92, 97, 98, 104; 90, 97 and 104 are 1.2's 90, 96 and 102), signoff/pending. Each mutant was applied by hand to a renamed copy of the 1.3 RTL and run beside the unchanged RTL, in Verilator from a zero start state, in all twelve bench runs and in two scratch cases that reset the block under full-rate frames (with and without strobes in the first frames), comparing all 108 output bits at every falling clock edge: no output differed in any cycle. A copy with one cancel_i bit inverted differed in all twelve runs, and an unchanged copy in none. The internal differences were those above: under mutant 14 bank 1 of lane 6's copy differed after restores (up to 1,582,455 cycles in reset_update) with no copy read returning another word; under 92 copy reads returned another word only in frames 0 and 1 after a reset (2 in resets, 8 and 6 in the scratch cases), and an emitting or training frame read a word no sooner than 14 clk_pll edges after its write; under 98 macro 3's read word differed for one cycle per update (47 in workload). The gate check refused all three on the workload run (31,957, 31,957 and 31,956 mismatching edges). Not run: random start states, the four-state simulator, four strobes within one restore, and the mutants in sign-off's mutated netlist. The comparison top is not part of the project.
+     - sign-off mutants of imc_h16_1_3 (survivors 14, 90, 92, 97, 98, 104; 90, 97 and 104 are 1.2's 90, 96 and 102), signoff/pending. Each mutant was applied by hand to a renamed copy of the 1.3 RTL and run beside the unchanged RTL, in Verilator from a zero start state, in all twelve bench runs and in two scratch cases that reset the block under full-rate frames (with and without strobes in the first frames), comparing all 108 output bits at every falling clock edge: no output differed in any cycle. A copy with one cancel_i bit inverted differed in all twelve runs, and an unchanged copy in none. The internal differences were those above: under mutant 14 bank 1 of lane 6's copy differed after restores (up to 1,582,455 cycles in reset_update) with no copy read returning another word; under 92 copy reads returned another word only in frames 0 and 1 after a reset (2 in resets, 8 and 6 in the scratch cases), and an emitting or training frame read a word no sooner than 14 clk_pll edges after its write; under 98 macro 3's read word differed for one cycle per update (47 in workload). The gate check refused all three on the workload run (31,957, 31,957 and 31,956 mismatching edges). Not run: random start states, the four-state simulator, four strobes within one restore, and the mutants in sign-off's mutated netlist. The comparison is ``make h16_1_3-mutant-compare MUTANT=14`` (or 92, 98): rerun with it, every mutant passed all twelve runs with 0 differing output samples and the internal counts above (for example 2,579 cycles of bank 1 in resets under 14, 2 reads under 92, 47 under 98), and ``MUTANT=probe`` was refused on the workload run (47,929 of 47,936 samples). Its scratch cases (``make h16_1_3-mutant-scratch``) and the gap figure were not rerun with it.
