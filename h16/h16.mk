@@ -105,8 +105,10 @@ h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
 	done; exit $$status
 
 # The same comparison on a written func SDC whose cancellation outputs have a
-# maximum delay 1 ps longer, which it must refuse
-h16-check-sdc-case: h16-check-sdc
+# maximum delay 1 ps longer, which it must refuse. A caller whose own target
+# has just run the check sets H16_SDC_CASE_STAGE empty.
+H16_SDC_CASE_STAGE ?= h16-check-sdc
+h16-check-sdc-case: $(H16_SDC_CASE_STAGE)
 	NETLIST=$(H16_FINAL).v SPEF=$(H16_FINAL).spef SOURCED=$(H16_SDC_CHECK)/func_SS_sourced CASES=$(H16_BUILD)/cases \
 	    CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_sdc/run.sh $(H16_SDC)/$(H16_STEM)_func.sdc
 
@@ -138,7 +140,8 @@ h16-check-models: $(H16_MODELS_STAGE)
 	$(H16_LAYOUT_MAKE) check-models $(H16_VIEW_VARS)
 
 # The same check on a func model with one setup arc 20 ps shorter, which it must refuse
-h16-check-models-case: h16-check-models
+H16_MODELS_CASE_STAGE ?= h16-check-models
+h16-check-models-case: $(H16_MODELS_CASE_STAGE)
 	BUILD=$(H16_BUILD) VIEW_STEM=$(H16_VIEW_STEM) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/check_models/run.sh
 
 # Rebuilt netlist, parasitics and GDS against the release 1.2 record, and the

@@ -91,7 +91,7 @@ h16_1_3-check-sdc: $(H13_FINAL_STAGE)
 	$(MAKE) h16-check-sdc $(H13_AS_H16) H16_FINAL_STAGE=
 
 h16_1_3-check-sdc-case: h16_1_3-check-sdc
-	$(MAKE) h16-check-sdc-case $(H13_AS_H16) H16_FINAL_STAGE=
+	$(MAKE) h16-check-sdc-case $(H13_AS_H16) H16_FINAL_STAGE= H16_SDC_CASE_STAGE=
 
 .PHONY: h16_1_3-views h16_1_3-copy-views h16_1_3-check-models h16_1_3-check-models-case
 h16_1_3-views: $(H13_VIEWS_STAGE)
@@ -104,7 +104,7 @@ h16_1_3-check-models: $(H13_MODELS_STAGE)
 	$(MAKE) h16-check-models $(H13_AS_H16) H16_MODELS_STAGE=
 
 h16_1_3-check-models-case: h16_1_3-check-models
-	$(MAKE) h16-check-models-case $(H13_AS_H16) H16_MODELS_STAGE=
+	$(MAKE) h16-check-models-case $(H13_AS_H16) H16_MODELS_STAGE= H16_MODELS_CASE_STAGE=
 
 # Rebuilt netlist, parasitics and GDS against the release 1.3 record, and the
 # record check's failing cases on them
