@@ -174,7 +174,9 @@ print their own lines; make ran them with ``-k`` and exited 0. No line
 ``case: FAIL`` stands in its log.
 
 1.3's SDC and model checks ran twice in it, since each failing case's target
-calls the check again in a make of its own; the results were the same.
+called the check again in a make of its own. Both runs printed the same
+worst endpoints, slacks and port figures. From commit 914c41d the case targets
+leave the second run out.
 
 CI
 --

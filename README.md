@@ -121,6 +121,7 @@ power_1_3).
 | `make eco-gds`, `eco-own-checks`, `eco-lef` | release 1.1: the ECO on the 1.0 database, its checks, its abstract against 1.0's |
 | `make h16-gds`, `h16-views`, `h16-own-checks`, `h16-own-cases` | release 1.2: its copy's flow to GDS, views, own checks and failing cases |
 | `make h16_1_3-gds`, `h16_1_3-views`, `h16_1_3-own-checks`, `h16_1_3-own-cases` | release 1.3 likewise, with its gate check, SDC check and model check among the own checks; `h16_1_3-lef` and `h16_1_3-port-lag` hold its abstract to 1.2's and its clk_s port lag under 60 ps |
+| `make h16_1_3-mutant-compare MUTANT=14` (92, 98, probe) | a surviving mutant's copy beside the unchanged RTL in every bench run, every output compared at every clock edge |
 | `make h16_1_3-power-derivation`, `h16_1_3-power` | access counts, the derived power per port group, and the measured power beside it |
 | `make release-check RELEASE=1_3` (`1_0` to `1_3`, with `RELEASE_BUILD`) | a rebuilt release's netlist, SPEF and dates-free GDS against its record |
 | `make h16_1_3-integration-tables` (`integration-tables`, `h16-`) | the generated tables of the integration notes |
