@@ -17,32 +17,17 @@ shift 5
 command=("$@")
 
 # Read the runs
-if [ ! -f "$design" ]; then
-    echo "$label: $design is missing, so no run can be made"
-    exit 1
-fi
-mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-if [ -n "${RUNS:-}" ]; then
-    chosen=()
-    for run in "${runs[@]}"; do
-        for name in $RUNS; do
-            [[ " $run " == *" +test=$name "* ]] && chosen+=("$run")
-        done
-    done
-    runs=("${chosen[@]}")
-fi
-if [ ${#runs[@]} -eq 0 ]; then
-    echo "$label: no bench runs were found in $design"
-    exit 1
-fi
+source "$(dirname "$0")/bench_runs.sh"
+read_bench_runs "$label" "$design" || exit 1
 
 mkdir -p "$log_dir"
 errors=0
 declare -A total_reference total_enabled total_passed total_unknown total_mismatches
 printf '%-10s %-16s %-10s %8s\n' "$label" run result seconds
 
-for run in "${runs[@]}"; do
-    name=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+for index in "${!runs[@]}"; do
+    run=${runs[$index]}
+    name=${names[$index]}
     log=$log_dir/$name.log
 
     # Run the bench with the check

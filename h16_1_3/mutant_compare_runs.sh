@@ -18,26 +18,8 @@ shift 5
 command=("$@")
 
 # Read the runs and their names
-if [ ! -f "$design" ]; then
-    echo "$label: $design is missing, so no run can be made"
-    exit 1
-fi
-mapfile -t all_runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
-runs=()
-names=()
-for run in "${all_runs[@]}"; do
-    name=$(echo "$run" | sed -n 's/.*+compare_run=\([^ ]*\).*/\1/p')
-    [ -n "$name" ] || name=$(echo "$run" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
-    if [ -n "${RUNS:-}" ] && [[ " $RUNS " != *" $name "* ]]; then
-        continue
-    fi
-    runs+=("$run")
-    names+=("$name")
-done
-if [ ${#runs[@]} -eq 0 ]; then
-    echo "$label: no runs${RUNS:+ named $RUNS} were found in $design"
-    exit 1
-fi
+source "$(dirname "$0")/bench_runs.sh"
+read_bench_runs "$label" "$design" || exit 1
 
 mkdir -p "$log_dir"
 errors=0
