@@ -55,8 +55,10 @@ h16-check-pin-order-case:
 # where it is installed, as in the released constraints, because it ends its
 # own reading with a return in some tools, which would end a merged file there.
 # A later release of the block calls these targets with its own build folder,
-# name and file stem, and with its own layout make (H16_LAYOUT_MAKE).
+# name and file stem, and with its own layout make (H16_LAYOUT_MAKE) and
+# constraints (H16_CONSTRAINTS, the stem of each mode's file).
 H16_NAME ?= h16
+H16_CONSTRAINTS ?= constraints/imc_h16
 H16_STEM ?= imc_h16
 H16_LAYOUT_MAKE ?= $(H16_MAKE)
 H16_SDC := $(H16_BUILD)/sdc
@@ -68,15 +70,16 @@ h16-sdc:
 	for mode in func shift; do \
 	    tclsh scripts/merge_sdc.tcl -keep $(SDC_HELPER) \
 	        -title "$(H16_STEM) constraints, $$mode mode, written by make $(H16_NAME)-sdc (scripts/merge_sdc.tcl) from" \
-	        -title "constraints/imc_h16_$$mode.sdc and the files that it sources. Do not edit." \
-	        constraints/imc_h16_$$mode.sdc $(H16_SDC)/$(H16_STEM)_$$mode.sdc || exit 1; \
+	        -title "$(H16_CONSTRAINTS)_$$mode.sdc and the files that it sources. Do not edit." \
+	        $(H16_CONSTRAINTS)_$$mode.sdc $(H16_SDC)/$(H16_STEM)_$$mode.sdc || exit 1; \
 	done
 
 # Time the routed block under the sourced and the written SDC of each mode and
 # corner, two sessions side by side, and compare the worst endpoints and the
-# constraints that the timer holds. The layout stage is a variable, so that a
-# caller can check a layout that is already built.
-H16_FINAL := $(H16_BUILD)/6_final
+# constraints that the timer holds. The port groups' clocks, budgets, lags and
+# worst slack are listed from the written SDC's timing. The layout stage is a
+# variable, so that a caller can check a layout that is already built.
+H16_FINAL = $(H16_BUILD)/6_final
 H16_LOGS := $(H16_BUILD)/logs
 H16_SDC_CHECK := $(H16_BUILD)/sdc_check
 H16_FINAL_STAGE ?= h16-final
@@ -87,7 +90,7 @@ h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
 	    for corner in SS FF; do \
 	        pids=; \
 	        for kind in sourced written; do \
-	            sdc=constraints/imc_h16_$$mode.sdc; \
+	            sdc=$(H16_CONSTRAINTS)_$$mode.sdc; \
 	            [ $$kind = sourced ] || sdc=$(H16_SDC)/$(H16_STEM)_$$mode.sdc; \
 	            out=$(H16_SDC_CHECK)/$${mode}_$${corner}_$$kind; \
 	            rm -rf $$out; \
@@ -101,6 +104,8 @@ h16-check-sdc: h16-sdc $(H16_FINAL_STAGE)
 	        python3 scripts/compare_sdc.py "$$mode $$corner" $(H16_SDC_CHECK)/$${mode}_$${corner}_sourced \
 	            $(H16_SDC_CHECK)/$${mode}_$${corner}_written 2>&1 | tee $(H16_LOGS)/compare_sdc_$${mode}_$$corner.log \
 	            || status=1; \
+	        python3 scripts/port_groups.py $$mode $$corner $(H16_SDC_CHECK)/$${mode}_$${corner}_written 2>&1 \
+	            | tee $(H16_LOGS)/port_groups_$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; exit $$status
 

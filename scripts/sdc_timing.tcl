@@ -26,9 +26,12 @@ foreach {check delay} {setup max hold min} {
 }
 close $record
 
-# Write the constraints back as the timer holds them
+# Write the constraints back as the timer holds them, and each port's worst
+# slack, from which scripts/port_groups.py lists the port groups
 write_sdc -no_timestamp -digits 4 $out_dir/constraints.sdc
-puts "sdc: wrote $out_dir/timing.tsv and $out_dir/constraints.sdc"
+source $script_dir/port_slack.tcl
+write_port_table $out_dir/ports.tsv
+puts "sdc: wrote $out_dir/timing.tsv, $out_dir/constraints.sdc and $out_dir/ports.tsv"
 
 # Print the lags to the neighbors' edges, where the constraints set them. At
 # SS the neighbors' registers are clocked at the insertion limits of the
