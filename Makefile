@@ -293,6 +293,9 @@ release-check-case:
 # Functional ECO 1.1
 include eco/eco.mk
 
+# Release 1.1.1, the 1.1 layout under corrected functional constraints
+include erratum/erratum.mk
+
 # The 16-lane derivative
 include h16/h16.mk
 

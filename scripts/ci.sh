@@ -88,6 +88,14 @@ eco_function() {
 }
 step eco_function eco_function
 
+# Release 1.1.1: its self-contained constraints and its configuration. Its
+# constraints apply to the 1.1 layout, which CI does not build, so make
+# signoff times them.
+erratum_constraints() {
+    make erratum-sdc && signoff validate signoff/imc_1_1_1.toml
+}
+step erratum_constraints erratum_constraints
+
 # 16-lane derivative: the patched copy's lock, design description and bench
 h16_function() {
     make h16-src && CONFIG=signoff/imc_h16.toml signoff_only h16_function --only lock,design,bench

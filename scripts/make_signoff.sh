@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # make signoff: every release from a clean build
 #
-# Release by release, in order 1.0, 1.1 (the ECO on the 1.0 layout), 1.2 and
-# 1.3: the layout to GDS and the hand-off views, the rebuilt netlist, SPEF and
+# Release by release, in order 1.0, 1.1 (the ECO on the 1.0 layout), 1.1.1
+# (the 1.1 layout under corrected functional constraints), 1.2 and 1.3: the
+# layout to GDS and the hand-off views, the rebuilt netlist, SPEF and
 # GDS against the release record, and the sign-off command once. The own
 # checks, the model check and their failing cases of each release run in the
 # background beside the next release's build and sign-off, each into a log of
@@ -48,7 +49,7 @@ end_checks() {
     checks_pid=
 }
 
-rm -rf build/imc build/imc_1_1 build/imc_h16 build/imc_h16_1_3 "$LOGS"
+rm -rf build/imc build/imc_1_1 build/imc_1_1_1 build/imc_h16 build/imc_h16_1_3 "$LOGS"
 mkdir -p "$LOGS"
 
 # Release 1.0
@@ -68,6 +69,15 @@ else
 fi
 end_checks
 [ $released -eq 0 ] || start_checks 1_1 make -k eco-own-checks eco-timing eco-frozen-case eco-lef eco-lef-case
+
+# Release 1.1.1, whose ECO stage times the 1.1 layout under its constraints
+if [ $released -eq 1 ]; then
+    make erratum-views || status=1
+    make erratum-release-check || status=1
+    whole_signoff imc_1_1_1 || status=1
+fi
+end_checks
+[ $released -eq 0 ] || start_checks 1_1_1 make -k erratum-own-checks erratum-own-cases E111_MODELS_STAGE=
 
 # Release 1.2, the 16-lane block
 make h16-views || status=1
