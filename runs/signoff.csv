@@ -29,6 +29,21 @@ imc_1_1,setup_slack_ns,0.030681
 imc_1_1,synth_cells,75424
 imc_1_1,timed_endpoints,50904
 imc_1_1,wire_length_um,514930
+imc_1_1_1,bench_output_interval_cycles,12
+imc_1_1_1,bench_training_interval_frames,8
+imc_1_1_1,cell_area_um2,12137.4
+imc_1_1_1,core_area_um2,26247.8
+imc_1_1_1,die_area_um2,27695.1
+imc_1_1_1,excepted_endpoints,168
+imc_1_1_1,exceptions,12
+imc_1_1_1,hold_slack_ns,0.004846
+imc_1_1_1,max_delays_ns,10.6782
+imc_1_1_1,period_ns,0.678168
+imc_1_1_1,power_mw,160.978
+imc_1_1_1,setup_slack_ns,0.030681
+imc_1_1_1,synth_cells,75424
+imc_1_1_1,timed_endpoints,50904
+imc_1_1_1,wire_length_um,514930
 imc_h16,bench_output_interval_cycles,12
 imc_h16,bench_training_interval_frames,8
 imc_h16,cell_area_um2,15683.7

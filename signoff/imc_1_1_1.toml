@@ -16,11 +16,15 @@ synth = "build/imc_1_1/synth/imc.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# The abstract of release 1.1 stays
+# The abstract of releases 1.0 and 1.1 stays. No path failed under the 1.1.1
+# constraints, so the 1.1.1 layout is the 1.1 layout file for file, and sign-off
+# takes the 1.1 final DEF for the final layout itself. The start is therefore
+# the 1.0 final DEF, whose outline, pins and pin order release 1.1 kept
+# (its own frozen check, and make eco-lef).
 [frozen]
-start = "build/imc_1_1/6_final.def"
+start = "build/imc/6_final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "chip integration holds release 1.1's abstract, whose outline, pins and pin order release 1.1.1 keeps"
+reason = "chip integration holds the abstract of releases 1.0 and 1.1, which are equal in outline, pins and pin order, and release 1.1.1 keeps it"
 
 # Sign-off modes
 # The functional constraints correct the neighbors' lags; the shift mode has none
