@@ -7,7 +7,8 @@ clock and power plans, and the design's own hazards. A second review of the
 plan, after the first sign-off, added R16 to R21. R25 came from the synthesis
 warnings after release 1.0, and the review of the plan for its ECO, release
 1.1, added R26 to R30. The review of the power recovery plan for release 1.3
-added P1 to P5. Each finding below has a
+added P1 to P5, and the review of the constraints erratum plan for release
+1.1.1 added E1 to E3. Each finding below has a
 failing case, and the fix now stands in the specification or the interface
 document. The last column names the testbench run or flow run that covers it.
 A run that has not yet been made is marked open.
@@ -225,7 +226,7 @@ A run that has not yet been made is marked open.
      - The functional constraints model the neighbors' clk_s edge at the mean arrival times 450/392, with the mean in sign-off's reading (midway between the earliest and latest derated arrival) and 392 ps judged in the clock check's reading (latest rising arrival without derates), which comes 11 to 12 ps later on the derivative's clk_s tree, because its earliest arrivals come 24.5 ps before its latest on average. The edge stood 8.6 to 9.4 ps before 450 ps, so the transmit and observation inputs and the cancellation outputs' hold were timed that much too kindly. The released constraints share the method and place their edges up to 6.9 ps early.
      - serious
      - The derivative's functional constraints take the least means of clk_s and aclk in their own reading, 383 and 359 ps (aclk's edge had stood 0.04 ps early), and make h16-check-sdc holds each neighbors' edge, the mean in that reading plus the lag, at or after its insertion limit at SS. The flow's constraints keep 392 ps, since changing them changed the layout from the clock tree on. The releases' constraints stay as released, with the weakness listed.
-     - make h16-check-sdc on the closed layout and its failing case (392 ps refused), sign-off of release 1.2, run record release_1_2
+     - make h16-check-sdc on the closed layout and its failing case (392 ps refused), sign-off of release 1.2, run record release_1_2. For the 12-lane block: release 1.1.1 sets the lags again from least means in the constraints' own reading (349, 391 and 357 ps), and make erratum-check-sdc on the 1.1 layout holds the edges at 380.66, 450.57 and 380.52 ps, where the released constraints, its failing case, put them at 374.22, 442.64 and 377.35 ps (run record erratum_1_1_1). Release 1.0 stays as released.
    * - D6
      - Control mutant 96 (lane 12's sum_done set while rst_core is asserted) survives the derivative's bench.
      - minor
@@ -261,3 +262,18 @@ A run that has not yet been made is marked open.
      - minor
      - No port-visible sequence exists for any of the three, so the survivors stay listed while the bench is locked. Mutant 14: the master words are those of 1.2 written one cycle early, and only read_q takes each read word one training edge early. Update, commit and register reads are at least two steps apart, so word12_q, write_q, the parity and reg_rdata are unchanged. In a restore pass, bank 0 and both word 12 registers are right, and bank 1's copy of word w (0 to 11) holds word w + 1. The reset clears active_bank, so bank 1 is read only after a swap, which comes at step 39 of an update or commit, after steps 9 to 33 have rewritten all of bank 1 from the same read_q values as in 1.2. A reset before the swap restores again with bank 0 active. Mutant 92: updates and commits write the inactive bank, and a frame takes its bank at word 0. A pass's first copy write comes at least 20 clk_pll cycles after the swap before it, so only the restore pass can meet a read. It writes bank 0 word w at Hr + 4w + 6, where Hr is the first clk_half edge that samples rst_core low, and frames after a reset read one word per clk_pll from about Hr + 17 on, at least 12 cycles apart, so only frames 0 to 2 can read a word on its write edge. Those frames neither emit nor train (frame_emit needs frame 3, frame_train frame 8, and the reset clears wrapped), and frame 3 loads lane 6's hidden, act and term again. The Hr + 17 bound is derived to within a cycle or two, and frame 3 keeps about 13 cycles. Mutant 98: ren is pending_read_low, so the macro reads slot update_frame[7:3] one clk_pll cycle early and then holds it, and lanes 12 to 15 take the word only at steps 6 and 31. The word differs only if macro 3 is written at that slot in that cycle. Only a training frame g writes it, at C + 30, at least 72 cycles before the read (D6), and frame g + 256, which shares the slot, cannot have closed, since loop_delay is at most 240. A reset cuts the update and clears act_valid.
      - sign-off mutants of imc_h16_1_3 (survivors 14, 90, 92, 97, 98, 104; 90, 97 and 104 are 1.2's 90, 96 and 102), signoff/pending. Each mutant was applied by hand to a renamed copy of the 1.3 RTL and run beside the unchanged RTL, in Verilator from a zero start state, in all twelve bench runs and in two scratch cases that reset the block under full-rate frames (with and without strobes in the first frames), comparing all 108 output bits at every falling clock edge: no output differed in any cycle. A copy with one cancel_i bit inverted differed in all twelve runs, and an unchanged copy in none. The internal differences were those above: under mutant 14 bank 1 of lane 6's copy differed after restores (up to 1,582,455 cycles in reset_update) with no copy read returning another word; under 92 copy reads returned another word only in frames 0 and 1 after a reset (2 in resets, 8 and 6 in the scratch cases), and an emitting or training frame read a word no sooner than 14 clk_pll edges after its write; under 98 macro 3's read word differed for one cycle per update (47 in workload). The gate check refused all three on the workload run (31,957, 31,957 and 31,956 mismatching edges). Not run: random start states, the four-state simulator, four strobes within one restore, and the mutants in sign-off's mutated netlist. The comparison is ``make h16_1_3-mutant-compare MUTANT=14`` (or 92, 98): rerun with it, every mutant passed all twelve runs with 0 differing output samples and the internal counts above (for example 2,579 cycles of bank 1 in resets under 14, 2 reads under 92, 47 under 98), and ``MUTANT=probe`` was refused on the workload run (47,929 of 47,936 samples). Its scratch cases (``make h16_1_3-mutant-scratch``) and the gap figure were not rerun with it.
+   * - E1
+     - The ECO's hold rule cannot fix an output hold miss: the plan put a delay cell at the capturing register, which for an output lies outside the block. The review expected cancel_i[5] at +4.9 ps under the released edge and -2.0 ps under the corrected one.
+     - serious
+     - An output hold miss gets delay between its launching register and the pin, placed by the pin, with the port's setup timed against its budget in the same run. The premise did not hold on the layout: the +4.8 ps worst hold of release 1.1 is a shift-mode path inside the block (response_data[29] to s_axi_rdata[29] at FF), and no output comes near it. Under the corrected constraints the cancellation outputs keep 152.97 ps of hold at SS and 65.44 ps at FF (cancel_i[4], sign-off), and cancel_i[5] keeps 187.1 ps at SS. No path fails, so no ECO cell was needed.
+     - sign-off slack on the unchanged 1.1 layout under the released and the 1.1.1 constraints, each in its own --out (36 of 36 items pass in both; only the func output hold items move, AXI4-Lite by 3.2 ps at SS), and the port groups' hold and setup at func SS and FF under both (make erratum-check-sdc and its case), run record erratum_1_1_1
+   * - E2
+     - The ECO stage would time against the released flow SDC, which must keep its early edges so that 1.1 rebuilds to its sums, and would then see no miss.
+     - serious
+     - Release 1.1.1 has a flow SDC of its own (constraints/imc_1_1_1_flow.sdc), which sources the 1.1 flow SDC and reads the same lag file as the 1.1.1 func SDC (constraints/imc_1_1_1_lags.sdc). Only the 1.1.1 ECO stage reads it.
+     - make erratum-eco on the 1.1 routed database at SS and FF: 0 failing setup and 0 failing hold endpoints, as sign-off's slack on the same layout, with lags of 31.05, 59.07 and 23.03 ps at SS (18.96, 36.26 and 13.14 ps at FF), those of the 1.1.1 func SDC (run record erratum_1_1_1)
+   * - E3
+     - The reviewer counted the scan ports among those whose functional budgets move.
+     - rejected
+     - The func SDC gives scan_in and scan_out 0 to 7 half a clk_pll period (aclk for chain 7) with no lag, since the chains carry no functional data, and the shift mode uses no lag, so the correction does not touch them. No fix.
+     - make erratum-check-sdc lists each port group with its lag and the scan ports with none (scripts/port_groups.py), and its failing case, scan inputs with 10 ps of lag, is refused (run record erratum_1_1_1)

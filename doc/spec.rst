@@ -648,13 +648,55 @@ trees are assumed to scale with the corner as this one does.
 The constraints read the mean as the sign-off helper's ``mean_clock_arrival``
 does: at each register, midway between the earliest and the latest derated
 arrival. The clock check reads the latest rising arrival without derates. The
-two readings differ: on the released layout sign-off's lags put the clk_s mean
-at 391.9 ps, the clk_pll mean at 349.3 ps and the aclk mean at 358.2 ps, under
-the least means of the table, which the clock check judges in its own reading.
-The released constraints therefore place the neighbors' edges up to 6.9 ps
-(clk_s), 6.1 ps (clk_pll) and 1.9 ps (aclk) before the insertion limits at SS.
-This stays a known weakness of releases 1.0 and 1.1. The derivative takes its
-least means in the constraints' own reading (section The 16-lane derivative). An input is
+two readings differ, and the least means of the table are judged in the clock
+check's reading. The func constraints of releases 1.0 and 1.1 nonetheless take
+them as least means in the lag, so they place the neighbors' edges before the
+insertion limits at SS. On the 1.1 layout, sign-off reads the clk_pll mean at
+349.5 ps, the clk_s mean at 392.1 ps and the aclk mean at 358.7 ps, and the
+released edges at 374.2, 443.4 and 378.6 ps, which is 5.8, 6.6 and 1.4 ps early
+(run record Constraints erratum of release 1.1). Their figures are not for
+integration. Chip-level timing of the 12-lane block uses the constraints and
+models of release 1.1.1. Release 1.0 stays as released. The derivative takes
+its least means in the constraints' own reading (section The 16-lane
+derivative).
+
+Release 1.1.1 keeps the 1.1 layout and takes its least means in the
+constraints' own reading. Each one is the measured mean of the 1.1 layout at SS,
+rounded down to the picosecond. That mean is read both by sign-off and by the
+own constraint timing on the flow's parasitics, whichever is lower:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Sign-off's mean (ps)
+     - Own timing's mean (ps)
+     - Least mean of 1.1.1 (ps)
+     - Neighbors' edge at SS, sign-off / own (ps)
+   * - clk_pll
+     - 349.54
+     - 349.60
+     - 349
+     - 380.59 / 380.66
+   * - clk_s
+     - 392.13
+     - 391.49
+     - 391
+     - 451.30 / 450.57
+   * - aclk
+     - 358.65
+     - 357.49
+     - 357
+     - 381.76 / 380.52
+
+The edge is mean x limit / least. It is at or after its limit exactly when the
+mean is at or above the least mean, and each least mean is at or below both
+readings of the mean. The 1.1.1 layout is the 1.1 layout, so its means are
+those measured. The SDC check holds the edge at or after its limit on every
+build (``make erratum-check-sdc``). The scan ports' functional budgets use no
+lag, and the shift mode uses none, so neither changes.
+
+An input is
 launched that much later, so its maximum delay grows by the lag. An output must
 hold that much longer, so its minimum delay is minus the lag. A neighbor edge
 that came earlier than this block's mean would need the other two checks, but

@@ -220,6 +220,22 @@ placed cell and macro area.
      - 3 tracks on 3 gcell edges (as power_1_3)
      - 0
      - 20,448
+   * - erratum_1_1_1, the 1.1 layout under the 1.1.1 constraints (sign-off slack, and the ECO stage)
+     - timing of the routed database, no path failing, so no ECO cell; whole sign-off with --record, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +4.8
+     - as eco_1_1 (layout unchanged)
+     - 0
+     - 16,170
+   * - release_1_1_1, the 1.1 layout under the 1.1.1 constraints (sign-off slack)
+     - views, SDC, model check, the release run, SIGNOFF PASS
+     - +30.7
+     - 0
+     - +4.8
+     - as eco_1_1
+     - 0
+     - 16,170
 
 RTL freeze
 ----------
