@@ -652,8 +652,8 @@ two readings differ, and the least means of the table are judged in the clock
 check's reading. The func constraints of releases 1.0 and 1.1 nonetheless take
 them as least means in the lag, so they place the neighbors' edges before the
 insertion limits at SS. On the 1.1 layout, sign-off reads the clk_pll mean at
-349.5 ps, the clk_s mean at 392.1 ps and the aclk mean at 358.7 ps, and the
-released edges at 374.2, 443.4 and 378.6 ps, which is 5.8, 6.6 and 1.4 ps early
+349.5 ps, the clk_s mean at 392.1 ps and the aclk mean at 358.7 ps, which put
+the released edges at 374.2, 443.4 and 378.6 ps, 5.8, 6.6 and 1.4 ps early
 (run record Constraints erratum of release 1.1). Their figures are not for
 integration. Chip-level timing of the 12-lane block uses the constraints and
 models of release 1.1.1. Release 1.0 stays as released. The derivative takes
@@ -661,9 +661,9 @@ its least means in the constraints' own reading (section The 16-lane
 derivative).
 
 Release 1.1.1 keeps the 1.1 layout and takes its least means in the
-constraints' own reading. Each one is the measured mean of the 1.1 layout at SS,
-rounded down to the picosecond. That mean is read both by sign-off and by the
-own constraint timing on the flow's parasitics, whichever is lower:
+constraints' own reading. Each is the lower of two readings of the 1.1
+layout's mean at SS, rounded down to the picosecond: sign-off's, and the own
+constraint timing's on the flow's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -696,8 +696,8 @@ those measured. The SDC check holds the edge at or after its limit on every
 build (``make erratum-check-sdc``). The scan ports' functional budgets use no
 lag, and the shift mode uses none, so neither changes.
 
-An input is
-launched that much later, so its maximum delay grows by the lag. An output must
+Against the neighbor's edge, an input is
+launched a lag later, so its maximum delay grows by the lag. An output must
 hold that much longer, so its minimum delay is minus the lag. A neighbor edge
 that came earlier than this block's mean would need the other two checks, but
 the insertion limits keep every mean below the neighbors' figures. A transmit input has 1,220 ps of
