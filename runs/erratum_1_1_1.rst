@@ -7,8 +7,12 @@ constraints whose neighbors' edges stand at or after their insertion limits
 at SS (specification, section Timing budgets). No path of the 1.1 layout fails
 under them. So the ECO stage adds no cell, and 1.1.1 keeps 1.1's netlist,
 SPEF and GDS. Every figure below comes from the 1.1 layout as
-``make eco-gds`` rebuilds it, equal to its release record. The runs took their
-sources from the working tree that became commit c1e9d3b.
+``make eco-gds`` rebuilds it, equal to its release record. The runs took
+their scripts and constraints from the working tree that became commits
+8c49098 to b610178. The first sign-off slack and constraint timing on the
+corrected constraints read the same lag lines from the func SDC itself, before
+they moved into the lag file that the flow SDC shares. Release 1.1.1 is commit
+5b8090e (run record release_1_1_1).
 
 What was wrong
 --------------

@@ -7,6 +7,80 @@ neighbors' edges stand at or after their insertion limits at SS (run record
 erratum_1_1_1). For integration it replaces release 1.1's SDC and timing
 models, and through them release 1.0's.
 
+Release 1.1.1 is commit 5b8090e.
+
+Release run
+-----------
+
+``signoff run signoff/imc_1_1_1.toml --release --out
+build/signoff/imc_1_1_1_release -j 8`` ran alone on commit 5b8090e from 06:45
+to 07:10 UTC. It ran in the clean clone of the section below, on the layout
+and views that its build wrote, with the locked limits copied in. It gave::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       3 of 3 items passed, 170 s
+   PASS  slack        36 of 36 items passed, 246 s
+   PASS  power        4 of 4 items passed, 638 s
+   PASS  clocks       19 of 19 items passed, 846 s
+   PASS  sdc          22 of 22 items passed, 846 s
+   PASS  drc          3 of 3 items passed, 930 s
+   PASS  mutants      2 of 2 items passed, 1065 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_output_interval_cycles=12 bench_training_interval_frames=8 synth_cells=75424 die_area_um2=27695 core_area_um2=26248 cell_area_um2=12137 wire_length_um=5.1493e+05 power_mw=160.98 period_ns=0.67817 setup_slack_ns=0.030681 hold_slack_ns=0.004846 timed_endpoints=50904 exceptions=12 excepted_endpoints=168 max_delays_ns=10.678
+   SIGNOFF PASS imc_1_1_1: 31 passed; not applicable: antenna, levels, faults
+
+Its report marks it as a release run (``"release": true``) with no check
+failed or unrun. The record check compared its figures with the first whole
+sign-off's (run record erratum_1_1_1) and found them equal. It took 25 min 21 s
+with 8 jobs. Its process tree held at most 21.8 GB and the machine 22.3 GB
+(sampled every 5 s).
+
+Second build from a clean clone
+-------------------------------
+
+A clean clone of commit 6174b85, whose build files equal 5b8090e's, with the
+locked limits copied in and build/ empty, ran what ``make signoff`` runs for
+1.0, 1.1 and 1.1.1 except the three sign-offs. It ran alone from 06:09 to 06:40
+UTC, 30 min 46 s with 8 threads, and exited 0:
+
+- ``make views`` built 1.0 from RTL to GDS and its views, and ``make eco-views``
+  applied the 1.1 ECO and wrote 1.1's views. Both equal their release records.
+- ``make erratum-views`` ran the ECO stage, which again listed no failing
+  endpoint at SS or FF, and wrote the 1.1.1 views. All five equal views/1_1_1
+  byte for byte.
+- ``make erratum-release-check`` passed in 3 of 3 files (below). This is the
+  second build of the 1.1.1 sums. The first is the development build, whose
+  1.0 and 1.1 came from ``make signoff`` of commit ad14b45.
+- ``make -k erratum-own-checks erratum-own-cases`` passed. The SDC check with
+  its port groups passed in all four mode and corner runs. The model check
+  passed in all four, and the abstract comparison with 1.1's passed. Eight
+  ``case: pass`` lines and none that failed came from the failing cases: the
+  released func SDC, the scan inputs' lag, the shortened model arc, the
+  resized buffer, the moved vertex, the cut stream, the record without its GDS
+  row, and the changed dates, which it accepted as it must. The moved pin
+  shape of the abstract was refused.
+
+::
+
+   release: pass 6_final.v, 14718277 bytes, SHA-256 e72c73f4bb9a89cc4c845f9616ee364b81931c838b2de5fb6bb4b7548e01753e
+   release: pass 6_final.spef, 91995065 bytes, SHA-256 86e8c27a0ffaac2694d0dac60ca92c0c6636f1f6f9f23003e49df0161c2cb711
+   release: pass 6_final.gds with dates zeroed, 102205882 bytes, SHA-256 5dc5975731e01b2d416e9d8aacb66e30d48f140551eaa78330d00e333831c7ae
+   release: pass, build/imc_1_1_1 equals runs/release_1_1_1.rst in 3 of 3 files
+
+make signoff
+------------
+
+``make signoff`` with release 1.1.1 (scripts/make_signoff.sh) has not been
+run. It adds 1.1.1's views, release check and whole sign-off after 1.1, and
+1.1.1's own checks and failing cases in the background beside 1.2's build and
+sign-off. Every part of it for 1.1.1 ran in the runs above, but not as one run
+with the other four releases. The last make signoff, of commit ad14b45 with four
+releases, took 4 h 9 min. Adding 1.1.1's views (about 3 minutes in the
+development build) and its whole sign-off (23 min 37 s, run record
+erratum_1_1_1) gives an estimate of about 4 h 35 min.
+
 Views
 -----
 
