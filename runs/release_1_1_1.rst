@@ -69,6 +69,19 @@ UTC, 30 min 46 s with 8 threads, and exited 0:
    release: pass 6_final.gds with dates zeroed, 102205882 bytes, SHA-256 5dc5975731e01b2d416e9d8aacb66e30d48f140551eaa78330d00e333831c7ae
    release: pass, build/imc_1_1_1 equals runs/release_1_1_1.rst in 3 of 3 files
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 6a94253 with an empty HOME passed 16 of
+16 steps in 1,076 s, alone. It ran 07:13 to 07:31 UTC. Step times in seconds:
+function 176, eco_function 28, erratum_constraints 1, h16_function 30,
+h16_1_3_function 32, flow 155 and h16_1_3_flow 354 side by side, early 158,
+floorplan 63, floorplan_case 57, route_result 1, route_case 0,
+h16_1_3_route_result 1, h16_1_3_route_case 1, equiv 65, h16_1_3_equiv 109.
+The new step erratum_constraints writes 1.1.1's self-contained SDC and reads
+its configuration. CI does not build the 1.1 layout, so 1.1.1's timing, views
+and checks are left to make signoff.
+
 make signoff
 ------------
 

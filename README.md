@@ -4,8 +4,8 @@ Gondalen-IMC is the neural-network intermodulation canceller of a multiband
 FDD radio unit. A two-layer time-delay network predicts, from three transmit
 bands, the interference that they leave in one receive band, and a training
 engine adapts the network from an observation of that band. The block is one
-flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock. Releases 1.0 and 1.1
-have H = 12 hidden lanes and 31 SRAM macros. Releases 1.2 and 1.3 have H = 16
+flat level, `imc`, in ASAP7 at a 1474.56 MHz core clock. Releases 1.0, 1.1
+and 1.1.1 have H = 12 hidden lanes and 31 SRAM macros. Releases 1.2 and 1.3 have H = 16
 lanes and 39 macros in a larger outline, and 1.3 gates the clocks of the
 macro ports while they are idle.
 
@@ -17,16 +17,21 @@ macro ports while they are idle.
 |---|---|---|---|---|
 | 1.0 | `imc` | 04cdd3a | H = 12, 31 macros | run record release_1_0 |
 | 1.1 | `imc_1_1` | 9d97777 | 1.0 layout with a functional ECO: a refused weight read returns 0 | run record release_1_1 |
+| 1.1.1 | `imc_1_1_1` | 5b8090e | 1.1 layout under corrected func constraints, which time every port against the neighbors' true edges; replaces 1.1's SDC and models | run records erratum_1_1_1, release_1_1_1 |
 | 1.2 | `imc_h16` | 150466e | H = 16, 39 macros, new outline | run record release_1_2 |
 | 1.3 | `imc_h16_1_3` | ad14b45 | 1.2 with 43 macro clock gates, in 1.2's outline and pins | run record release_1_3 |
 
-**Release 1.3 is commit ad14b45.** `make signoff` from a clean checkout of
-it rebuilt 1.0, 1.1, 1.2 and 1.3 to their release records, gave SIGNOFF PASS
-for all four (30, 31, 30 and 31 checks), and passed every own check, model check and
-failing case. It ran alone but for a 4-thread check in its first minute, and
-exited 0 after 4 h 9 min, with at most 32.5 GB in use (run record release_1_3, section make signoff). `signoff run
-signoff/imc_h16_1_3.toml --release` gave SIGNOFF PASS (31 checks) at 157.0 mW
-against the 170 mW goal, and CI passed 15 of 15 steps on commit ad14b45.
+**Release 1.1.1 is commit 5b8090e.** It is the 1.1 layout under
+corrected func constraints, whose neighbors' edges stand at or after their
+insertion limits at SS: 380.66, 450.57 and 380.52 ps for clk_pll, clk_s and
+aclk (own SDC check). No path fails under them, so its netlist, SPEF and GDS
+are 1.1's (run record erratum_1_1_1). `signoff run signoff/imc_1_1_1.toml
+--release` gave SIGNOFF PASS with 31 checks, alone on a clean build of that commit (run record release_1_1_1). CI passed
+16 of 16 steps on commit 6a94253 in 1,076 s. `make signoff` with all five releases has not been run yet.
+It was last run with four releases, from a clean checkout of commit ad14b45,
+release 1.3: it rebuilt 1.0, 1.1, 1.2 and 1.3 to their release records, gave
+SIGNOFF PASS for all four, and passed every own check, model check and
+failing case in 4 h 9 min (run record release_1_3, section make signoff).
 
 Release 1.1's and 1.2's RTL, model and bench changes are patches (eco/, h16/)
 that make applies to copies, and 1.3's RTL change is one more patch
@@ -83,14 +88,19 @@ notes (doc/), the reference model, RTL, bench, constraints and a flow from RTL
 to GDS with an ECO stage; releases 1.0 to 1.2; and for 1.3 the power
 derivation, the gated RTL with its gate check, the layout, the whole sign-off,
 the self-contained SDC, views, model check, integration notes section and
-release sums (run records power_1_3 and release_1_3). The design review
+release sums (run records power_1_3 and release_1_3); and for 1.1.1 the
+corrected constraints, the timing of the 1.1 layout under them with no path
+failing, the ECO stage that lists failing paths, the SDC check with its port
+groups, views, model check, erratum section of the integration notes and
+release sums (run records erratum_1_1_1 and release_1_1_1). The design review
 holds every finding, with the run that closes it or what stays open.
 
 Open:
 
 - Mutants 14, 92 and 98 of 1.3 (a gate enable inverted) survive the locked bench (signoff/pending, design review M1).
 - 1.3's hold margin is +0.6 ps and its setup margin +6.1 ps, and its repair after the clock tree changes from run to run (run record power_1_3).
-- The 1.0 and 1.1 constraints put the neighbors' edges up to 6.9 ps before the insertion limits (design review C6).
+- `make signoff` has not yet run with release 1.1.1; each part of it for 1.1.1 ran alone (run record release_1_1_1).
+- The 1.0 and 1.1 func constraints put the neighbors' edges up to 6.6 ps before the insertion limits at SS. Release 1.1.1 corrects them for the 12-lane block with no path failing, and 1.0 stays as released (design review C6, run record erratum_1_1_1).
 - Four control mutants of the earlier releases change a register but no port (design review R23, D6).
 - Strobes closer than 16 clk_pll cycles, and a tap fetch in the window after a LOOP_DELAY write (interface document, Clocks and phase, Observation beats).
 - The clock check reads the tree 8 to 12 ps later than sign-off (specification, section The 16-lane derivative).
@@ -113,26 +123,27 @@ power_1_3).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of every copy, the released flow and 1.3 through detailed routing side by side, early sign-off, floorplan and route checks, equivalence |
-| `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (4 h 9 min with 8 threads and at most 32.5 GB, make signoff of commit ad14b45) |
+| `make ci` | the test command: function checks of every copy, 1.1.1's written constraints and configuration, the released flow and 1.3 through detailed routing side by side, early sign-off, floorplan and route checks, equivalence. CI does not build the 1.1 layout, so it leaves 1.1.1's timing, views and checks to `make signoff` |
+| `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (four releases: 4 h 9 min with 8 threads and at most 32.5 GB, make signoff of commit ad14b45; five, with 1.1.1, not yet run) |
 | `make bench`, `make cases` | the model's self-test, unit benches and bench runs in both simulators; the bench cases from the model |
 | `make route`, `make gds`, `make views` | the released flow by stages, each restarting from its last saved database; its hand-off views |
 | `make own-checks`, `own-cases`, `check-models` | the released layout's own checks, their failing cases, the model check |
 | `make eco-gds`, `eco-own-checks`, `eco-lef` | release 1.1: the ECO on the 1.0 database, its checks, its abstract against 1.0's |
+| `make erratum-eco`, `erratum-views`, `erratum-own-checks`, `erratum-own-cases` | release 1.1.1: the 1.1 database timed under its constraints (failing paths listed), its views, SDC check with port groups, model check, abstract against 1.1's, and their failing cases |
 | `make h16-gds`, `h16-views`, `h16-own-checks`, `h16-own-cases` | release 1.2: its copy's flow to GDS, views, own checks and failing cases |
 | `make h16_1_3-gds`, `h16_1_3-views`, `h16_1_3-own-checks`, `h16_1_3-own-cases` | release 1.3 likewise, with its gate check, SDC check and model check among the own checks; `h16_1_3-lef` and `h16_1_3-port-lag` hold its abstract to 1.2's and its clk_s port lag under 60 ps |
 | `make h16_1_3-mutant-compare MUTANT=14` (92, 98, probe) | a surviving mutant's copy beside the unchanged RTL in every bench run, every output compared at every clock edge |
 | `make h16_1_3-power-derivation`, `h16_1_3-power` | access counts, the derived power per port group, and the measured power beside it |
-| `make release-check RELEASE=1_3` (`1_0` to `1_3`, with `RELEASE_BUILD`) | a rebuilt release's netlist, SPEF and dates-free GDS against its record |
-| `make h16_1_3-integration-tables` (`integration-tables`, `h16-`) | the generated tables of the integration notes |
+| `make release-check RELEASE=1_3` (`1_0`, `1_1`, `1_1_1`, `1_2`, with `RELEASE_BUILD`) | a rebuilt release's netlist, SPEF and dates-free GDS against its record |
+| `make h16_1_3-integration-tables` (`integration-tables`, `h16-`, `erratum-`) | the generated tables of the integration notes |
 
 | Folder | Content |
 |---|---|
 | doc/ | specification, interface, design review, integration notes |
 | rtl/, model/, tb/ | release 1.0's RTL, reference model and bench |
-| eco/, h16/, h16_1_3/ | the patches, layout settings and make includes of releases 1.1, 1.2 and 1.3 |
+| eco/, erratum/, h16/, h16_1_3/ | the patches, layout settings, stages and make includes of releases 1.1, 1.1.1, 1.2 and 1.3 |
 | constraints/, flow/, scripts/ | SDC, layout stages, own checks |
 | tools/ | tool commands, synthesis script, tool versions |
 | signoff/ | sign-off configurations, locked limits, open items (signoff/pending) |
-| views/ | hand-off abstracts and timing models of 1.0, 1.1 (views/1_1), 1.2 (views/h16) and 1.3 (views/h16_1_3) |
+| views/ | hand-off abstracts and timing models of 1.0, 1.1 (views/1_1), 1.1.1 (views/1_1_1), 1.2 (views/h16) and 1.3 (views/h16_1_3) |
 | runs/ | run table and records |
