@@ -44,6 +44,12 @@ $(E111_STAMPS)/eco.$(E111_ECO_KEY): | $(ECO_STAMPS)/6_gds.$(ECO_GDS_KEY)
 	rm -f $(E111_STAMPS)/eco.*
 	touch $@
 
+# The stage on a copy of the flow constraints with a far longer clk_s lag,
+# where it must list the cancellation outputs' hold paths and fail
+.PHONY: erratum-eco-case
+erratum-eco-case: $(ECO_STAMPS)/6_gds.$(ECO_GDS_KEY)
+	E111_START=$(E111_START) CASES=$(E111_CASES) CHECKER="$(CHECKER)" THREADS=$(THREADS) tests/cases/erratum_eco/run.sh
+
 # Self-contained constraints and the SDC check, by the derivative's targets with
 # 1.1.1's build folder, file stem and constraints
 E111_AS_H16 = H16_BUILD=$(E111_BUILD) H16_NAME=erratum H16_STEM=$(E111_STEM) H16_CONSTRAINTS=constraints/imc_1_1_1 \
@@ -109,7 +115,8 @@ erratum-release-check-case:
 # equivalence checks of release 1.1 stand for the same layout.
 .PHONY: erratum-own-checks erratum-own-cases
 erratum-own-checks: erratum-check-sdc erratum-check-models erratum-lef
-erratum-own-cases: erratum-check-sdc-case erratum-check-models-case erratum-lef-case erratum-release-check-case
+erratum-own-cases: erratum-check-sdc-case erratum-check-models-case erratum-lef-case erratum-release-check-case \
+                   erratum-eco-case
 
 # The erratum section of the integration notes, from the port groups of the
 # released and the corrected constraints on this build; RUN names the layout

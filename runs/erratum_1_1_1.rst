@@ -173,7 +173,19 @@ sign-off's slack found none, and it read the corrected lags::
 
 The FF hold of 3.54 ps is a path of the flow constraints, which leave scan_en
 free. The stage ran twice with 4 threads a session, once by hand and once by
-make, and wrote the same failing list, port table and constraints both times. The stage then takes the 1.1 final files as the 1.1.1 layout. So no cell
+make, and wrote the same failing list, port table and constraints both times.
+Its failing case (``make erratum-eco-case``) times the same database at SS
+under a copy of the flow constraints whose clk_s least mean is 280 ps, which
+raises the clk_s lag to 237.69 ps. The stage listed seven cancellation outputs'
+hold paths, from -26.96 ps at ``cancel_i[4]`` to -2.30 ps at
+``cancel_i[8]``, and failed::
+
+   eco: SS worst hold slack -26.96 ps, 7 failing endpoints
+   eco: FAIL SS, 0 setup and 7 hold endpoints fail under build/imc_1_1_1/cases/erratum_eco/flow.sdc; the 1.1 layout needs a timing ECO
+   case: pass, the stage refused the layout and listed the failing paths
+
+This case was added after the clean clone's run of the own cases (run record
+release_1_1_1), so it has run on the development build only. The stage then takes the 1.1 final files as the 1.1.1 layout. So no cell
 was added, no net rerouted, and the clock tree, macros, pins and outline are
 1.1's. The own checks that an added cell would touch (clock, utilization,
 floorplan, route, reset and scan simulations, equivalence) keep their 1.1
