@@ -78,6 +78,8 @@ function 176, eco_function 28, erratum_constraints 1, h16_function 30,
 h16_1_3_function 32, flow 155 and h16_1_3_flow 354 side by side, early 158,
 floorplan 63, floorplan_case 57, route_result 1, route_case 0,
 h16_1_3_route_result 1, h16_1_3_route_case 1, equiv 65, h16_1_3_equiv 109.
+It passed again, 16 of 16 steps in 1,017 s and alone, on a clean clone of
+commit 274f77d, which adds the ECO stage's failing case (07:37 to 07:54 UTC).
 The new step erratum_constraints writes 1.1.1's self-contained SDC and reads
 its configuration. CI does not build the 1.1 layout, so 1.1.1's timing, views
 and checks are left to make signoff.

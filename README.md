@@ -27,7 +27,7 @@ insertion limits at SS: 380.66, 450.57 and 380.52 ps for clk_pll, clk_s and
 aclk (own SDC check). No path fails under them, so its netlist, SPEF and GDS
 are 1.1's (run record erratum_1_1_1). `signoff run signoff/imc_1_1_1.toml
 --release` gave SIGNOFF PASS with 31 checks, alone on a clean build of that commit (run record release_1_1_1). CI passed
-16 of 16 steps on commit 6a94253 in 1,076 s. `make signoff` with all five releases has not been run yet.
+16 of 16 steps on commit 274f77d in 1,017 s. `make signoff` with all five releases has not been run yet.
 It was last run with four releases, from a clean checkout of commit ad14b45,
 release 1.3: it rebuilt 1.0, 1.1, 1.2 and 1.3 to their release records, gave
 SIGNOFF PASS for all four, and passed every own check, model check and
