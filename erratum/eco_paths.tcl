@@ -28,12 +28,7 @@ foreach {check delay} {setup max hold min} {
 }
 close $report
 
-# The constraints as the timer holds them and each port's worst slack, from
-# which scripts/port_groups.py lists the lags that the stage timed against
-write_sdc -no_timestamp -digits 4 $out_dir/constraints.sdc
-source $script_dir/port_slack.tcl
-write_port_table $out_dir/ports.tsv
-puts "eco: wrote $out_dir/failing.tsv, $out_dir/constraints.sdc and $out_dir/ports.tsv"
+puts "eco: wrote $out_dir/failing.tsv"
 
 # The lags that the flow constraints set, to be compared with the functional ones
 foreach {name clock} {strobe_lag clk_pll sample_lag clk_s register_lag aclk} {

@@ -18,7 +18,7 @@ E111_FLOW_SDC := constraints/imc_1_1_1_flow.sdc
 E111_FLOW_SOURCES := $(E111_FLOW_SDC) constraints/imc_1_1_1_lags.sdc $(FLOW_SDC)
 E111_LAYOUT_FILES := odb def v spef gds
 E111_ECO_KEY := $(call hash,erratum/eco_paths.tcl scripts/read_block.tcl scripts/read_views.tcl scripts/read_corner.tcl \
-                  scripts/port_slack.tcl $(E111_FLOW_SOURCES),$(ECO_GDS_KEY))
+                  $(E111_FLOW_SOURCES),$(ECO_GDS_KEY))
 
 # ECO stage: time the 1.1 routed database at SS and FF under the 1.1.1 flow
 # constraints, a session a corner side by side, and list every failing
@@ -118,11 +118,12 @@ erratum-own-checks: erratum-check-sdc erratum-check-models erratum-lef
 erratum-own-cases: erratum-check-sdc-case erratum-check-models-case erratum-lef-case erratum-release-check-case \
                    erratum-eco-case
 
-# The erratum section of the integration notes, from the port groups of the
-# released and the corrected constraints on this build; RUN names the layout
+# The erratum section's table of the integration notes, from the port groups of
+# the released and the corrected constraints on this build, by the shared
+# generator; RUN names the layout
 .PHONY: erratum-integration-tables
 erratum-integration-tables:
-	python3 scripts/erratum_tables.py --doc doc/integration.rst \
-	    --released $(E111_LOGS)/released_port_groups_func_SS.log $(E111_LOGS)/released_port_groups_func_FF.log \
-	    --corrected $(E111_LOGS)/port_groups_func_SS.log $(E111_LOGS)/port_groups_func_FF.log \
-	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
+	python3 scripts/integration_tables.py --doc doc/integration.rst --section erratum --lef $(E111_KEPT_VIEWS)/$(E111_STEM).lef \
+	    --port-groups $(E111_LOGS)/released_port_groups_func_SS.log $(E111_LOGS)/released_port_groups_func_FF.log \
+	        $(E111_LOGS)/port_groups_func_SS.log $(E111_LOGS)/port_groups_func_FF.log \
+	    --tables "port lags" --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"

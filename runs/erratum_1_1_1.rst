@@ -172,8 +172,10 @@ sign-off's slack found none, and it read the corrected lags::
    eco: pass FF, no endpoint fails under constraints/imc_1_1_1_flow.sdc
 
 The FF hold of 3.54 ps is a path of the flow constraints, which leave scan_en
-free. The stage ran twice with 4 threads a session, once by hand and once by
-make, and wrote the same failing list, port table and constraints both times.
+free. The stage ran three times with 4 threads a session, and wrote the same
+failing lists each time. Its first two runs also wrote a port table and the
+constraints that the timer held, which nothing read. They were the same both
+times. The stage now leaves them out and prints the same lines as above.
 Its failing case (``make erratum-eco-case``) times the same database at SS
 under a copy of the flow constraints whose clk_s least mean is 280 ps, which
 raises the clk_s lag to 237.69 ps. The stage listed seven cancellation outputs'

@@ -11,7 +11,7 @@ from collections import OrderedDict
 parser = argparse.ArgumentParser()
 parser.add_argument("--doc", required=True, help="integration notes to update in place")
 parser.add_argument("--lef", required=True, help="abstract of the block")
-parser.add_argument("--clocks", nargs=2, required=True, metavar=("SS_LOG", "FF_LOG"), help="clock check logs")
+parser.add_argument("--clocks", nargs=2, metavar=("SS_LOG", "FF_LOG"), help="clock check logs, for the clocks table")
 parser.add_argument("--chains", help="scan chain trace log, for the chains table")
 parser.add_argument("--run", required=True, help="the run that made the logs, as the tables name it")
 parser.add_argument("--section", default="", help="word that a derivative's markers carry, such as h16")
@@ -24,17 +24,20 @@ parser.add_argument("--same-places", action="store_true",
                     help="also compare each pin's edge, layer and position with the released abstract's")
 parser.add_argument("--groups", metavar="MEASURED",
                     help="measured power of the macro port groups (scripts/power_groups.py --measured)")
+parser.add_argument("--port-groups", nargs=4, metavar=("RELEASED_SS", "RELEASED_FF", "CORRECTED_SS", "CORRECTED_FF"),
+                    help="port group listings (scripts/port_groups.py) under the released and the corrected func"
+                    " constraints, for the erratum's table of lags")
 parser.add_argument("--tables", help="comma-separated tables to write; default: pins, supplies, clocks, chains and"
                     " those that the options above give")
 arguments = parser.parse_args()
 
 command = "make %sintegration-tables" % (arguments.section + "-" if arguments.section else "")
 
-inputs = [arguments.doc, arguments.lef] + arguments.clocks + (arguments.lags or [])
+inputs = [arguments.doc, arguments.lef] + (arguments.clocks or []) + (arguments.lags or []) + (arguments.port_groups or [])
 inputs += [path for path in (arguments.chains, arguments.groups) if path]
 inputs += [arguments.sdc] if arguments.sdc else []
-if arguments.lags and not arguments.sdc:
-    sys.exit("tables: FAIL --lags needs --sdc")
+if arguments.lags and not (arguments.sdc and arguments.clocks):
+    sys.exit("tables: FAIL --lags needs --sdc and --clocks")
 inputs += [path for path in (arguments.power and arguments.power[0], arguments.released_lef) if path]
 for path in inputs:
     if not os.path.isfile(path):
@@ -164,7 +167,7 @@ supply_block = [
 clocks = ("clk_pll", "clk_half", "clk_s", "aclk")
 measured = {}
 least_means = {}
-for corner, log in zip(("SS", "FF"), arguments.clocks):
+for corner, log in zip(("SS", "FF"), arguments.clocks or []):
     print("tables: reading %s" % log, flush=True)
     text = open(log).read()
     if not re.search(r"^clocks: %s pass$" % corner, text, re.M):
@@ -181,7 +184,7 @@ for corner, log in zip(("SS", "FF"), arguments.clocks):
         if mean.group(3):
             least_means[clock] = int(mean.group(3))
 clock_rows = []
-for clock in clocks:
+for clock in clocks if arguments.clocks else ():
     row = ["``%s``" % clock]
     for corner in ("SS", "FF"):
         least, mean, most, registers = measured[(corner, clock)]
@@ -197,7 +200,7 @@ clock_block = [
 ] + table(["Clock", "SS least / mean / most (ps)", "FF least / mean / most (ps)", "Registers"], clock_rows)
 
 # Scan chains
-blocks = [("pins", pin_block), ("supplies", supply_block), ("clocks", clock_block)]
+blocks = [("pins", pin_block), ("supplies", supply_block)] + ([("clocks", clock_block)] if arguments.clocks else [])
 if arguments.chains:
     print("tables: reading %s" % arguments.chains, flush=True)
     text = open(arguments.chains).read()
@@ -269,6 +272,66 @@ if arguments.lags:
     ] + table(["Ports", "Clock", "Least mean, clock check (ps)", "Least mean, constraints (ps)",
                "Mean at SS, constraints (ps)", "Neighbors' edge at SS (ps)", "Lag at SS (ps)", "Lag at FF (ps)"],
               lag_rows)))
+
+# Each port group's lag and delay under the released and the corrected func
+# constraints, from listings that passed
+if arguments.port_groups:
+    group_line = re.compile(r"^ports: func (SS|FF) ([^:]+): (\d+) (input|output)s on (\w+), budget ([\d.]+) ps, "
+                            r"lag (none|[-\d.]+ ps), worst setup (untimed|[-\d.]+ ps \([^)]*\)), "
+                            r"worst hold (untimed|[-\d.]+ ps \([^)]*\))$")
+    listings = {}
+    for kind, corner, path in zip(("released", "released", "corrected", "corrected"), ("SS", "FF", "SS", "FF"),
+                                  arguments.port_groups):
+        print("tables: reading %s" % path, flush=True)
+        lines = open(path).read().splitlines()
+        if not any(line.startswith("ports: pass func %s," % corner) for line in lines):
+            fail("%s has no pass line for func %s" % (path, corner))
+        groups = OrderedDict()
+        for line in lines:
+            if not line.startswith("ports: func %s " % corner):
+                continue
+            match = group_line.match(line)
+            if not match:
+                fail("%s: line does not parse: %s" % (path, line))
+            _, name, _, direction, clock, budget, lag, _, _ = match.groups()
+            groups[name] = (direction, clock, float(budget), 0.0 if lag == "none" else float(lag.split()[0]))
+        if not groups:
+            fail("%s lists no port group" % path)
+        listings[(kind, corner)] = groups
+    names = list(listings[("corrected", "SS")])
+    for key, groups in listings.items():
+        if list(groups) != names:
+            fail("the %s %s listing has other groups than the corrected SS one" % key)
+        for name in names:
+            if groups[name][:3] != listings[("corrected", "SS")][name][:3]:
+                fail("group %s changes direction, clock or budget in the %s %s listing" % ((name,) + key))
+
+    def number(value):
+        return ("%.1f" % value).replace("-0.0", "0.0")
+
+    group_rows = []
+    for name in names:
+        direction, clock, budget, _ = listings[("corrected", "SS")][name]
+        row = [name, "``%s``" % clock, "%g" % budget]
+        pairs = [(listings[("released", corner)][name][3], listings[("corrected", corner)][name][3])
+                 for corner in ("SS", "FF")]
+        row.extend("none" if old == new == 0 else "%s / %s" % (number(old), number(new)) for old, new in pairs)
+        # The delay that the lag moves: an input's maximum, an output's minimum
+        for old, new in pairs:
+            if direction == "input":
+                row.append("max %s / %s" % (number(budget + old), number(budget + new)))
+            else:
+                row.append("min %s / %s" % (number(-old), number(-new)))
+        group_rows.append(row)
+    blocks.append(("port lags", [
+        ".. Generated by scripts/integration_tables.py from the port groups of the %s under the released and the"
+        " 1.1.1 func constraints. Do not edit; run %s." % (arguments.run, command),
+        "",
+        "Timed on the %s, release 1.1 first and release 1.1.1 second in each cell. A delay is an input's maximum"
+        " or an output's minimum, the one that the lag moves:" % arguments.run,
+        "",
+    ] + table(["Port group", "Clock", "Budget (ps)", "Lag at SS (ps)", "Lag at FF (ps)", "Delay at SS (ps)",
+               "Delay at FF (ps)"], group_rows)))
 
 # Power and static drop of the sign-off workload, which rest on the macros' typical views
 if arguments.power:
