@@ -192,10 +192,12 @@ value of LOOP_DELAY at that time, the taps of frame g are fetched. A beat for
 training frame g runs an update only if the last fetch before it was of frame
 g, and no write to LOOP_DELAY, of any value, was carried out between that
 fetch and the beat. While D is steady this always holds. After a write to
-LOOP_DELAY, the beats of up to two frames run no update. A fetch takes up to
-18 clk_half cycles, and one that falls due while the previous one still runs,
-which can happen only just after a LOOP_DELAY write, may be made or skipped.
-A skipped fetch costs its frame's update and nothing else.
+LOOP_DELAY, the beats of up to two frames run no update. A fetch lasts until
+9 clk_s cycles after the close that starts it (18 clk_half cycles while no
+strobe stretches clk_s). One whose close comes at most 9 clk_s cycles after
+the previous fetching close, which can happen only just after a LOOP_DELAY
+write, may be made or skipped. A skipped fetch costs its frame's update and
+nothing else.
 
 Entries are not removed once trained. After D is raised, a training frame can
 therefore be trained a second time, from its own taps, activations and
@@ -214,12 +216,14 @@ state, and changes the master weights (specification, section Training). It
 then writes the new weights into the inactive copy bank and swaps banks.
 
 The timing of an update is fixed. Call R the clk_s edge that captured the
-observation beat. The bank swap occurs 40 clk_half cycles after R. The first
-frame computed with the new weights is the first frame whose band-2 beat is
-captured at or after clk_s edge R + 19 clk_s cycles. Every frame is computed
-with one set of weights: old or new, never a mix. At full rate, with the
-observation beat in any clk_s cycle of the interval after frame t closes, the
-first frame with the new weights is frame t + 7.
+observation beat. The bank swap occurs at the 40th clk_half edge after R. The
+first frame computed with the new weights is the first frame whose band-2 beat
+is captured after the clk_pll edge 8 cycles before the swap. Without a strobe
+between R and the swap, that is the first frame whose band-2 beat is captured
+at or after clk_s edge R + 19 clk_s cycles. Every frame is computed with one
+set of weights: old or new, never a mix. At full rate and without a strobe,
+with the observation beat in any clk_s cycle of the interval after frame t
+closes, the first frame with the new weights is frame t + 7.
 
 An update must end before the next one. At full rate two training frames are
 eight frames apart, which is 48 clk_half cycles. An observation beat that
@@ -229,9 +233,10 @@ Registers
 ---------
 
 Registers sit in the clk_pll family and are reached over AXI4-Lite through a
-handshake crossing. Addresses are byte addresses. Reserved bits read 0 and are
-ignored on write. Addresses 0x01C to 0x7FF read 0 and ignore writes, with an
-OKAY response.
+handshake crossing. Addresses are byte addresses, and address bits [1:0] are
+ignored. Reserved bits read 0 and are ignored on write. Addresses 0x01C to
+0x7FF read 0 and ignore writes, with an OKAY response. A write to STATUS or
+PARITY_ERRORS has no effect and gets OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -313,16 +318,18 @@ A weight read returns the master word. If its parity is wrong, the response is
 SLVERR, the data are returned all the same, and PARITY_ERRORS counts one. A
 weight write replaces the weights of its half in the master word, leaves the
 other weights of the word as they were, and stores the word with correct
-parity, or inverted parity when PARITY_INJECT is set. A write changes only
-the master. The network uses the new value from the next update or commit pass,
-which copies the master into the copy bank.
+parity, or inverted parity when PARITY_INJECT is set. A weight write counts no
+parity error and answers OKAY, whatever the parity of the word it changes. A
+write changes only the master. The network uses the new value from the next
+update or commit pass, which copies the master into the copy bank.
 
 A commit pass copies every master word into the inactive copy bank and swaps
 banks, like an update that changes no weight. Its first frame is unspecified
 within eight frames at full rate, so you commit while no checked traffic runs.
 
 A write to OUT_BIAS is used by the frames that are in flight at some point
-within four frames. Write it while no checked traffic runs.
+within four frames. A frame may take one half of the new value with the other
+half of the old one. Write it while no checked traffic runs.
 
 While CANCEL_EN is 0, ``cancel_valid`` stays low, and the samples that would
 have left are dropped. The frames are still computed, and their predictions
@@ -350,11 +357,14 @@ the bits again. ``aresetn`` leaves both bits as they are.
 AXI4-Lite transfers
 -------------------
 
-The slave takes one transfer at a time. AWREADY and WREADY rise together, once
-both AWVALID and WVALID are high. When a read and a write wait at the same
-time, the write is taken first. The response comes once the access has been
-carried out in the clk_pll family. Reads of registers and weights return the
-value at that time.
+The slave takes the next transfer only after the response to the previous one
+has been taken. AWREADY and WREADY rise together, once both AWVALID and WVALID
+are high. When a read and a write wait at the same time, the write is taken
+first. The slave chooses at the aclk edge before it raises its ready signals.
+It takes the write if AWVALID and WVALID are both high at that edge, and
+otherwise the read. The response comes once the access has been carried out in
+the clk_pll family. Reads of registers and weights return the value at that
+time.
 
 Where requests meet on one resource, the outcome is as follows.
 
@@ -365,6 +375,8 @@ Where requests meet on one resource, the outcome is as follows.
      - Outcome
    * - Weight access while an update, commit or restore pass runs
      - The access waits until the pass has written its last word, then runs. A read returns the new value.
+   * - COMMIT while an update, commit or restore pass runs
+     - The write waits until the pass has ended, and is answered when its own commit pass starts. An update that starts in the same cycle goes first.
    * - Observation beat for an update while a weight access runs
      - The update runs on its fixed schedule. The access finishes first.
    * - Observation beat while a pass runs
@@ -411,9 +423,10 @@ the AXI slave takes no transfer.
 While either domain is in reset, AWREADY, WREADY and ARREADY are low. A
 transfer taken before ``rst_n`` falls, and not yet carried out in the clk_pll
 family, ends with SLVERR, and a write of it has no effect. A read of it
-returns 0. A transfer already carried out ends with its own response. A transfer cut off by ``aresetn`` gets
-no response. After either reset the handshake starts afresh, and the first
-transfer behaves as any other.
+returns 0. A transfer already carried out ends with its own response. A
+transfer cut off by ``aresetn`` gets no response, and a write of it may or may
+not take effect. After either reset the handshake starts afresh, and the first transfer
+behaves as any other.
 
 The 16-lane derivative
 ----------------------

@@ -138,9 +138,9 @@ Registers). The copy macro holds two banks: bank k, word c at address 16 k + c,
 for c = 0 to 11. Word 12 (bias and output weights) is read at the end of the
 frame, so it lives in two lane registers, one per bank, rather than in the
 macro. The copy macros' write masks are tied high, because every write is a
-whole word. Parity is checked on every master read and counted in
-PARITY_ERRORS. A word read with bad parity is used as read. Copies and lane
-registers keep no parity.
+whole word. Parity is checked on every master read of a pass or of a weight
+read, and counted in PARITY_ERRORS. A word read with bad parity is used as
+read. Copies and lane registers keep no parity.
 
 Every pass reads each master word once: an update, a commit and the restore
 each read 13 words.
@@ -273,9 +273,10 @@ and d_l from the pending store. The history macros hold each band's taps at
 address n mod 256 for frame n, so they cover the longest loop delay (240
 frames) with room for the four taps and the fetch.
 
-The fetch takes up to 18 clk_half cycles, longer than the two frames before
-the observation can come, so the frame number is recorded when the fetch is
-requested. An update reads the taps from its step 7 on, which is at least 19
+A fetch lasts until 9 clk_s cycles after the close that requests it (18
+clk_half cycles while no strobe stretches clk_s), longer than the two frames
+before the observation can come, so the frame number is recorded when the
+fetch is requested. An update reads the taps from its step 7 on, which is at least 19
 clk_half cycles after the request, and an RTL assertion checks in every
 simulation that the taps have arrived by then. An observation beat starts an
 update only when the recorded number equals the beat's frame g. A write to
