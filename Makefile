@@ -174,7 +174,8 @@ check-clocks-case: $(FINAL_STAGE)
 check-utilization: $(FINAL_STAGE)
 	DEF=$(FINAL).def $(CHECKER) scripts/check_utilization.tcl 2>&1 | tee $(LOGS)/check_utilization.log | grep -E '^utilization:'
 
-# The same check with every RVT cell made SLVT, which it must refuse
+# The same check with every RVT cell made SLVT, and with the top rows removed,
+# each of which it must refuse
 check-utilization-case: $(FINAL_STAGE)
 	DEF=$(FINAL).def CASES=$(CASES) tests/cases/check_utilization/run.sh
 

@@ -2,8 +2,8 @@
 
 set def_file $::env(DEF)
 set platform $::env(PLATFORM_DIR)
-set target 62.0
-set tolerance 1.5
+set window_low 61.5
+set window_high 62.5
 set slvt_limit 25.0
 set failures 0
 
@@ -58,8 +58,8 @@ if {$cells == 0} {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 set utilization [expr {100.0 * $used / $core_area}]
-rule utilization [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.1f%% (%.0f of %.0f um2), target %.0f%% within %.1f points" $utilization $used $core_area $target $tolerance]
+rule utilization [expr {$utilization >= $window_low && $utilization <= $window_high}] \
+    [format "%.2f%% (%.0f of %.0f um2), window %.1f to %.1f%%" $utilization $used $core_area $window_low $window_high]
 
 # Check the SLVT share of logic cells
 set share [expr {100.0 * $slvt / $cells}]
