@@ -79,8 +79,16 @@ signoff_only() {
 
 mkdir -p build/ci
 
-# Function: lock, design description and bench on the RTL
-step function signoff_only function --only "${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}"
+# Function: lock, design description, bench, coverage and mutants of 1.0 and
+# of release 1.3, the design under work, side by side
+FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
+function_1_0() {
+    THREADS=7 signoff_only function --only "$FUNCTION_CHECKS"
+}
+h16_1_3_function() {
+    make h16_1_3-src && THREADS=8 CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_function --only "$FUNCTION_CHECKS"
+}
+side_by_side function function_1_0 -- h16_1_3_function h16_1_3_function
 
 # Release 1.1: the patched copy's lock, design description and bench
 eco_function() {
@@ -102,24 +110,24 @@ h16_function() {
 }
 step h16_function h16_function
 
-# Release 1.3, the design under work: the patched copy's lock, design description and bench
-h16_1_3_function() {
-    make h16_1_3-src && CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_function --only lock,design,bench
-}
-step h16_1_3_function h16_1_3_function
-
 # Flow at full size of the released design and of the design under work, side
 # by side on the cores, through detailed routing. The design under work runs on
 # the 8 threads of its release build, so that CI lays out what sign-off judged.
 FLOW_THREADS=${FLOW_THREADS:-7}
 side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_1_3_flow make h16_1_3-route THREADS=8
 
-# Early sign-off of constraints and taps on the placed design
-step early signoff_only early --early build/imc/3_place.def
+# Early sign-off of constraints and taps on each placed design
+early_1_0() {
+    THREADS=7 signoff_only early --early build/imc/3_place.def
+}
+h16_1_3_early() {
+    THREADS=8 CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_early --early build/imc_h16_1_3/3_place.def
+}
+side_by_side early early_1_0 -- h16_1_3_early h16_1_3_early
 
-# Floorplan and scan targets, and the check's own failing case
-step floorplan make check-floorplan
-step floorplan_case make check-floorplan-case
+# Floorplan and scan targets of each placed design, and the check's own failing cases
+side_by_side floorplan make check-floorplan -- floorplan_case make check-floorplan-case -- \
+    h16_1_3_floorplan make h16_1_3-check-floorplan -- h16_1_3_floorplan_case make h16_1_3-check-floorplan-case
 
 # Router violations and negative slack that signoff/pending does not list
 step route_result make check-route
