@@ -229,7 +229,7 @@ placed cell and macro area.
      - 0
      - 16,170
    * - release_1_1_1, the 1.1 layout under the 1.1.1 constraints (sign-off slack)
-     - views, SDC, model check, the release run, SIGNOFF PASS
+     - views, SDC, model check, the release run and make signoff, SIGNOFF PASS
      - +30.7
      - 0
      - +4.8

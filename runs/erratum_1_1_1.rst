@@ -282,4 +282,5 @@ Not run, and limits of this record
 - The port table's input figures are exact per port. Sign-off's per-endpoint
   slack rows give only an endpoint's worst path, so only its output figures
   are quoted beside them.
-- ``make signoff`` with release 1.1.1 has not been run.
+- ``make signoff`` with release 1.1.1 ran later, from a clean clone of commit
+  dab38e7, and passed (run record release_1_1_1, section make signoff).

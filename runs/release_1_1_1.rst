@@ -87,14 +87,35 @@ and checks are left to make signoff.
 make signoff
 ------------
 
-``make signoff`` with release 1.1.1 (scripts/make_signoff.sh) has not been
-run. It adds 1.1.1's views, release check and whole sign-off after 1.1, and
-1.1.1's own checks and failing cases in the background beside 1.2's build and
-sign-off. Every part of it for 1.1.1 ran in the runs above, but not as one run
-with the other four releases. The last make signoff, of commit ad14b45 with four
-releases, took 4 h 9 min. Adding 1.1.1's views (about 3 minutes in the
-development build) and its whole sign-off (23 min 37 s, run record
-erratum_1_1_1) gives an estimate of about 4 h 35 min.
+``make signoff THREADS=8`` ran from a clean clone of commit dab38e7 beside the
+locked limits, with an empty build folder, from 14:29:25 to 18:27:40 UTC, and
+exited 0 after 3 h 58 min 15 s. It ran alone: nothing else ran on the machine
+but file edits. The machine's memory in use peaked at 33,385 MiB (32.6 GiB, ``free``,
+sampled every 10 s). In order, it gave::
+
+   release: pass, build/imc equals runs/release_1_0.rst in 3 of 3 files
+   SIGNOFF PASS imc: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: pass, build/imc_1_1 equals runs/release_1_1.rst in 3 of 3 files
+   SIGNOFF PASS imc_1_1: 31 passed; not applicable: antenna, levels, faults
+   release: pass, build/imc_1_1_1 equals runs/release_1_1_1.rst in 3 of 3 files
+   SIGNOFF PASS imc_1_1_1: 31 passed; not applicable: antenna, levels, faults
+   release: pass, build/imc_h16 equals runs/release_1_2.rst in 3 of 3 files
+   SIGNOFF PASS imc_h16: 30 passed; not applicable: frozen, antenna, levels, faults
+   release: pass, build/imc_h16_1_3 equals runs/release_1_3.rst in 3 of 3 files
+   SIGNOFF PASS imc_h16_1_3: 31 passed; not applicable: antenna, levels, faults
+
+The own checks, model checks and failing cases of each release ran in the
+background beside the next release's build and sign-off, and 1.3's after its
+sign-off. Every set ended with exit status 0, and 66 lines ``case: pass`` and
+no line ``case: FAIL`` stand in the log. For 1.1.1 the SDC check held the
+edges at 380.66, 450.57 and 380.52 ps at SS and refused the released 1.1 func
+SDC at 374.22, 442.64 and 377.35 ps, and the model check passed in all four
+mode and corner runs, with its failing case refused. 1.3's sign-off gave
+157.01 mW, setup +6.1 ps and hold +0.6 ps, as its release run did.
+
+The utilization check in this run is that of commit dab38e7, which accepted
+62% within 1.5 points. The check of the stated window, 61.5 to 62.5%, ran
+afterwards on the same five layouts (run record checks_1_3).
 
 Views
 -----

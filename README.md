@@ -26,12 +26,14 @@ corrected func constraints, whose neighbors' edges stand at or after their
 insertion limits at SS: 380.66, 450.57 and 380.52 ps for clk_pll, clk_s and
 aclk (own SDC check). No path fails under them, so its netlist, SPEF and GDS
 are 1.1's (run record erratum_1_1_1). `signoff run signoff/imc_1_1_1.toml
---release` gave SIGNOFF PASS with 31 checks, alone on a clean build of that commit (run record release_1_1_1). CI passed
-16 of 16 steps on commit 274f77d in 1,017 s. `make signoff` with all five releases has not been run yet.
-It was last run with four releases, from a clean checkout of commit ad14b45,
-release 1.3: it rebuilt 1.0, 1.1, 1.2 and 1.3 to their release records, gave
-SIGNOFF PASS for all four, and passed every own check, model check and
-failing case in 4 h 9 min (run record release_1_3, section make signoff).
+--release` gave SIGNOFF PASS with 31 checks, alone on a clean build of that
+commit (run record release_1_1_1).
+
+`make signoff` from a clean checkout of commit dab38e7 rebuilt all five
+releases to their release records, gave SIGNOFF PASS for each (30, 31, 31, 30
+and 31 checks), and passed every own check, model check and failing case, in
+3 h 58 min with at most 32.6 GiB of memory in use (run record release_1_1_1, section make
+signoff).
 
 Release 1.1's and 1.2's RTL, model and bench changes are patches (eco/, h16/)
 that make applies to copies, and 1.3's RTL change is one more patch
@@ -99,7 +101,6 @@ Open:
 
 - Mutants 14, 92 and 98 of 1.3 (a gate enable inverted) survive the locked bench (signoff/pending, design review M1).
 - 1.3's hold margin is +0.6 ps and its setup margin +6.1 ps, and its repair after the clock tree changes from run to run (run record power_1_3).
-- `make signoff` has not yet run with release 1.1.1; each part of it for 1.1.1 ran alone (run record release_1_1_1).
 - The 1.0 and 1.1 func constraints put the neighbors' edges up to 6.6 ps before the insertion limits at SS. Release 1.1.1 corrects them for the 12-lane block with no path failing, and 1.0 stays as released (design review C6, run record erratum_1_1_1).
 - Four control mutants of the earlier releases change a register but no port (design review R23, D6).
 - Strobes closer than 16 clk_pll cycles, and a tap fetch in the window after a LOOP_DELAY write (interface document, Clocks and phase, Observation beats).
@@ -124,7 +125,7 @@ power_1_3).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: function checks of every copy, 1.1.1's written constraints and configuration, the released flow and 1.3 through detailed routing side by side, early sign-off, floorplan and route checks, equivalence. CI does not build the 1.1 layout, so it leaves 1.1.1's timing, views and checks to `make signoff` |
-| `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (four releases: 4 h 9 min with 8 threads and at most 32.5 GB, make signoff of commit ad14b45; five, with 1.1.1, not yet run) |
+| `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (five releases: 3 h 58 min with 8 threads and at most 32.6 GiB, make signoff of commit dab38e7) |
 | `make bench`, `make cases` | the model's self-test, unit benches and bench runs in both simulators; the bench cases from the model |
 | `make route`, `make gds`, `make views` | the released flow by stages, each restarting from its last saved database; its hand-off views |
 | `make own-checks`, `own-cases`, `check-models` | the released layout's own checks, their failing cases, the model check |
