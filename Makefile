@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tb/bench.mk
+include tb/reset_axi.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c

@@ -104,6 +104,10 @@ erratum_constraints() {
 }
 step erratum_constraints erratum_constraints
 
+# AXI4-Lite port under rst_n: the directed test must catch a transfer taken in
+# reset on the 1.1.1 and 1.3 RTL, and pass on both with the port mend
+step reset_axi make reset-axi-case reset-axi-fixed
+
 # 16-lane derivative: the patched copy's lock, design description and bench
 h16_function() {
     make h16-src && CONFIG=signoff/imc_h16.toml signoff_only h16_function --only lock,design,bench
