@@ -100,6 +100,7 @@ holds every finding, with the run that closes it or what stays open.
 Open:
 
 - Mutants 14, 92 and 98 of 1.3 (a gate enable inverted) survive the locked bench (signoff/pending, design review M1).
+- Every release's AXI4-Lite port takes transfers up to about 6 ns after `rst_n` falls, 3 ns after the clk_pll family is in reset (answered SLVERR, no effect). The RTL mend (axi_reset/rtl.patch) and its directed test (`make reset-axi-case reset-axi-fixed`) have landed, but no release and no layout carries the mend yet (run record axi_reset).
 - 1.3's hold margin is +0.6 ps and its setup margin +6.1 ps, and its repair after the clock tree changes from run to run (run record power_1_3).
 - The 1.0 and 1.1 func constraints put the neighbors' edges up to 6.6 ps before the insertion limits at SS. Release 1.1.1 corrects them for the 12-lane block with no path failing, and 1.0 stays as released (design review C6, run record erratum_1_1_1).
 - Four control mutants of the earlier releases change a register but no port (design review R23, D6).
@@ -124,7 +125,7 @@ power_1_3).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks of every copy, 1.1.1's written constraints and configuration, the released flow and 1.3 through detailed routing side by side, early sign-off, floorplan and route checks, equivalence. CI does not build the 1.1 layout, so it leaves 1.1.1's timing, views and checks to `make signoff` |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 and 1.3, lock, design and bench of the 1.1 and 1.2 copies, 1.1.1's written constraints and configuration, the directed AXI test under rst_n, the released flow and 1.3 through detailed routing side by side, early sign-off and the floorplan and scan check of both placements, route checks, equivalence (19 steps in 973 s on commit f4c4455, run record checks_1_3). It leaves to `make signoff` the whole sign-off of every release, the 1.1, 1.1.1 and 1.2 layouts, views, model, clock, utilization, reset and scan checks, and the release sums |
 | `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (five releases: 3 h 58 min with 8 threads and at most 32.6 GiB, make signoff of commit dab38e7) |
 | `make bench`, `make cases` | the model's self-test, unit benches and bench runs in both simulators; the bench cases from the model |
 | `make route`, `make gds`, `make views` | the released flow by stages, each restarting from its last saved database; its hand-off views |
