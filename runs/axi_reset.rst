@@ -70,3 +70,44 @@ Limits of the test: the simulation has zero delay and no metastability, aclk
 is exactly twice the clk_pll period, and only LOOP_DELAY accesses with no
 pass running, no ``aresetn`` and no strobe in a trial are driven. Response
 codes are printed, not checked.
+
+Layout runs
+-----------
+
+Two development layouts judged the mend at full size. Neither is a release:
+no views or sums were made, and both lie outside the utilization window.
+
+- 16 lanes, release 1.3's flow on its copy with the mend last
+  (``make h16_1_3-gds H13_BUILD=build/imc_h16_1_3_1 H13_PATCHES="<1.3's
+  patches> axi_reset/rtl.patch" THREADS=8``): the flow's final timing gave
+  setup +24.5 ps and hold +7.4 ps (release 1.3: +1.3 and +1.7). The own
+  utilization check gave 63.29% (20,920 of 33,054 um2), above the window, as
+  the repair placed 472 um2 more than in 1.3.
+- 12 lanes, the 1.0 flow on release 1.1.1's RTL with the mend
+  (``make gds BUILD=build/imc_1_1_2 RTL=<the copy's files> THREADS=7``), a new
+  layout rather than an ECO on 1.1's: setup +7.4 ps and hold +3.1 ps in the
+  flow's final timing, and 63.00% utilization (16,536 um2), also above the
+  window.
+
+A whole ``signoff run`` of the 16-lane layout, with a configuration equal to
+imc_h16_1_3.toml but for its paths and a frozen start at the 1.3 final DEF
+(not part of the project), passed 29 checks, among them slack, clocks,
+crossings, equiv, rtl, gatesim, bench, coverage, mutants, frozen, drc and
+lvs. It failed only rebuilt (no views were written) and record (no recorded
+row)::
+
+   PASS  frozen       3 of 3 items passed, 149 s
+   PASS  crossings    6 of 6 items passed, 182 s
+   PASS  slack        36 of 36 items passed, 318 s
+   PASS  power        4 of 4 items passed, 709 s
+   PASS  mutants      2 of 2 items passed, 1335 s
+   figures: ... synth_cells=97095 ... cell_area_um2=16027 ... power_mw=158.93 period_ns=0.67817 setup_slack_ns=0.01901 hold_slack_ns=0.005971 ...
+   SIGNOFF FAIL imc_h16_1_3_axi_reset (not signed off): 29 passed; failed: rebuilt, record; not applicable: antenna, levels, faults
+
+.. image:: axi_reset_h16.png
+
+Still open: releases of both lines with the mend, their layouts inside the
+utilization window (for the 12-lane line most likely an ECO on the 1.1
+layout, as release 1.1 was on 1.0), sign-off, views and sums, and the
+specification's and interface's Resets sections for the new reset entry and
+the latest aclk edge at which a transfer is still taken.
