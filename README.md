@@ -94,7 +94,10 @@ release sums (run records power_1_3 and release_1_3); and for 1.1.1 the
 corrected constraints, the timing of the 1.1 layout under them with no path
 failing, the ECO stage that lists failing paths, the SDC check with its port
 groups, views, model check, erratum section of the integration notes and
-release sums (run records erratum_1_1_1 and release_1_1_1). The design review
+release sums (run records erratum_1_1_1 and release_1_1_1), and `make signoff` of all five
+releases at commit dab38e7; the own utilization check at the stated window, and
+CI with release 1.3's coverage, mutants, early sign-off and floorplan check (run
+record checks_1_3). The design review
 holds every finding, with the run that closes it or what stays open.
 
 Open:
