@@ -89,5 +89,13 @@ This is the first early sign-off of the 1.3 placement, and it gave SIGNOFF
 PARTIAL with no failure. CI now leaves to ``make signoff`` the whole sign-off
 of every release, the builds of 1.1, 1.1.1 and 1.2 and their timing, the
 views and model checks, the clock, utilization, reset and scan checks, and
-the release sums. Commit d9dbdc3 adds one step after this run, the directed
-AXI test under rst_n (about 3 s), which CI has not yet run.
+the release sums. Commit d9dbdc3 adds one step, the directed AXI test under
+rst_n.
+
+``.ci/run`` on a clean clone of commit cc84ed7, with that step, passed 20 of
+20 steps in 915 s, alone, from 19:25 to 19:40 UTC: function 170 and
+h16_1_3_function 224, eco_function 21, erratum_constraints 1, reset_axi 2,
+h16_function 24, flow 119 and h16_1_3_flow 267, early 127 and h16_1_3_early
+155, floorplan 54, floorplan_case 55, h16_1_3_floorplan 82 and
+h16_1_3_floorplan_case 86, the four route steps 0 to 1, equiv 47 and
+h16_1_3_equiv 86 s.

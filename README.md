@@ -128,7 +128,7 @@ power_1_3).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 and 1.3, lock, design and bench of the 1.1 and 1.2 copies, 1.1.1's written constraints and configuration, the directed AXI test under rst_n, the released flow and 1.3 through detailed routing side by side, early sign-off and the floorplan and scan check of both placements, route checks, equivalence (19 steps in 973 s on commit f4c4455, run record checks_1_3). It leaves to `make signoff` the whole sign-off of every release, the 1.1, 1.1.1 and 1.2 layouts, views, model, clock, utilization, reset and scan checks, and the release sums |
+| `make ci` | the test command: lock, design, bench, coverage and mutants of 1.0 and 1.3, lock, design and bench of the 1.1 and 1.2 copies, 1.1.1's written constraints and configuration, the directed AXI test under rst_n, the released flow and 1.3 through detailed routing side by side, early sign-off and the floorplan and scan check of both placements, route checks, equivalence (20 steps in 915 s on commit cc84ed7, run record checks_1_3). It leaves to `make signoff` the whole sign-off of every release, the 1.1, 1.1.1 and 1.2 layouts, views, model, clock, utilization, reset and scan checks, and the release sums |
 | `make signoff` | from a clean checkout: every release rebuilt to GDS and views, compared with its release record, signed off once, and its own checks, model check and failing cases run (five releases: 3 h 58 min with 8 threads and at most 32.6 GiB, make signoff of commit dab38e7) |
 | `make bench`, `make cases` | the model's self-test, unit benches and bench runs in both simulators; the bench cases from the model |
 | `make route`, `make gds`, `make views` | the released flow by stages, each restarting from its last saved database; its hand-off views |
