@@ -40,12 +40,14 @@ of both clocks in each of 1,520 trials. It fails on a handshake from the rise
 of ``rst_core`` until the restore pass has ended, on a one-sided AW or W
 handshake, and on a transfer never taken or answered.
 
-::
+The targets run the bench on the releases' own patched copies (make
+eco-src and h16_1_3-src), and on the same copies made with the mend last.
+On the commit that adds this paragraph::
 
-   reset-axi-case: 1_1_1 fails as it must: RESET-AXI FAIL 1520 trials, 2160 transfers, 216 taken in reset, 0 one-sided, 0 time-outs, 0 other
-   reset-axi-case: 1_3 fails as it must: RESET-AXI FAIL 1520 trials, 2160 transfers, 216 taken in reset, 0 one-sided, 0 time-outs, 0 other
-   reset-axi-fixed: 1_1_1_fix passes: RESET-AXI PASS 1520 trials, 2160 transfers, none taken in reset, none one-sided, no time-out
-   reset-axi-fixed: 1_3_fix passes: RESET-AXI PASS 1520 trials, 2160 transfers, none taken in reset, none one-sided, no time-out
+   reset-axi-case: 1_1_1 caught as required: RESET-AXI FAIL 1520 trials, 2160 transfers, 216 taken in reset, 0 one-sided, 0 time-outs, 0 other
+   reset-axi-case: 1_3 caught as required: RESET-AXI FAIL 1520 trials, 2160 transfers, 216 taken in reset, 0 one-sided, 0 time-outs, 0 other
+   reset-axi-fixed: 1_1_1_fix passed as required: RESET-AXI PASS 1520 trials, 2160 transfers, none taken in reset, none one-sided, no time-out
+   reset-axi-fixed: 1_3_fix passed as required: RESET-AXI PASS 1520 trials, 2160 transfers, none taken in reset, none one-sided, no time-out
 
 On the released RTL the latest transfer taken in reset came 6.4 ns after the
 fall, 4.0 ns after ``rst_core`` rose. With the mend, 240 transfers were taken

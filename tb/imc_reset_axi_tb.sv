@@ -228,6 +228,16 @@ module imc_reset_axi_tb;
     record[slot].data = 'x;
   endtask
 
+  // End a transfer that waited RESPONSE_LIMIT aclk cycles
+  task automatic time_out(input int slot, input string what, input realtime since);
+    time_outs++;
+    $display("reset_axi: FAIL trial %0d: %s %s at %.3f ns %s within %0d aclk cycles", trial,
+             record[slot].write ? "write" : "read", what, since,
+             what == "raised" ? "not taken" : "got no response", RESPONSE_LIMIT);
+    record[slot].timed_out = 1'b1;
+    record[slot].done = 1'b1;
+  endtask
+
   // Raise a transfer at the aclk edge just passed, and follow it to its response.
   // Valids change after the edge, as from a register of the host.
   task automatic run_transfer(input int slot, input bit write);
@@ -265,11 +275,7 @@ module imc_reset_axi_tb;
         s_axi_arvalid <= 1'b0;
       end
       if (!(address_done && data_done) && edges >= RESPONSE_LIMIT) begin
-        time_outs++;
-        $display("reset_axi: FAIL trial %0d: %s raised at %.3f ns not taken within %0d aclk cycles", trial,
-                 write ? "write" : "read", record[slot].raised, RESPONSE_LIMIT);
-        record[slot].timed_out = 1'b1;
-        record[slot].done = 1'b1;
+        time_out(slot, "raised", record[slot].raised);
         return;
       end
     end
@@ -289,11 +295,7 @@ module imc_reset_axi_tb;
         break;
       end
       if (edges >= RESPONSE_LIMIT) begin
-        time_outs++;
-        $display("reset_axi: FAIL trial %0d: %s taken at %.3f ns got no response within %0d aclk cycles", trial,
-                 write ? "write" : "read", record[slot].taken, RESPONSE_LIMIT);
-        record[slot].timed_out = 1'b1;
-        record[slot].done = 1'b1;
+        time_out(slot, "taken", record[slot].taken);
         return;
       end
     end
