@@ -32,8 +32,13 @@ set_keep_registers
 read_rtl -top imc {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
-# Keep the inner stages, which guide the equivalence check
-synthesize -stages $out_dir/stages
+# Keep the inner stages, which guide the equivalence check. A release may
+# name a seed, which draws the order of the gates anew.
+set seed_option {}
+if {[info exists ::env(SYNTH_SEED)] && $::env(SYNTH_SEED) ne ""} {
+    set seed_option [list -seed $::env(SYNTH_SEED)]
+}
+synthesize -stages $out_dir/stages {*}$seed_option
 report_results
 report_cell_usage
 report_estimate -path_count 3
