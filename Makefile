@@ -18,6 +18,8 @@ RTL := $(if $(RTL),$(RTL),$(wildcard rtl/*.sv))
 FUNC_SDC := constraints/imc_func.sdc
 SHIFT_SDC := constraints/imc_shift.sdc
 FLOW_SDC := constraints/imc_flow.sdc
+# Seed of synthesis, where a release names one; empty takes synthesis's default draw
+SYNTH_SEED ?=
 # A derivative's layout settings, which override the released figures of the
 # flow scripts; the released build reads none
 LAYOUT_SETTINGS ?=
@@ -33,7 +35,7 @@ FINAL_SOURCES := flow/final.tcl
 # A stage's key hashes its own sources and the key of the stage before it, so a
 # stage is redone when the content of anything upstream changes, whatever the dates.
 hash = $(shell { echo $(2); sha256sum $(1) 2>&1; } | sha256sum | cut -c1-16)
-SYNTH_KEY := $(call hash,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),synth)
+SYNTH_KEY := $(call hash,$(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC),synth$(SYNTH_SEED))
 FLOORPLAN_KEY := $(call hash,$(SETUP) $(FLOORPLAN_SOURCES),$(SYNTH_KEY))
 PLACE_KEY := $(call hash,$(SETUP) $(PLACE_SOURCES),$(FLOORPLAN_KEY))
 CTS_KEY := $(call hash,$(SETUP) $(CTS_SOURCES),$(PLACE_KEY))
@@ -70,7 +72,7 @@ define finish
 endef
 
 $(STAMPS)/1_synth.$(SYNTH_KEY): | $(STAMPS) $(LOGS)
-	$(SYNTHESIZE) $(BUILD)/synth $(FUNC_SDC) $(RTL) 2>&1 | tee $(LOGS)/1_synth.log
+	SYNTH_SEED=$(SYNTH_SEED) $(SYNTHESIZE) $(BUILD)/synth $(FUNC_SDC) $(RTL) 2>&1 | tee $(LOGS)/1_synth.log
 	cp $(BUILD)/synth/imc.v $(BUILD)/1_synth.v
 	$(call finish,1_synth,$(SYNTH_KEY))
 
@@ -305,3 +307,6 @@ include h16/h16.mk
 include h16_1_3/h16_1_3.mk
 include h16_1_3/gate_check.mk
 include h16_1_3/mutant_compare.mk
+
+# Releases 1.1.2 and 1.3.1, the AXI port closed under rst_n
+include axi_reset/axi_reset.mk

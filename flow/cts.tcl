@@ -162,7 +162,7 @@ if {$macro_branches} {
 
 # Repair setup, then hold at both corners, with margin for the macros' hold
 repair_timing -setup -repair_tns 100 {*}[setting cts_setup_options {}]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 {*}[setting cts_hold_options {}]
 detailed_placement
 check_placement
 

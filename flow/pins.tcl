@@ -27,32 +27,14 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
-lassign [edge_gap $history] west_low west_high
-lassign [edge_gap $pending] east_low east_high
-set north_low [expr {$die_width / 2.0 - 50.0}]
-set north_high [expr {$die_width / 2.0 + 50.0}]
-set south_low [expr {$die_width / 2.0 - 20.0}]
-set south_high [expr {$die_width / 2.0 + 20.0}]
-puts [format "pins: west %.2f-%.2f, east %.2f-%.2f" $west_low $west_high $east_low $east_high]
-
-# Let the pin placer order the pins, unless a derivative keeps the released order
-set released_abstract [setting released_pin_abstract ""]
-if {$released_abstract eq ""} {
-    # Put transmit, strobe, clk_pll and rst_n west between the history macros,
-    # observation and cancellation east between the pending macros, the register
-    # port north and the scan port south
-    set_io_pin_constraint -pin_names [port_names {clk_pll rst_n align_strobe tx_*}] -region left:$west_low-$west_high
-    set_io_pin_constraint -pin_names [port_names {rx_* cancel_*}] -region right:$east_low-$east_high
-    set_io_pin_constraint -pin_names [port_names {aclk aresetn s_axi_*}] -region top:$north_low-$north_high
-    set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$south_low-$south_high
-    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
-} else {
-    # Read the layer and shape of every signal pin of the released abstract
-    set channel [open [file join [file dirname $flow_dir] $released_abstract]]
+# Read the outline and the layer and shape of every signal pin of a released abstract
+proc read_released_pins {abstract} {
+    global flow_dir
+    set channel [open [file join [file dirname $flow_dir] $abstract]]
     set released [dict create]
     set pin ""
     foreach line [split [read $channel] \n] {
-        regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> released_width released_height
+        regexp {^\s*SIZE (\S+) BY (\S+) ;} $line -> width height
         if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
             set signal 0
         }
@@ -66,6 +48,58 @@ if {$released_abstract eq ""} {
         }
     }
     close $channel
+    return [list $width $height $released]
+}
+
+lassign [edge_gap $history] west_low west_high
+lassign [edge_gap $pending] east_low east_high
+set north_low [expr {$die_width / 2.0 - 50.0}]
+set north_high [expr {$die_width / 2.0 + 50.0}]
+set south_low [expr {$die_width / 2.0 - 20.0}]
+set south_high [expr {$die_width / 2.0 + 20.0}]
+puts [format "pins: west %.2f-%.2f, east %.2f-%.2f" $west_low $west_high $east_low $east_high]
+
+# Let the pin placer order the pins, unless a derivative keeps the released order
+# or a new layout of a release keeps its pins
+set released_abstract [setting released_pin_abstract ""]
+set released_places [setting released_pin_places ""]
+if {$released_places ne ""} {
+    # Draw each signal pin exactly where the released abstract has it, since the
+    # layout takes that release's place in the same outline
+    lassign [read_released_pins $released_places] released_width released_height released
+    if {abs($released_width - $die_width) > 0.0005 || abs($released_height - $die_height) > 0.0005} {
+        error "the die of $die_width by $die_height um is not the outline of $released_places"
+    }
+    set tech [ord::get_db_tech]
+    set drawn 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $released $name]} {
+            error "port $name is not in $released_places"
+        }
+        if {[llength [$bterm getBPins]] > 0} {
+            error "port $name already has a pin"
+        }
+        lassign [dict get $released $name] layer x0 y0 x1 y1
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        $bpin setPlacementStatus PLACED
+        incr drawn
+    }
+    puts "pins: $drawn pins drawn where $released_places has them"
+} elseif {$released_abstract eq ""} {
+    # Put transmit, strobe, clk_pll and rst_n west between the history macros,
+    # observation and cancellation east between the pending macros, the register
+    # port north and the scan port south
+    set_io_pin_constraint -pin_names [port_names {clk_pll rst_n align_strobe tx_*}] -region left:$west_low-$west_high
+    set_io_pin_constraint -pin_names [port_names {rx_* cancel_*}] -region right:$east_low-$east_high
+    set_io_pin_constraint -pin_names [port_names {aclk aresetn s_axi_*}] -region top:$north_low-$north_high
+    set_io_pin_constraint -pin_names [port_names {scan_*}] -region bottom:$south_low-$south_high
+    place_pins -hor_layers {M4 M6} -ver_layers {M5 M7}
+} else {
+    lassign [read_released_pins $released_abstract] released_width released_height released
 
     # Sort each edge's pins by their place along it, then by name
     set edges [dict create west {} east {} south {} north {}]

@@ -7,6 +7,8 @@
 H13_BUILD := build/imc_h16_1_3
 H13_SRC := $(H13_BUILD)/src
 H13_PATCHES := $(H16_PATCHES) h16_1_3/rtl.patch
+H13_NAME := h16_1_3
+H13_CONFIG := imc_h16_1_3
 
 # The stage keys hash the flow constraints and layout settings together with
 # the 1.2 files that they source
@@ -17,7 +19,7 @@ H13_SETUP := flow/setup.tcl $(H13_FLOW_SDC) constraints/imc_h16_flow.sdc constra
 
 # The 1.2 make, of which the later assignments take the place of its own
 H13_MAKE = $(H16_MAKE) BUILD=$(H13_BUILD) RTL="$(addprefix $(H13_SRC)/,$(RTL))" \
-    FLOW_SDC=$(H13_FLOW_SDC) LAYOUT_SETTINGS=$(H13_SETTINGS) SETUP="$(H13_SETUP)" CONFIG=imc_h16_1_3 \
+    FLOW_SDC=$(H13_FLOW_SDC) LAYOUT_SETTINGS=$(H13_SETTINGS) SETUP="$(H13_SETUP)" CONFIG=$(H13_CONFIG) \
     PLACE_SOURCES="$(PLACE_SOURCES) flow/macro_gates.tcl"
 
 # Copy the design and patch it in 1.2's make, with 1.3's patch last
@@ -77,7 +79,7 @@ h16_1_3-power: h16_1_3-access-counts
 # SDC of each mode is named by 1.3's stem.
 H13_STEM := imc_h16_1_3
 H13_KEPT_VIEWS := views/h16_1_3
-H13_AS_H16 = H16_BUILD=$(H13_BUILD) H16_NAME=h16_1_3 H16_STEM=$(H13_STEM) H16_KEPT_VIEWS=$(H13_KEPT_VIEWS) \
+H13_AS_H16 = H16_BUILD=$(H13_BUILD) H16_NAME=$(H13_NAME) H16_STEM=$(H13_STEM) H16_KEPT_VIEWS=$(H13_KEPT_VIEWS) \
     'H16_LAYOUT_MAKE=$$(H13_MAKE)'
 H13_FINAL_STAGE ?= h16_1_3-final
 H13_VIEWS_STAGE ?= h16_1_3-gds

@@ -80,15 +80,15 @@ signoff_only() {
 mkdir -p build/ci
 
 # Function: lock, design description, bench, coverage and mutants of 1.0 and
-# of release 1.3, the design under work, side by side
+# of release 1.3.1, the design under work, side by side
 FUNCTION_CHECKS=${CI_FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 function_1_0() {
     THREADS=7 signoff_only function --only "$FUNCTION_CHECKS"
 }
-h16_1_3_function() {
-    make h16_1_3-src && THREADS=8 CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_function --only "$FUNCTION_CHECKS"
+h16_1_3_1_function() {
+    make h16_1_3_1-src && THREADS=8 CONFIG=signoff/imc_h16_1_3_1.toml signoff_only h16_1_3_1_function --only "$FUNCTION_CHECKS"
 }
-side_by_side function function_1_0 -- h16_1_3_function h16_1_3_function
+side_by_side function function_1_0 -- h16_1_3_1_function h16_1_3_1_function
 
 # Release 1.1: the patched copy's lock, design description and bench
 eco_function() {
@@ -104,6 +104,12 @@ erratum_constraints() {
 }
 step erratum_constraints erratum_constraints
 
+# Release 1.1.2: the patched copy's lock, design description and bench
+function_1_1_2() {
+    make 1_1_2-src && CONFIG=signoff/imc_1_1_2.toml signoff_only function_1_1_2 --only lock,design,bench
+}
+step function_1_1_2 function_1_1_2
+
 # AXI4-Lite port under rst_n: the directed test must catch a transfer taken in
 # reset on the 1.1.1 and 1.3 RTL, and pass on both with the port mend
 step reset_axi make reset-axi-case reset-axi-fixed
@@ -118,32 +124,32 @@ step h16_function h16_function
 # by side on the cores, through detailed routing. The design under work runs on
 # the 8 threads of its release build, so that CI lays out what sign-off judged.
 FLOW_THREADS=${FLOW_THREADS:-7}
-side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_1_3_flow make h16_1_3-route THREADS=8
+side_by_side flow make route THREADS="$FLOW_THREADS" -- h16_1_3_1_flow make h16_1_3_1-route THREADS=8
 
 # Early sign-off of constraints and taps on each placed design
 early_1_0() {
     THREADS=7 signoff_only early --early build/imc/3_place.def
 }
-h16_1_3_early() {
-    THREADS=8 CONFIG=signoff/imc_h16_1_3.toml signoff_only h16_1_3_early --early build/imc_h16_1_3/3_place.def
+h16_1_3_1_early() {
+    THREADS=8 CONFIG=signoff/imc_h16_1_3_1.toml signoff_only h16_1_3_1_early --early build/imc_h16_1_3_1/3_place.def
 }
-side_by_side early early_1_0 -- h16_1_3_early h16_1_3_early
+side_by_side early early_1_0 -- h16_1_3_1_early h16_1_3_1_early
 
 # Floorplan and scan targets of each placed design, and the check's own failing cases
 side_by_side floorplan make check-floorplan -- floorplan_case make check-floorplan-case -- \
-    h16_1_3_floorplan make h16_1_3-check-floorplan -- h16_1_3_floorplan_case make h16_1_3-check-floorplan-case
+    h16_1_3_1_floorplan make h16_1_3_1-check-floorplan -- h16_1_3_1_floorplan_case make h16_1_3_1-check-floorplan-case
 
 # Router violations and negative slack that signoff/pending does not list
 step route_result make check-route
 step route_case make check-route-case
 
-# Release 1.3's router violations and slack, under its own name
-step h16_1_3_route_result make h16_1_3-check-route
-step h16_1_3_route_case make h16_1_3-check-route-case
+# Release 1.3.1's router violations and slack, under its own name
+step h16_1_3_1_route_result make h16_1_3_1-check-route
+step h16_1_3_1_route_case make h16_1_3_1-check-route-case
 
 # Final netlist of each flow against its RTL
 step equiv make equiv THREADS="$THREADS"
-step h16_1_3_equiv make h16_1_3-equiv THREADS="$THREADS"
+step h16_1_3_1_equiv make h16_1_3_1-equiv THREADS="$THREADS"
 
 echo "ci: total $SECONDS s"
 

@@ -2,7 +2,8 @@
 # make signoff: every release from a clean build
 #
 # Release by release, in order 1.0, 1.1 (the ECO on the 1.0 layout), 1.1.1
-# (the 1.1 layout under corrected functional constraints), 1.2 and 1.3: the
+# (the 1.1 layout under corrected functional constraints), 1.1.2, 1.2, 1.3
+# and 1.3.1: the
 # layout to GDS and the hand-off views, the rebuilt netlist, SPEF and
 # GDS against the release record, and the sign-off command once. The own
 # checks, the model check and their failing cases of each release run in the
@@ -49,7 +50,7 @@ end_checks() {
     checks_pid=
 }
 
-rm -rf build/imc build/imc_1_1 build/imc_1_1_1 build/imc_h16 build/imc_h16_1_3 "$LOGS"
+rm -rf build/imc build/imc_1_1 build/imc_1_1_1 build/imc_1_1_2 build/imc_h16 build/imc_h16_1_3 build/imc_h16_1_3_1 "$LOGS"
 mkdir -p "$LOGS"
 
 # Release 1.0
@@ -79,6 +80,14 @@ fi
 end_checks
 [ $released -eq 0 ] || start_checks 1_1_1 make -k erratum-own-checks erratum-own-cases E111_MODELS_STAGE=
 
+# Release 1.1.2, a new layout of 1.1.1 with the AXI port closed under rst_n,
+# whose frozen check and pin order check compare with the 1.0 layout
+make 1_1_2-views || status=1
+make 1_1_2-release-check || status=1
+whole_signoff imc_1_1_2 || status=1
+end_checks
+start_checks 1_1_2 make -k 1_1_2-own-checks 1_1_2-own-cases I112_MODELS_STAGE=
+
 # Release 1.2, the 16-lane block
 make h16-views || status=1
 make h16-release-check || status=1
@@ -92,8 +101,16 @@ make h16_1_3-views || status=1
 make h16_1_3-release-check || status=1
 whole_signoff imc_h16_1_3 || status=1
 end_checks
-make -k h16_1_3-own-checks h16_1_3-own-cases h16_1_3-lef h16_1_3-lef-case h16_1_3-port-lag h16_1_3-port-lag-case \
-    H13_MODELS_STAGE= THREADS="$THREADS" \
+start_checks 1_3 make -k h16_1_3-own-checks h16_1_3-own-cases h16_1_3-lef h16_1_3-lef-case h16_1_3-port-lag \
+    h16_1_3-port-lag-case H13_MODELS_STAGE=
+
+# Release 1.3.1, a new layout of 1.3 with the AXI port closed under rst_n
+make h16_1_3_1-views || status=1
+make h16_1_3_1-release-check || status=1
+whole_signoff imc_h16_1_3_1 || status=1
+end_checks
+make -k h16_1_3_1-own-checks h16_1_3_1-own-cases h16_1_3_1-lef h16_1_3_1-lef-case h16_1_3_1-port-lag \
+    h16_1_3_1-port-lag-case H13_MODELS_STAGE= THREADS="$THREADS" \
     || status=1
 
 echo "signoff: make signoff ends with exit status $status"
