@@ -15,7 +15,9 @@ I112_STEM := imc_1_1_2
 I112_PATCHES := $(ECO_PATCHES) $(MEND_PATCH)
 I112_CONSTRAINTS := constraints/imc_1_1_1
 I112_SETTINGS := axi_reset/layout_1_1_2.tcl
-I112_SETUP := flow/setup.tcl $(I112_CONSTRAINTS)_flow.sdc $(I112_CONSTRAINTS)_lags.sdc $(FLOW_SDC) $(I112_SETTINGS)
+I112_FLOW_SDC := constraints/imc_1_1_2_flow.sdc
+I112_SETUP := flow/setup.tcl $(I112_FLOW_SDC) $(I112_CONSTRAINTS)_flow.sdc $(I112_CONSTRAINTS)_lags.sdc $(FLOW_SDC) \
+    $(I112_SETTINGS)
 
 # Synthesis takes seed 2. The default draw of the mended RTL mapped about 580
 # full adders to XOR and majority gates and came out 217 um2 (2%) larger than
@@ -24,7 +26,7 @@ I112_SETUP := flow/setup.tcl $(I112_CONSTRAINTS)_flow.sdc $(I112_CONSTRAINTS)_la
 I112_SYNTH_SEED := 2
 I112_MAKE = $(MAKE) BUILD=$(I112_BUILD) RTL="$(addprefix $(I112_SRC)/,$(RTL))" SYNTH_SEED=$(I112_SYNTH_SEED) \
     FUNC_SDC=$(I112_CONSTRAINTS)_func.sdc SHIFT_SDC=$(I112_CONSTRAINTS)_shift.sdc \
-    FLOW_SDC=$(I112_CONSTRAINTS)_flow.sdc LAYOUT_SETTINGS=$(I112_SETTINGS) SETUP="$(I112_SETUP)" CONFIG=$(I112_STEM) \
+    FLOW_SDC=$(I112_FLOW_SDC) LAYOUT_SETTINGS=$(I112_SETTINGS) SETUP="$(I112_SETUP)" CONFIG=$(I112_STEM) \
     FLOORPLAN_SOURCES="$(FLOORPLAN_SOURCES) views/imc.lef"
 
 # Copy the design as the 1.1 copy is made, with the mend last

@@ -70,12 +70,17 @@ foreach clock_pin $gate_clocks {
     lassign [[$clock_pin getInst] getLocation] x y
     dict lappend quadrant_gates [nearest_quadrant $x $y] $clock_pin
 }
+# A derivative may feed the twins from the centre driver instead, because the
+# tree builder can put delay buffers in front of a quadrant driver, and branch
+# balancing only adds delay.
+set twins_from_centre [setting gate_twins_from_centre 0]
 dict for {quadrant pins} $quadrant_gates {
     foreach iterm [$quadrant getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
     lassign [$driver getLocation] x y
-    set net [trunk_buffer [$driver getName]_gates [[$driver findITerm A] getNet] $x $y $pins [$driver getMaster]]
+    set twin_source [expr {$twins_from_centre ? $centre_net : [[$driver findITerm A] getNet]}]
+    set net [trunk_buffer [$driver getName]_gates $twin_source $x $y $pins [$driver getMaster]]
     puts "clock tree: [llength $pins] macro clock gates on [$net getName], beside [$driver getName]"
 }
 

@@ -6,11 +6,13 @@ set insertion_limit {clk_pll 380 aclk 380 clk_half 450 clk_s 450}
 # Least mean register arrival at SS, which the functional constraints assume when
 # they time the ports against the neighbors' edges
 set least_mean {clk_pll 355 aclk 360 clk_s 398}
-# Take a derivative's own least means from its layout settings
+# Take a derivative's own least means from its layout settings, where it names them
 if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
     set layout_settings [dict create]
     source $::env(LAYOUT_SETTINGS)
-    set least_mean [dict get $layout_settings least_mean]
+    if {[dict exists $layout_settings least_mean]} {
+        set least_mean [dict get $layout_settings least_mean]
+    }
 }
 set skew_limit 60
 set core_clocks {clk_pll clk_half clk_s}
