@@ -412,21 +412,33 @@ other domain runs. Both are asynchronous inputs, synchronized inside.
      - 4 aclk cycles
      - AXI slave state and its side of the crossing
 
-Call X the rising edge of clk_pll at which ``rst_n`` is first sampled high.
-Transmit and observation beats captured at clk_s edges up to X + 3 are
-ignored, and those at X + 4 or later are taken. The master weights keep their
-contents through ``rst_n``. After ``rst_n``, a restore pass copies every
-master word into both copy banks, with bank 0 active. It ends within 32
-clk_half cycles of X, before any frame can read the copy banks. Until it ends,
-the AXI slave takes no transfer.
+Call F the rising edge of clk_pll at which ``rst_n`` is first sampled low,
+and X the one at which it is first sampled high. The clk_pll family is held in
+reset at edges F + 8 to X + 3. Transmit and observation beats captured at
+clk_s edges up to X + 3 are ignored, and those at X + 4 or later are taken.
+The master weights keep their contents through ``rst_n``. After ``rst_n``, a
+restore pass copies every master word into both copy banks, with bank 0
+active. It ends within 32 clk_half cycles of X, before any frame can read the
+copy banks.
 
-While either domain is in reset, AWREADY, WREADY and ARREADY are low. A
-transfer taken before ``rst_n`` falls, and not yet carried out in the clk_pll
-family, ends with SLVERR, and a write of it has no effect. A read of it
-returns 0. A transfer already carried out ends with its own response. A
-transfer cut off by ``aresetn`` gets no response, and a write of it may or may
-not take effect. After either reset the handshake starts afresh, and the first transfer
-behaves as any other.
+``rst_n`` also closes the AXI slave before the clk_pll family enters reset.
+The last aclk edge at which the slave can take a transfer is the second one at
+which ``rst_n`` is sampled low, less than 3 aclk cycles after ``rst_n`` falls.
+From then on AWREADY, WREADY and ARREADY stay low until the restore pass has
+ended. They are also low while ``aresetn`` is asserted.
+
+A transfer in flight when the clk_pll family enters reset, whether it was
+taken before or after ``rst_n`` fell, ends with SLVERR unless the family has
+already carried it out. Such a write has no effect, and such a read returns 0.
+A transfer already carried out ends with its own response. A transfer cut off
+by ``aresetn`` gets no response, and a write of it may or may not take effect.
+After either reset the handshake starts afresh, and the first transfer behaves
+as any other.
+
+Releases 1.0 to 1.1.1, 1.2 and 1.3 hold the clk_pll family in reset from
+F + 4, 4 clk_pll cycles earlier. Their AXI slave can still take a transfer up
+to about 7 ns after ``rst_n`` falls, when the clk_pll family is already in
+reset, and such a transfer ends with SLVERR and has no effect.
 
 The 16-lane derivative
 ----------------------

@@ -205,10 +205,10 @@ for an edge is decided on the clk_pll edge before it.
      - lane i's training slice and its two macros
 
 The training gates are open while a pass runs, while a weight access is
-pending, and while the synchronized ``rst_n`` is asserted, so that the flops
-behind them see their reset. The idle enable is folded into the gate's own
-registered enable, so no flop sits behind two gates. Every path between
-clk_pll, clk_half and clk_s is timed as synchronous.
+pending, and while the core is in reset, so that the flops behind them see
+their reset. The idle enable is folded into the gate's own registered enable,
+so no flop sits behind two gates. Every path between clk_pll, clk_half and
+clk_s is timed as synchronous.
 
 The phase counter follows the strobe rule of the interface document. On the
 strobe it computes the new phase and holds its enables low until the first
@@ -328,19 +328,47 @@ Resets
 ------
 
 ``rst_n`` and ``aresetn`` each pass a two-flop synchronizer into their domain.
-The synchronized ``rst_n`` is then registered in two more stages to drive its
-fan-out, so the core leaves reset 4 clk_pll cycles after ``rst_n`` is sampled
-high. Control flops have a synchronous reset, because the kit's scan flops have
-no asynchronous one. CANCEL_EN and TRAIN_EN are such flops in the register
-block, so ``rst_n`` clears them and the block stays silent after power-up
-until the host has loaded and committed the network. Datapath registers have none, since reset valid flags
-qualify them. The phase counter and the gate enables have no reset.
+The synchronized ``rst_n`` is then registered in two more stages
+(``reset_stage`` and ``rst_core``) to drive its fan-out. Entry into reset also
+waits for a four-stage shift register (``reset_entry``) behind ``reset_stage``,
+so ``rst_core`` rises at the 7th clk_pll edge after ``rst_n`` is first sampled
+low and falls at the 3rd after it is first sampled high. The core therefore
+enters reset 8 clk_pll cycles after ``rst_n`` is first sampled low, and leaves
+it 4 clk_pll cycles after ``rst_n`` is sampled high. Control flops have a
+synchronous reset, because the kit's scan flops have no asynchronous one.
+CANCEL_EN and TRAIN_EN are such flops in the register block, so ``rst_n``
+clears them and the block stays silent after power-up until the host has loaded
+and committed the network. Datapath registers have none, since reset valid
+flags qualify them. The phase counter and the gate enables have no reset.
 
-The minimum reset lengths of the interface document cover the synchronizer, the
-two distribution stages, and one clk_s edge, which may be stretched by a strobe
-up to 8 clk_pll cycles after the previous one. 16 clk_pll cycles therefore
-reach every flop of the clk_pll family. The aclk domain needs two synchronizer
-stages and one edge of its own, so 4 aclk cycles suffice.
+The late entry lets the AXI slave close its port before the clk_pll family is
+in reset. ``rst_n`` also passes a two-flop synchronizer into aclk
+(``u_sync_rst_n_axi``), whose output ``rst_pll_axi`` drops AWREADY, WREADY and
+ARREADY at once and stops new offers. A flag that it sets,
+``core_reset_pending``, keeps the port closed until the slave has seen
+``core_ready`` low, because the synchronized ``core_ready`` stays high for a
+few aclk cycles after the core enters reset. ``core_ready`` rises again at the
+end of the restore pass, and the port opens then. The last aclk edge with a
+ready output high comes less than 3 aclk cycles (4.07 ns) after ``rst_n``
+falls, even when the first synchronizer flop resolves late, and ``rst_core``
+rises at least 7 clk_pll cycles (4.75 ns) after the fall. No transfer is
+therefore taken once the clk_pll family is in reset.
+
+A ``rst_n`` low for 16 clk_pll cycles is first sampled high 16 edges after it
+is first sampled low, so the core sees ``rst_core`` at 12 clk_pll edges, the
+8th to the 19th after the first low sample. Every flop of the clk_pll family
+needs one edge of its own clock among them. A clk_s edge comes at most 8
+clk_pll cycles after the previous one, also when a strobe stretches clk_s, and
+every clk_s edge is a clk_half edge. The training gates pass those edges,
+because their enable takes ``rst_core_next``, which is ``rst_core`` one edge
+early. 16 clk_pll cycles therefore reach every flop of the clk_pll family,
+with 4 edges to spare. The aclk synchronizer of ``rst_n`` sees the same pulse
+for 8 aclk cycles. The aclk domain needs two synchronizer stages and one
+edge of its own for ``aresetn``, so 4 aclk cycles suffice.
+
+Releases 1.0 to 1.1.1, 1.2 and 1.3 have neither ``reset_entry`` nor the aclk
+synchronizer of ``rst_n``, and their training gates open on ``reset_stage``.
+The interface document, section Resets, gives what this changes at the ports.
 
 Scan
 ----
@@ -1287,7 +1315,7 @@ the port's own enable and not a decode of the training sequence:
 - A weight access from the register block reads or writes the master of one
   lane through ``cmd_access`` and ``cmd_lane``, which form ``master_ce``.
 - A reset in any cycle of an update opens the training clocks through
-  ``reset_stage``, which ``train_enable_next`` holds. A master or copy port
+  ``rst_core_next``, which ``train_enable_next`` holds. A master or copy port
   whose command registers still hold a command at the first reset edge gets
   that edge, as it did in 1.2, and none after, since the reset clears the
   commands.
