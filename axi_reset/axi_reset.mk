@@ -59,8 +59,10 @@ I112_AS_H16 = H16_BUILD=$(I112_BUILD) H16_NAME=1_1_2 H16_STEM=$(I112_STEM) H16_C
 1_1_2-check-sdc: 1_1_2-final
 	$(MAKE) h16-check-sdc $(I112_AS_H16) H16_FINAL_STAGE=
 
+# The case's late clk_s least mean is 410 ps, above the layout's mean in the
+# constraints' reading, where the 1.1.1 lags take 391 ps
 1_1_2-check-sdc-case: 1_1_2-check-sdc
-	$(MAKE) h16-check-sdc-case $(I112_AS_H16) H16_FINAL_STAGE= H16_SDC_CASE_STAGE=
+	$(MAKE) h16-check-sdc-case $(I112_AS_H16) H16_FINAL_STAGE= H16_SDC_CASE_STAGE= SDC_CASE_LEAST=391 SDC_CASE_LATE=410
 
 I112_MODELS_STAGE ?= 1_1_2-views
 1_1_2-views: 1_1_2-gds

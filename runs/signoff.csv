@@ -44,6 +44,21 @@ imc_1_1_1,setup_slack_ns,0.030681
 imc_1_1_1,synth_cells,75424
 imc_1_1_1,timed_endpoints,50904
 imc_1_1_1,wire_length_um,514930
+imc_1_1_2,bench_output_interval_cycles,12
+imc_1_1_2,bench_training_interval_frames,8
+imc_1_1_2,cell_area_um2,12094.4
+imc_1_1_2,core_area_um2,26247.8
+imc_1_1_2,die_area_um2,27695.1
+imc_1_1_2,excepted_endpoints,172
+imc_1_1_2,exceptions,12
+imc_1_1_2,hold_slack_ns,0.00589
+imc_1_1_2,max_delays_ns,10.6782
+imc_1_1_2,period_ns,0.678168
+imc_1_1_2,power_mw,159.874
+imc_1_1_2,setup_slack_ns,0.000711
+imc_1_1_2,synth_cells,75941
+imc_1_1_2,timed_endpoints,50932
+imc_1_1_2,wire_length_um,523159
 imc_h16,bench_output_interval_cycles,12
 imc_h16,bench_training_interval_frames,8
 imc_h16,cell_area_um2,15683.7

@@ -2,8 +2,11 @@
 # Two bad copies of a written func SDC, timed at SS side by side, which the SDC check must refuse:
 #  - the cancellation outputs with 1 ps more delay, which the comparison with the sourced SDC must refuse;
 #  - clk_s's least mean at the figure that the clock check holds (392 ps) rather than the one of the
-#    constraints' own reading, which puts the neighbors' clk_s edge before 450 ps
+#    constraints' own reading, which puts the neighbors' clk_s edge before 450 ps. A release whose
+#    constraints set another least mean names it and a late one in SDC_CASE_LEAST and SDC_CASE_LATE.
 set -u
+least_mean=${SDC_CASE_LEAST:-383}
+late_mean=${SDC_CASE_LATE:-392}
 written=${1:?name the written func SDC}
 folder=${CASES:?name the folder for the bad inputs in CASES}/check_sdc
 delay=$folder/delay/imc_h16_func.sdc
@@ -25,8 +28,8 @@ changed_copy() {
 }
 changed_copy "raising the cancellation outputs' maximum delay from 1355 to 1356 ps" \
     's/-max 1355 \$cancellation$/-max 1356 $cancellation/' $delay
-changed_copy "setting clk_s's least mean in the neighbors' lag from 383 to 392 ps" \
-    's/^set sample_lag \[neighbor_lag clk_s 450 383\]$/set sample_lag [neighbor_lag clk_s 450 392]/' $least
+changed_copy "setting clk_s's least mean in the neighbors' lag from $least_mean to $late_mean ps" \
+    "s/^set sample_lag \\[neighbor_lag clk_s 450 $least_mean\\]\$/set sample_lag [neighbor_lag clk_s 450 $late_mean]/" $least
 
 echo "case: timing the routed block at SS under both copies"
 for kind in delay least; do
