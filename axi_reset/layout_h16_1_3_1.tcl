@@ -26,3 +26,9 @@ dict set layout_settings gate_twins_from_centre 1
 # estimate. The gate delays' next step lands at 398.0 ps.
 dict set layout_settings insertion_ceilings {clk_pll 362 aclk 366 clk_s 399}
 dict set layout_settings root_delay_cells {BUFx4f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
+# ECO stage
+# Keep 5 ps of hold in hand, because sign-off read a pending macro data pin
+# (wdata_in[33] of macro 1) 3.4 ps below the stage's extraction at FF, 0.9 ps
+# short, where the stage had left it at +2.5 ps
+dict set layout_settings eco_hold_margin 5

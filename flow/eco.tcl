@@ -102,9 +102,9 @@ foreach corner {slow fast} {
 
 # Aim 2 ps past zero, because the rerouted wires differ a little from the
 # estimates that repair works on, and sign-off read hold 0.9 ps below this
-# extraction on the signed-off layout.
+# extraction on the signed-off layout. A derivative may keep more hold in hand.
 set setup_margin 2
-set hold_margin 2
+set hold_margin [setting eco_hold_margin 2]
 
 set repaired [expr {$setup_missed + $hold_missed + $before_limits > 0}]
 set padded {}
