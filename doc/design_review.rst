@@ -8,7 +8,8 @@ plan, after the first sign-off, added R16 to R21. R25 came from the synthesis
 warnings after release 1.0, and the review of the plan for its ECO, release
 1.1, added R26 to R30. The review of the power recovery plan for release 1.3
 added P1 to P5, and the review of the constraints erratum plan for release
-1.1.1 added E1 to E3. Each finding below has a
+1.1.1 added E1 to E3. A1 came from a directed test of the AXI port under
+``rst_n`` after release 1.3. Each finding below has a
 failing case, and the fix now stands in the specification or the interface
 document. The last column names the testbench run or flow run that covers it.
 A run that has not yet been made is marked open.
@@ -270,10 +271,15 @@ A run that has not yet been made is marked open.
    * - E2
      - The ECO stage would time against the released flow SDC, which must keep its early edges so that 1.1 rebuilds to its sums, and would then see no miss.
      - serious
-     - Release 1.1.1 has a flow SDC of its own (constraints/imc_1_1_1_flow.sdc), which sources the 1.1 flow SDC and reads the same lag file as the 1.1.1 func SDC (constraints/imc_1_1_1_lags.sdc). Only the 1.1.1 ECO stage reads it.
+     - Release 1.1.1 has a flow SDC of its own (constraints/imc_1_1_1_flow.sdc), which sources the 1.1 flow SDC and reads the same lag file as the 1.1.1 func SDC (constraints/imc_1_1_1_lags.sdc). The 1.1.1 ECO stage reads it, and release 1.1.2's flow constraints source it.
      - make erratum-eco on the 1.1 routed database at SS and FF: 0 failing setup and 0 failing hold endpoints, as sign-off's slack on the same layout, with lags of 31.05, 59.07 and 23.03 ps at SS (18.96, 36.26 and 13.14 ps at FF), those of the 1.1.1 func SDC (run record erratum_1_1_1)
    * - E3
      - The reviewer counted the scan ports among those whose functional budgets move.
      - rejected
      - The func SDC gives scan_in and scan_out 0 to 7 half a clk_pll period (aclk for chain 7) with no lag, since the chains carry no functional data, and the shift mode uses no lag, so the correction does not touch them. No fix.
      - make erratum-check-sdc lists each port group with its lag and the scan ports with none (scripts/port_groups.py), and its failing case, scan inputs with 10 ps of lag, is refused (run record erratum_1_1_1)
+   * - A1
+     - The AXI slave gates its ready outputs with the synchronized core_ready alone, which falls a clk_half edge after rst_core and then crosses two aclk flops, so it takes transfers up to about 7 ns after rst_n falls, when the clk_pll family is already in reset. They end with SLVERR and no effect.
+     - serious
+     - Releases 1.1.2 and 1.3.1: rst_n also passes a two-flop synchronizer into aclk, which closes the port at once, a flag keeps it closed until core_ready has been seen low, and rst_core rises 4 clk_pll cycles later (specification and interface document, sections Resets).
+     - make reset-axi-case (fails on the 1.1.1 and 1.3 copies, 216 transfers taken in reset) and make reset-axi-fixed (passes with the mend), 1,520 trials each; the locked bench in sign-off of both releases (run records axi_reset, release_1_1_2, release_1_3_1)

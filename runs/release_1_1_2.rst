@@ -83,6 +83,32 @@ mode's hold needs. Static IR drop is 2.35% (VDD) and 2.48% (VSS), line and
 branch coverage 100% and 98.87%, and mutants 100% and 85% caught, with
 control survivors 90, 92 and 101.
 
+Release run
+-----------
+
+``signoff run signoff/imc_1_1_2.toml --release --out
+build/signoff/imc_1_1_2_release -j 8`` ran on commit 02e4ede in a clean
+clone, whose build was made from the committed files of its parent abf93ad
+with ``make gds`` (release 1.0, the frozen start) and ``make 1_1_2-views``.
+02e4ede adds the views, this record and a failing case, none of which the
+build reads, and the clone's netlist, SPEF and GDS equal the sums below. It ran from 23:25 to 23:47 UTC, took 22 min 33 s, its largest
+process held 9.0 GB and the machine at most 28.3 GB. It was not alone:
+release 1.3.1's flow and 1.1.2's SDC case ran beside it. It gave::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       3 of 3 items passed, 203 s
+   PASS  slack        36 of 36 items passed, 304 s
+   PASS  power        4 of 4 items passed, 692 s
+   PASS  clocks       19 of 19 items passed, 942 s
+   PASS  drc          3 of 3 items passed, 1201 s
+   PASS  mutants      2 of 2 items passed, 1343 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_output_interval_cycles=12 bench_training_interval_frames=8 synth_cells=75941 die_area_um2=27695 core_area_um2=26248 cell_area_um2=12094 wire_length_um=5.2316e+05 power_mw=159.87 period_ns=0.67817 setup_slack_ns=0.000711 hold_slack_ns=0.00589 timed_endpoints=50932 exceptions=12 excepted_endpoints=172 max_delays_ns=10.678
+   SIGNOFF PASS imc_1_1_2: 31 passed; not applicable: antenna, levels, faults
+
+Its report marks it as a release run with no check failed or unrun, and its
+figures equal those of the whole sign-off above to the last digit printed.
+
 Own checks
 ----------
 
@@ -108,8 +134,13 @@ obstructions differ from 1.1.1's abstract.
 
 ``make 1_1_2-own-cases`` ran every failing case of these checks, and each
 bad input was refused as required, but for the SDC check's case, which was
-written for the 16-lane constraints and changed no line of 1.1.2's. It now
-takes the release's least mean; its run on this layout is given below.
+written for the 16-lane constraints and changed no line of 1.1.2's
+(``case: FAIL, 0 lines changed where one was meant``). It now takes the
+release's least clk_s mean, 391 ps, and a late one, 410 ps, and on the same
+layout it gave::
+
+   case: pass, the comparison refused the changed delay
+   case: pass, the timing refused the neighbors' clk_s edge before 450 ps
 
 Sums
 ----

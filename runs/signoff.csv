@@ -89,3 +89,18 @@ imc_h16_1_3,setup_slack_ns,0.006124
 imc_h16_1_3,synth_cells,97037
 imc_h16_1_3,timed_endpoints,62346
 imc_h16_1_3,wire_length_um,714230
+imc_h16_1_3_1,bench_output_interval_cycles,12
+imc_h16_1_3_1,bench_training_interval_frames,8
+imc_h16_1_3_1,cell_area_um2,15657.7
+imc_h16_1_3_1,core_area_um2,33054.3
+imc_h16_1_3_1,die_area_um2,34676.1
+imc_h16_1_3_1,excepted_endpoints,172
+imc_h16_1_3_1,exceptions,12
+imc_h16_1_3_1,hold_slack_ns,0.00274
+imc_h16_1_3_1,max_delays_ns,10.6782
+imc_h16_1_3_1,period_ns,0.678168
+imc_h16_1_3_1,power_mw,157.156
+imc_h16_1_3_1,setup_slack_ns,0.007655
+imc_h16_1_3_1,synth_cells,97095
+imc_h16_1_3_1,timed_endpoints,62374
+imc_h16_1_3_1,wire_length_um,714042
