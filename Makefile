@@ -129,11 +129,11 @@ clean:
 	rm -rf $(BUILD)
 
 # Router violations and negative slack that signoff/pending does not list under
-# the configuration's name
+# the configuration's name, as the ECO stage leaves them
 CONFIG ?= imc
 .PHONY: check-route check-route-case ci signoff
-check-route: route
-	python3 scripts/check_route.py $(LOGS)/5_route.log $(BUILD)/5_route_drc.rpt signoff/pending $(CONFIG)
+check-route: eco
+	python3 scripts/check_route.py $(LOGS)/5_route.log $(BUILD)/5_route_drc.rpt signoff/pending $(CONFIG) $(LOGS)/5_eco.log
 
 # The same check on a route log with violations, which it must refuse with no
 # row listed and with the rows listed under another configuration's name
@@ -143,6 +143,11 @@ check-route-case:
 	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt /dev/null $(CONFIG)
 	printf '%s:routing router violations\n%s:slack setup\n' $(OTHER_CONFIG) $(OTHER_CONFIG) > $(CASES)/check_route/pending
 	! python3 scripts/check_route.py tests/cases/check_route/bad_route.log tests/cases/check_route/empty_drc.rpt $(CASES)/check_route/pending $(CONFIG)
+	python3 scripts/check_route.py tests/cases/check_route/route_hold_miss.log tests/cases/check_route/empty_drc.rpt /dev/null \
+	    $(CONFIG) tests/cases/check_route/eco_repaired.log
+	! python3 scripts/check_route.py tests/cases/check_route/route_hold_miss.log tests/cases/check_route/empty_drc.rpt /dev/null \
+	    $(CONFIG) tests/cases/check_route/eco_hold_miss.log
+	@echo "check-route-case: the check refused the bad route log, and the ECO stage's hold miss"
 
 # Continuous integration, the README's test command
 ci:
