@@ -236,6 +236,30 @@ placed cell and macro area.
      - as eco_1_1
      - 0
      - 16,170
+   * - axi_reset, development layouts with the AXI port mend (16 and 12 lanes, flow slack)
+     - GDS; the 16-lane one through a whole sign-off with a configuration outside the project
+     - +24.5, +7.4
+     - 0
+     - +7.4, +3.1
+     - not read
+     - not read
+     - 20,920, 16,536
+   * - release_1_1_2, a new 12-lane layout with the AXI port mend (sign-off slack)
+     - GDS, views, SDC and model checks, whole sign-off with --record and the release run, SIGNOFF PASS
+     - +0.7
+     - 0
+     - +5.9
+     - 1 track on 1 gcell edge (last global route report of the route log)
+     - 0
+     - 16,272
+   * - release_1_3_1, a new 16-lane layout with the AXI port mend (sign-off slack)
+     - GDS, views, SDC and model checks, whole sign-off with --record, SIGNOFF PASS at 157.16 mW
+     - +7.7
+     - 0
+     - +2.7
+     - 4 tracks on 4 gcell edges (last global route report of the route log)
+     - 0
+     - 20,551
 
 RTL freeze
 ----------

@@ -142,6 +142,9 @@ layout it gave::
    case: pass, the comparison refused the changed delay
    case: pass, the timing refused the neighbors' clk_s edge before 450 ps
 
+.. image:: release_1_1_2.png
+   :alt: Routed imc_1_1_2 of release 1.1.2, placement density
+
 Sums
 ----
 

@@ -83,6 +83,9 @@ and 90, 92, 97, 98 and 104 of the control mutants, with 96.7% and 75% caught,
 and signoff/pending lists 14, 92 and 98 under this configuration as under
 1.3's.
 
+.. image:: release_1_3_1.png
+   :alt: Routed imc_h16_1_3_1 of release 1.3.1, placement density
+
 Sums
 ----
 
