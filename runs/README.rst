@@ -253,7 +253,7 @@ placed cell and macro area.
      - 0
      - 16,272
    * - release_1_3_1, a new 16-lane layout with the AXI port mend (sign-off slack)
-     - GDS, views, SDC and model checks, whole sign-off with --record, SIGNOFF PASS at 157.16 mW
+     - GDS, views, SDC and model checks, whole sign-off with --record and the release run, SIGNOFF PASS at 157.16 mW
      - +7.7
      - 0
      - +2.7

@@ -83,6 +83,75 @@ and 90, 92, 97, 98 and 104 of the control mutants, with 96.7% and 75% caught,
 and signoff/pending lists 14, 92 and 98 under this configuration as under
 1.3's.
 
+Release run
+-----------
+
+``signoff run signoff/imc_h16_1_3_1.toml --release --out
+build/signoff/imc_h16_1_3_1_release -j 8`` ran on commit de75b7e in a clean
+clone, whose build was made from the committed files with ``make h16-gds``
+(release 1.2, the frozen start) and ``make h16_1_3_1-views``, and whose
+netlist, SPEF and GDS equal the sums below. It ran from 00:17 to 00:46 UTC,
+took 29 min 12 s, its largest process held 14.7 GB and the machine at most
+33.3 GB. It was not alone: the layout's own checks and failing cases and the
+directed AXI test ran beside it. It gave::
+
+   PASS  rebuilt      5 of 5 items passed, 1 s
+   PASS  frozen       3 of 3 items passed, 274 s
+   PASS  slack        36 of 36 items passed, 562 s
+   PASS  clocks       19 of 19 items passed, 1325 s
+   PASS  power        4 of 4 items passed, 1350 s
+   PASS  drc          3 of 3 items passed, 1583 s
+   PASS  mutants      2 of 2 items passed, 1740 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_output_interval_cycles=12 bench_training_interval_frames=8 synth_cells=97095 die_area_um2=34676 core_area_um2=33054 cell_area_um2=15658 wire_length_um=7.1404e+05 power_mw=157.16 period_ns=0.67817 setup_slack_ns=0.007655 hold_slack_ns=0.00274 timed_endpoints=62374 exceptions=12 excepted_endpoints=172 max_delays_ns=10.678
+   SIGNOFF PASS imc_h16_1_3_1: 31 passed; not applicable: antenna, levels, faults
+
+Its report marks it as a release run with no check failed or unrun, and its
+figures equal those of the whole sign-off above to the last digit printed.
+
+Own checks
+----------
+
+``make h16_1_3_1-own-checks`` passed on the layout of the sums, the route
+check after its change to read the ECO stage's result (the first run refused
+the route stage's -2.5 ps hold, which the ECO stage repairs). Utilization and
+the clock check are given above. The SDC check gave the same worst endpoints,
+slacks and constraints under the written and the sourced SDC in all four mode
+and corner runs, the model check passed in all four (nearest port at most
+0.34 ps kinder, s_axi_araddr[2] setup, func SS), the gate check passed all 12
+bench runs in both simulators with 59 of 59 macro clock pins, and the reset
+and scan simulations, pin order against 1.2 and equivalence passed. The port
+lag on the sign-off's sinks is 52.9 ps, under 60 ps::
+
+   port lag: pass, lag 52.9 ps to the 450 ps edge, limit 60 ps
+   check_route: after the ECO stage, router violations 0, setup 10.1 ps, hold 5.3 ps
+   compare_lef: pass, the outline, pins and pin shapes are equal
+   equiv: pass, the netlist equals the RTL
+
+``make h16_1_3_1-own-cases`` ran beside CI and was still running when this
+record was written. These of its cases were refused as required: the clock
+check's late source, early source and late write clock, the all-SLVT and
+trimmed-row layouts, the flipped macro, the route check's bad logs (with the
+ECO stage's hold miss), the cut reset, the tied scan enable, the swapped
+pins; and, run by hand, the port lag without its sinks and the abstract with
+one pin shape moved. The SDC, model, gate and release check cases had not
+ended.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 8807668 with an empty HOME passed 21
+of 21 steps in 1,468 s, not alone (the own failing cases above ran beside it).
+It now runs release 1.3.1's lock, design, bench, coverage, mutants, flow to
+detailed routing, early sign-off, floorplan check, route check and
+equivalence, and release 1.1.2's lock, design and bench::
+
+   ci: step h16_1_3_1_function passed in 320 s
+   ci: step h16_1_3_1_flow passed in 442 s
+   ci: step h16_1_3_1_early passed in 220 s
+   ci: total 1468 s
+   ci: 21 passed, 0 failed
+
 .. image:: release_1_3_1.png
    :alt: Routed imc_h16_1_3_1 of release 1.3.1, placement density
 
