@@ -15,7 +15,7 @@ the AXI4-Lite port as soon as `rst_n` falls, before the core enters reset.
 ## Releases
 
 | Release | Configuration | Commit | What it is | Record |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | `imc` | 04cdd3a | H = 12, 31 macros | run record release_1_0 |
 | 1.1 | `imc_1_1` | 9d97777 | 1.0 layout with a functional ECO: a refused weight read returns 0 | run record release_1_1 |
 | 1.1.1 | `imc_1_1_1` | 5b8090e | 1.1 layout under corrected func constraints, which time every port against the neighbors' true edges; replaces 1.1's SDC and models | run records erratum_1_1_1, release_1_1_1 |
