@@ -38,10 +38,15 @@ one_byte() {
     [ $changed -eq 1 ] && [ $(stat -c %s $1) -eq $(stat -c %s $2) ]
 }
 
-# Resize the first aclk delay buffer, a one-byte change of the netlist
+# Resize the first aclk delay buffer, a one-byte change of the netlist, from x2
+# to x3, or from any other size to x2
 linked netlist 6_final.v
-echo "case: resizing clk_delay_aclk_0 from BUFx2 to BUFx3 in a copy of $build/6_final.v"
-sed '0,/^ BUFx2_ASAP7_75t_R clk_delay_aclk_0 /s// BUFx3_ASAP7_75t_R clk_delay_aclk_0 /' \
+cell=$(grep -m 1 -oE '^ BUFx[0-9]f?_ASAP7_75t_(R|SL|L) clk_delay_aclk_0 ' $build/6_final.v | awk '{print $1}')
+[ -n "$cell" ] || { echo "case: FAIL, no clk_delay_aclk_0 in $build/6_final.v"; exit 1; }
+size=${cell:4:1}
+resized=${cell:0:4}$([ "$size" = 2 ] && echo 3 || echo 2)${cell:5}
+echo "case: resizing clk_delay_aclk_0 from $cell to $resized in a copy of $build/6_final.v"
+sed "0,/^ $cell clk_delay_aclk_0 /s// $resized clk_delay_aclk_0 /" \
     $build/6_final.v > $folder/netlist/6_final.v || exit 1
 one_byte $build/6_final.v $folder/netlist/6_final.v || exit 1
 expect "the resized delay buffer" $folder/netlist "FAIL 6_final.v, SHA-256"
