@@ -128,14 +128,18 @@ lag on the sign-off's sinks is 52.9 ps, under 60 ps::
    compare_lef: pass, the outline, pins and pin shapes are equal
    equiv: pass, the netlist equals the RTL
 
-``make h16_1_3_1-own-cases`` ran beside CI and was still running when this
-record was written. These of its cases were refused as required: the clock
-check's late source, early source and late write clock, the all-SLVT and
-trimmed-row layouts, the flipped macro, the route check's bad logs (with the
-ECO stage's hold miss), the cut reset, the tied scan enable, the swapped
-pins; and, run by hand, the port lag without its sinks and the abstract with
-one pin shape moved. The SDC, model, gate and release check cases had not
-ended.
+``make h16_1_3_1-own-cases`` and its remaining cases, run again with more
+threads after CI, refused every bad input as required: the clock check's late
+source, early source and late write clock, the all-SLVT and trimmed-row
+layouts, the flipped macro, the route check's bad logs (with the ECO stage's
+hold miss), the cut reset, the tied scan enable, the swapped pins, the SDC
+check's changed delay and late least mean, the model's shorter setup arc, the
+three gate check mutations in both simulators, and the release check's four
+changed inputs (with the changed dates accepted); and, run by hand, the port
+lag without its sinks and the abstract with one pin shape moved. The release
+check's case first stopped on 1.3.1, since it resized a BUFx2 delay buffer
+that this layout no longer has; it now reads the buffer's cell (commit
+f5be19d).
 
 CI
 --
