@@ -16,8 +16,8 @@ I112_PATCHES := $(ECO_PATCHES) $(MEND_PATCH)
 I112_CONSTRAINTS := constraints/imc_1_1_1
 I112_SETTINGS := axi_reset/layout_1_1_2.tcl
 I112_FLOW_SDC := constraints/imc_1_1_2_flow.sdc
-I112_SETUP := flow/setup.tcl $(I112_FLOW_SDC) $(I112_CONSTRAINTS)_flow.sdc $(I112_CONSTRAINTS)_lags.sdc $(FLOW_SDC) \
-    $(I112_SETTINGS)
+I112_SETUP := flow/setup.tcl $(I112_FLOW_SDC) constraints/imc_scan_func.sdc $(I112_CONSTRAINTS)_flow.sdc \
+    $(I112_CONSTRAINTS)_lags.sdc $(FLOW_SDC) $(I112_SETTINGS)
 
 # Synthesis takes seed 2. The default draw of the mended RTL mapped about 580
 # full adders to XOR and majority gates and came out 217 um2 (2%) larger than
@@ -106,30 +106,14 @@ I112_LEF_VARS := LEF_BEFORE=views/1_1_1/imc_1_1_1.lef LEF_AFTER=views/1_1_2/$(I1
 
 # Release 1.3.1
 # Its targets are 1.3's, called with 1.3.1's build folder, patches, settings,
-# file stem, kept views and sign-off folder
+# file stem, kept views, release record and sign-off folder
 H131_BUILD := build/imc_h16_1_3_1
 H131_STEM := imc_h16_1_3_1
 H131_SETTINGS := axi_reset/layout_h16_1_3_1.tcl
 H131_AS_H13 = H13_BUILD=$(H131_BUILD) H13_PATCHES="$(H13_PATCHES) $(MEND_PATCH)" H13_SETTINGS=$(H131_SETTINGS) \
     H13_SETUP="$(H13_SETUP) $(H131_SETTINGS)" H13_NAME=h16_1_3_1 H13_CONFIG=$(H131_STEM) H13_STEM=$(H131_STEM) \
-    H13_KEPT_VIEWS=views/h16_1_3_1 H13_SIGNOFF=build/signoff/$(H131_STEM)
+    H13_KEPT_VIEWS=views/h16_1_3_1 H13_RELEASE=1_3_1 H13_SIGNOFF=build/signoff/$(H131_STEM)
 
-# Rebuilt netlist, parasitics and GDS against the release record
-.PHONY: h16_1_3_1-release-check h16_1_3_1-release-check-case
-h16_1_3_1-release-check:
-	$(MAKE) release-check RELEASE=1_3_1 RELEASE_BUILD=$(H131_BUILD)
-
-h16_1_3_1-release-check-case:
-	$(MAKE) release-check-case RELEASE=1_3_1 RELEASE_BUILD=$(H131_BUILD) CASES=$(H131_BUILD)/cases
-
-# Own checks and their failing cases, the record check's among them
-.PHONY: h16_1_3_1-own-cases
-h16_1_3_1-own-cases:
-	$(MAKE) -k $(addprefix h16_1_3-,check-clocks-case check-utilization-case check-floorplan-case check-route-case \
-	    sim-reset-case sim-scan-case check-pin-order-case check-sdc-case check-models-case gate-check-case) \
-	    $(H131_AS_H13)
-	$(MAKE) h16_1_3_1-release-check-case
-
-# Every other target of 1.3 under its 1.3.1 name
+# Every target of 1.3 under its 1.3.1 name
 h16_1_3_1-%:
 	$(MAKE) h16_1_3-$* $(H131_AS_H13)

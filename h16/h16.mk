@@ -20,6 +20,7 @@ H16_PIN_ABSTRACT := views/imc.lef
 H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
     FUNC_SDC=constraints/imc_h16_func.sdc SHIFT_SDC=constraints/imc_h16_shift.sdc \
     FLOW_SDC=constraints/imc_h16_flow.sdc LAYOUT_SETTINGS=h16/layout.tcl CONFIG=imc_h16 \
+    SETUP="flow/setup.tcl constraints/imc_h16_flow.sdc constraints/imc_scan_func.sdc constraints/imc_flow.sdc h16/layout.tcl" \
     FLOORPLAN_SOURCES="$(FLOORPLAN_SOURCES) $(H16_PIN_ABSTRACT)"
 
 .PHONY: h16-src

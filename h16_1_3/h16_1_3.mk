@@ -9,13 +9,14 @@ H13_SRC := $(H13_BUILD)/src
 H13_PATCHES := $(H16_PATCHES) h16_1_3/rtl.patch
 H13_NAME := h16_1_3
 H13_CONFIG := imc_h16_1_3
+H13_RELEASE := 1_3
 
 # The stage keys hash the flow constraints and layout settings together with
 # the 1.2 files that they source
 H13_FLOW_SDC := constraints/imc_h16_1_3_flow.sdc
 H13_SETTINGS := h16_1_3/layout.tcl
-H13_SETUP := flow/setup.tcl $(H13_FLOW_SDC) constraints/imc_h16_flow.sdc constraints/imc_flow.sdc \
-             h16/layout.tcl $(H13_SETTINGS)
+H13_SETUP := flow/setup.tcl $(H13_FLOW_SDC) constraints/imc_h16_flow.sdc constraints/imc_scan_func.sdc \
+             constraints/imc_flow.sdc h16/layout.tcl $(H13_SETTINGS)
 
 # The 1.2 make, of which the later assignments take the place of its own
 H13_MAKE = $(H16_MAKE) BUILD=$(H13_BUILD) RTL="$(addprefix $(H13_SRC)/,$(RTL))" \
@@ -112,10 +113,10 @@ h16_1_3-check-models-case: h16_1_3-check-models
 # record check's failing cases on them
 .PHONY: h16_1_3-release-check h16_1_3-release-check-case
 h16_1_3-release-check:
-	$(MAKE) release-check RELEASE=1_3 RELEASE_BUILD=$(H13_BUILD)
+	$(MAKE) release-check RELEASE=$(H13_RELEASE) RELEASE_BUILD=$(H13_BUILD)
 
 h16_1_3-release-check-case:
-	$(MAKE) release-check-case RELEASE=1_3 RELEASE_BUILD=$(H13_BUILD) CASES=$(H13_BUILD)/cases
+	$(MAKE) release-check-case RELEASE=$(H13_RELEASE) RELEASE_BUILD=$(H13_BUILD) CASES=$(H13_BUILD)/cases
 
 # Own checks of 1.3's layout and views, and their failing cases
 .PHONY: h16_1_3-own-checks h16_1_3-own-cases
