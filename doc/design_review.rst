@@ -9,10 +9,11 @@ warnings after release 1.0, and the review of the plan for its ECO, release
 1.1, added R26 to R30. The review of the power recovery plan for release 1.3
 added P1 to P5, and the review of the constraints erratum plan for release
 1.1.1 added E1 to E3. A1 came from a directed test of the AXI port under
-``rst_n`` after release 1.3. Each finding below has a
-failing case, and the fix now stands in the specification or the interface
-document. The last column names the testbench run or flow run that covers it.
-A run that has not yet been made is marked open.
+``rst_n`` after release 1.3, and A2 from its mend's derivation read against a
+slower aclk. Each finding below has a failing case, and the fix now stands in
+the specification or the interface document. The last column names the
+testbench run or flow run that covers it. A run that has not yet been made is
+marked open.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +284,8 @@ A run that has not yet been made is marked open.
      - serious
      - Releases 1.1.2 and 1.3.1: rst_n also passes a two-flop synchronizer into aclk, which closes the port at once, a flag keeps it closed until core_ready has been seen low, and rst_core rises 4 clk_pll cycles later (specification and interface document, sections Resets).
      - make reset-axi-case (fails on the 1.1.1 and 1.3 copies, 216 transfers taken in reset) and make reset-axi-fixed (passes with the mend), 1,520 trials each; the locked bench in sign-off of both releases (run records axi_reset, release_1_1_2, release_1_3_1)
+   * - A2
+     - A1's mend closes the port less than 3 aclk cycles after rst_n falls, and rst_core rises at least 7 clk_pll cycles (4.75 ns) after the fall. With aclk at a 9 ns period, an offer registered at the aclk edge before the fall can be taken at the next edge, after the clk_pll family has entered reset, and ends with SLVERR and no effect.
+     - minor
+     - The interface rates aclk at 632 to 737.28 MHz, the rates at which 3 aclk cycles fit in 7 clk_pll cycles (interface document, section Ports; specification, section Resets). The RTL is unchanged.
+     - open: the directed test runs aclk at 737.28 MHz only, and no bench runs it at 632 MHz

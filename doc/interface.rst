@@ -85,7 +85,7 @@ Ports
      - in
      -
      - north
-     - register clock, 737.28 MHz, asynchronous to clk_pll
+     - register clock, 632 to 737.28 MHz, asynchronous to clk_pll
    * - aresetn
      - 1
      - in
@@ -437,8 +437,9 @@ as any other.
 
 Releases 1.0 to 1.1.1, 1.2 and 1.3 hold the clk_pll family in reset from
 F + 4, 4 clk_pll cycles earlier. Their AXI slave can still take a transfer up
-to about 7 ns after ``rst_n`` falls, when the clk_pll family is already in
-reset, and such a transfer ends with SLVERR and has no effect.
+to about 7 ns after ``rst_n`` falls at 737.28 MHz, later at a slower aclk, when
+the clk_pll family is already in reset, and such a transfer ends with SLVERR
+and has no effect.
 
 The 16-lane derivative
 ----------------------

@@ -349,10 +349,12 @@ ARREADY at once and stops new offers. A flag that it sets,
 ``core_ready`` low, because the synchronized ``core_ready`` stays high for a
 few aclk cycles after the core enters reset. ``core_ready`` rises again at the
 end of the restore pass, and the port opens then. The last aclk edge with a
-ready output high comes less than 3 aclk cycles (4.07 ns) after ``rst_n``
-falls, even when the first synchronizer flop resolves late, and ``rst_core``
-rises at least 7 clk_pll cycles (4.75 ns) after the fall. No transfer is
-therefore taken once the clk_pll family is in reset.
+ready output high comes less than 3 aclk cycles after ``rst_n`` falls, even
+when the first synchronizer flop resolves late, and ``rst_core`` rises at
+least 7 clk_pll cycles (4.75 ns) after the fall. Three aclk cycles take
+4.07 ns at 737.28 MHz and fit in 4.75 ns down to 632 MHz, the least aclk rate
+(interface document, section Ports). No transfer is therefore taken once the
+clk_pll family is in reset.
 
 A ``rst_n`` low for 16 clk_pll cycles is first sampled high 16 edges after it
 is first sampled low, so the core sees ``rst_core`` at 12 clk_pll edges, the
@@ -363,8 +365,9 @@ every clk_s edge is a clk_half edge. The training gates pass those edges,
 because their enable takes ``rst_core_next``, which is ``rst_core`` one edge
 early. 16 clk_pll cycles therefore reach every flop of the clk_pll family,
 with 4 edges to spare. The aclk synchronizer of ``rst_n`` sees the same pulse
-for 8 aclk cycles. The aclk domain needs two synchronizer stages and one
-edge of its own for ``aresetn``, so 4 aclk cycles suffice.
+for 8 aclk cycles at 737.28 MHz and more than 6 at 632 MHz. The aclk domain
+needs two synchronizer stages and one edge of its own for ``aresetn``, so 4
+aclk cycles suffice.
 
 Releases 1.0 to 1.1.1, 1.2 and 1.3 have neither ``reset_entry`` nor the aclk
 synchronizer of ``rst_n``, and their training gates open on ``reset_stage``.

@@ -20,8 +20,9 @@ after release 1.3's, with the same body:
 - ``rst_core`` rises 4 clk_pll cycles later than before, at the 7th clk_pll
   edge after ``rst_n`` is sampled low, and falls as before, so the restore
   pass and the first beats after reset keep their timing. The last aclk edge
-  with a ready output high comes less than 3 aclk cycles (4.07 ns) after the
-  fall, and ``rst_core`` rises at least 7 clk_pll cycles (4.75 ns) after it.
+  with a ready output high comes less than 3 aclk cycles (4.07 ns at
+  737.28 MHz) after the fall, and ``rst_core`` rises at least 7 clk_pll cycles
+  (4.75 ns) after it.
 - A 16-cycle ``rst_n`` holds ``rst_core`` for at least 12 clk_pll edges, which
   still hold a clk_s edge when a strobe stretches clk_s to 8 cycles.
 
@@ -32,6 +33,15 @@ starts after the restore pass, or if a ``rst_n`` pulse shorter than about 5
 clk_pll cycles, below the interface's minimum, reaches the aclk synchronizer
 but not ``rst_core``. The integration notes ask for aclk to run while
 ``rst_n`` is low. Neither case is simulated.
+
+The derivation first stated the 3 aclk cycles at the rated 737.28 MHz alone,
+while the interface's port table named no other rate. Three aclk cycles fit in
+7 clk_pll cycles only while an aclk cycle is at most 7 x 678.168 ps / 3 =
+1,582.4 ps, that is at 632 MHz or faster. Below that, an offer registered at
+the aclk edge just before ``rst_n`` falls can be taken after the clk_pll
+family has entered reset, and it ends with SLVERR and has no effect. The RTL
+is unchanged. The interface now rates aclk at 632 to 737.28 MHz (design review
+A2). No bench has run aclk below 737.28 MHz.
 
 Releases 1.1.2 and 1.3.1 carry the mend (run records release_1_1_2 and
 release_1_3_1). The earlier releases keep their RTL and layouts.

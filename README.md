@@ -128,10 +128,10 @@ holds every finding, with the run that closes it or what stays open.
 Open:
 
 - Mutants 14, 92 and 98 of 1.3 (a gate enable inverted) survive the locked bench (signoff/pending, design review M1).
-- Releases 1.0 to 1.1.1, 1.2 and 1.3 take AXI4-Lite transfers up to about 7 ns after `rst_n` falls, when the clk_pll family is already in reset (answered SLVERR, no effect). Releases 1.1.2 and 1.3.1 replace them (interface document, section Resets).
+- Releases 1.0 to 1.1.1, 1.2 and 1.3 take AXI4-Lite transfers up to about 7 ns after `rst_n` falls (aclk at 737.28 MHz), when the clk_pll family is already in reset (answered SLVERR, no effect). Releases 1.1.2 and 1.3.1 replace them (interface document, section Resets).
 - `make signoff` has not run with seven releases. Each of 1.1.2 and 1.3.1 had a whole sign-off and a release run on a clean clone's build, neither alone, and its own checks and failing cases (run records release_1_1_2, release_1_3_1).
 - Release 1.1.2 keeps +0.7 ps of setup, at scan_in[0]'s path to the head of its chain under its functional budget, and 1.3.1 +2.7 ps of hold at FF, at a pending macro data pin. 1.3.1's clk_s mean is 398.5 ps under its 399 ps ceiling, its worst skew between clock domains 56.1 of 60 ps, and its SLVT share 23.1% of 25% (run record release_1_3_1).
-- The AXI port flag of 1.1.2 and 1.3.1 has no reset of its own, so the port stays closed until the next `rst_n` if aclk stops while `rst_n` is low, or after a `rst_n` pulse under the minimum. The directed test runs at zero delay, without metastability, with aclk exactly twice clk_pll and LOOP_DELAY accesses only, and prints the responses without checking them (run record axi_reset).
+- The AXI port flag of 1.1.2 and 1.3.1 has no reset of its own, so the port stays closed until the next `rst_n` if aclk stops while `rst_n` is low, or after a `rst_n` pulse under the minimum. The directed test runs at zero delay, without metastability, with aclk exactly twice clk_pll and LOOP_DELAY accesses only, and prints the responses without checking them (run record axi_reset). The port closes before the core enters reset only while aclk runs at 632 MHz or faster, so the interface rates aclk at 632 to 737.28 MHz; no bench runs it below 737.28 MHz (design review A2).
 - Release 1.1.2's synthesis takes seed 2, chosen among three draws for its area, because the default draw put routed utilization at 63.2% (run record axi_reset).
 - The 16-lane line's layout settings (since 1.2) pass the router's own cell-by-cell option to the setup repair after the tree, which OpenROAD's `repair_timing` does not have.
 - 1.3's hold margin is +0.6 ps and its setup margin +6.1 ps, and its repair after the clock tree changes from run to run (run record power_1_3).
