@@ -278,10 +278,10 @@ integration-tables:
 	    --clocks $(LOGS)/check_clocks_SS.log $(LOGS)/check_clocks_FF.log --chains $(LOGS)/scan_chains.log \
 	    --run "$${RUN:-layout of commit $$(git rev-parse --short HEAD)}"
 
-# Sign-off from a clean build of every release, 1.0, 1.1, 1.2 and 1.3: each
-# layout to GDS and its views, its release record, the sign-off command once,
-# and the own checks, the model check and their failing cases
-# (scripts/make_signoff.sh)
+# Sign-off from a clean build of every release, 1.0, 1.1, 1.1.1, 1.1.2, 1.2,
+# 1.3 and 1.3.1: each layout to GDS and its views, its release record, the
+# sign-off command once, and the own checks, the model check and their failing
+# cases (scripts/make_signoff.sh)
 signoff:
 	THREADS=$(THREADS) scripts/make_signoff.sh
 
