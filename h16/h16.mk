@@ -16,11 +16,15 @@ H16_SRC_KEY := $(call hash,$(H16_PATCHES) eco/copy_design.py $(ECO_COPIED),h16_s
 # in the settings is not hashed, so the floorplan's key takes the file here.
 H16_PIN_ABSTRACT := views/imc.lef
 
+# The flow constraints and layout settings, with the files that they source,
+# which the stage keys hash; later 16-lane releases place theirs around them
+H16_SOURCED := constraints/imc_h16_flow.sdc constraints/imc_scan_func.sdc constraints/imc_flow.sdc h16/layout.tcl
+
 # The derivative's make: its build folder, sources, constraints and settings
 H16_MAKE = $(MAKE) BUILD=$(H16_BUILD) RTL="$(addprefix $(H16_SRC)/,$(RTL))" \
     FUNC_SDC=constraints/imc_h16_func.sdc SHIFT_SDC=constraints/imc_h16_shift.sdc \
     FLOW_SDC=constraints/imc_h16_flow.sdc LAYOUT_SETTINGS=h16/layout.tcl CONFIG=imc_h16 \
-    SETUP="flow/setup.tcl constraints/imc_h16_flow.sdc constraints/imc_scan_func.sdc constraints/imc_flow.sdc h16/layout.tcl" \
+    SETUP="flow/setup.tcl $(H16_SOURCED)" \
     FLOORPLAN_SOURCES="$(FLOORPLAN_SOURCES) $(H16_PIN_ABSTRACT)"
 
 .PHONY: h16-src

@@ -15,8 +15,7 @@ H13_RELEASE := 1_3
 # the 1.2 files that they source
 H13_FLOW_SDC := constraints/imc_h16_1_3_flow.sdc
 H13_SETTINGS := h16_1_3/layout.tcl
-H13_SETUP := flow/setup.tcl $(H13_FLOW_SDC) constraints/imc_h16_flow.sdc constraints/imc_scan_func.sdc \
-             constraints/imc_flow.sdc h16/layout.tcl $(H13_SETTINGS)
+H13_SETUP := flow/setup.tcl $(H13_FLOW_SDC) $(H16_SOURCED) $(H13_SETTINGS)
 
 # The 1.2 make, of which the later assignments take the place of its own
 H13_MAKE = $(H16_MAKE) BUILD=$(H13_BUILD) RTL="$(addprefix $(H13_SRC)/,$(RTL))" \

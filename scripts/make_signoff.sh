@@ -4,8 +4,8 @@
 # Release by release, in order 1.0, 1.1 (the ECO on the 1.0 layout), 1.1.1
 # (the 1.1 layout under corrected functional constraints), 1.1.2, 1.2, 1.3
 # and 1.3.1: the layout to GDS and the hand-off views, the rebuilt netlist,
-# SPEF and GDS against the release record, and the sign-off command once. The own
-# checks, the model check and their failing cases of each release run in the
+# SPEF and GDS against the release record, and the sign-off command once. The
+# own checks, the model check and their failing cases of each release run in the
 # background beside the next release's build and sign-off, each into a log of
 # its own that is printed when they end, so that only one sign-off runs at a
 # time. Every part runs, and any failure fails. The ECO is not applied to a

@@ -39,7 +39,8 @@ one_byte() {
 }
 
 # Resize the first aclk delay buffer, a one-byte change of the netlist, from x2
-# to x3, or from any other size to x2
+# to x3, or from any other size to x2. Only the sums judge the copy, so the new
+# name need not be a cell of the kit (x4f becomes x2f).
 linked netlist 6_final.v
 cell=$(grep -m 1 -oE '^ BUFx[0-9]f?_ASAP7_75t_(R|SL|L) clk_delay_aclk_0 ' $build/6_final.v | awk '{print $1}')
 [ -n "$cell" ] || { echo "case: FAIL, no clk_delay_aclk_0 in $build/6_final.v"; exit 1; }
